@@ -1,0 +1,542 @@
+# ============================================================================
+# btr_cases.py  Fail map cases, self-test and case files
+# ============================================================================
+
+import os
+import random
+import time
+
+from btr_model import (GROUPS, ROWS, COLUMNS, REGULAR_ROWS, REGULAR_COLUMNS, ROW_MASK,
+                       WORDS_PER_PASS, UNREPAIRABLE_WORD, allocate_map, decode_word,
+                       expected_bit, expected_words, find_repair, lfsr_start,
+                       lfsr_step, repair_is_valid, repair_word,
+                       run_engine, stats_from_map, write_hex)
+
+ALL_WORDS = (1 << WORDS_PER_PASS) - 1
+
+
+# ----------------------------------------------------------------------------
+# Map building
+# ----------------------------------------------------------------------------
+
+class Group:
+    def __init__(self):
+        self.rows = [0] * ROWS
+
+    def fail(self, row, column):
+        self.rows[row] |= 1 << column
+        return self
+
+    def fail_row(self, row, columns):
+        for column in columns:
+            self.fail(row, column)
+        return self
+
+    def fail_column(self, column, rows):
+        for row in rows:
+            self.fail(row, column)
+        return self
+
+    def dead_row(self, row):
+        self.rows[row] = ROW_MASK
+        return self
+
+    def dead_column(self, column, rows=range(ROWS)):
+        return self.fail_column(column, rows)
+
+
+def clean_groups():
+    return [Group() for _ in range(GROUPS)]
+
+
+# ----------------------------------------------------------------------------
+# Review cases
+# ----------------------------------------------------------------------------
+
+def case_o1():
+    return Group().fail_column(33, range(40, 45)).fail_column(7, range(1, 6))
+
+
+def case_o1b():
+    group = Group()
+    group.fail_row(12, (2, 11, 25))
+    group.fail_row(47, (4, 18, 30))
+    group.fail_row(80, (6, 19, 27))
+    return group.fail_row(95, (1, 9, 21))
+
+
+def case_c3():
+    group = Group().fail(92, 5).fail_column(5, (10, 11, 12))
+    return group.fail_column(6, range(20, 24)).fail_column(7, range(20, 24))
+
+
+def case_c4():
+    group = Group().dead_row(10)
+    return group.fail(20, 1).fail(30, 2).fail(40, 3).fail(50, 4)
+
+
+def case_c4b():
+    group = Group().dead_column(12)
+    return group.fail(5, 3).fail(17, 20).fail(60, 30)
+
+
+def case_all_fail():
+    group = Group()
+    for row in range(ROWS):
+        group.dead_row(row)
+    return group
+
+
+# Each entry: name, map, expected word (None when only repairability is stated)
+def review_cases():
+    return [
+        ("O1", case_o1(), repair_word([], [(0, 7)])),
+        ("O1b", case_o1b(), repair_word([(0, 12), (1, 47), (2, 80)], [])),
+        ("C3", case_c3(), repair_word([(0, 20), (1, 21), (2, 22), (3, 23)], [(0, 5)])),
+        ("C4", case_c4(), repair_word([(0, 10), (1, 30), (2, 40), (3, 50)], [(0, 1)])),
+        ("C4b", case_c4b(), repair_word([(0, 5), (1, 17), (2, 60)], [(0, 12)])),
+        ("all-fail", case_all_fail(), UNREPAIRABLE_WORD),
+        ("clean", Group(), 0),
+    ]
+
+
+# ----------------------------------------------------------------------------
+# Random maps near the edge of repairability
+# ----------------------------------------------------------------------------
+
+def random_group(rng):
+    group = Group()
+    for _ in range(rng.randint(0, 9)):
+        feature = rng.randrange(11)
+        if feature == 0:
+            group.fail_row(rng.randrange(REGULAR_ROWS), rng.sample(range(COLUMNS), rng.randint(3, 5)))
+        elif feature == 1:
+            group.dead_row(rng.randrange(REGULAR_ROWS))
+        elif feature == 2:
+            group.fail_column(rng.randrange(REGULAR_COLUMNS), rng.sample(range(ROWS), rng.randint(2, 4)))
+        elif feature == 3:
+            group.fail_column(rng.randrange(REGULAR_COLUMNS), rng.sample(range(ROWS), rng.randint(5, 8)))
+        elif feature == 4:
+            group.dead_column(rng.randrange(REGULAR_COLUMNS), range(rng.choice((REGULAR_ROWS, ROWS))))
+        elif feature == 5:
+            group.fail_column(rng.choice((32, 33)), rng.sample(range(ROWS), rng.randint(1, 6)))
+        elif feature == 6:
+            group.dead_column(rng.choice((32, 33)))
+        elif feature == 7:
+            row = rng.randrange(REGULAR_ROWS, ROWS)
+            group.fail_row(row, rng.sample(range(COLUMNS), rng.choice((1, 1, 2, 3))))
+        elif feature == 8:
+            group.dead_row(rng.randrange(REGULAR_ROWS, ROWS))
+        elif feature == 9:
+            # Clustered fails make rows and columns interact
+            top = rng.randrange(ROWS - 8)
+            left = rng.randrange(COLUMNS - 5)
+            for _ in range(rng.randint(2, 7)):
+                group.fail(top + rng.randrange(8), left + rng.randrange(5))
+        else:
+            group.fail(rng.randrange(ROWS), rng.randrange(COLUMNS))
+    return group
+
+
+def random_fault_masks(rng, fail_map):
+    masks = []
+    for flags in fail_map:
+        if not flags:
+            masks.append(0)
+            continue
+        chance = rng.random()
+        if chance < 0.3:
+            masks.append(1 << rng.randrange(WORDS_PER_PASS))
+        elif chance < 0.5:
+            masks.append(ALL_WORDS)
+        else:
+            masks.append(rng.getrandbits(WORDS_PER_PASS) or 1)
+    return masks
+
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+
+def selftest(map_count, broken):
+    start = time.time()
+    failures = []
+
+    def fail(text):
+        if len(failures) < 10:
+            print("FAIL " + text)
+        failures.append(text)
+
+    def judge(name, fail_map, expected=None):
+        result = allocate_map(fail_map, broken)
+        witness = find_repair(fail_map)
+        if result.repairable and not repair_is_valid(fail_map, result.word):
+            fail("%s: invalid repair %012x" % (name, result.word))
+        if result.repairable != (witness is not None):
+            fail("%s: allocation says %s, exhaustive search says %s"
+                 % (name, result.repairable, witness is not None))
+        if witness is not None and not repair_is_valid(fail_map, witness):
+            fail("%s: exhaustive witness %012x invalid" % (name, witness))
+        if expected is not None and result.word != expected:
+            fail("%s: word %012x, expected %012x" % (name, result.word, expected))
+        return result
+
+    for name, group, expected in review_cases():
+        judge(name, group.rows, expected)
+
+    rng = random.Random(20261224)
+    repairable = 0
+    most_slots = 0
+    for index in range(map_count):
+        fail_map = random_group(rng).rows
+        result = judge("map %d" % index, fail_map)
+        if result.repairable:
+            repairable += 1
+            most_slots = max(most_slots, result.slots)
+
+    # Word-level runs against the statistics taken straight from the map
+    runs = 6
+    for index in range(runs):
+        maps = [random_group(rng).rows for _ in range(GROUPS)]
+        masks = [random_fault_masks(rng, fail_map) for fail_map in maps]
+        base = rng.getrandbits(32)
+        for rows in (16, 24, 32, 48):
+            stats, words, fail_words = run_engine(maps, base, rows, masks)
+            for group in range(GROUPS):
+                name = "run %d rows %d group %d" % (index, rows, group)
+                if stats[group].fail_map != maps[group]:
+                    fail(name + ": flushed map differs")
+                if stats[group].summary() != stats_from_map(maps[group]).summary():
+                    fail(name + ": run statistics differ")
+                if words[group] != allocate_map(maps[group]).word:
+                    fail(name + ": repair word differs")
+
+    # LFSR from L0 = 1, stepped by hand
+    state = lfsr_start(0)
+    for step in range(1, 32):
+        state = lfsr_step(state)
+        if step in (28, 31) and state != {28: 0x10000001, 31: 0x00000009}[step]:
+            fail("LFSR step %d gives %08x" % (step, state))
+
+    # Pattern words against the bit rule
+    for seed, rows in ((0x00000000, 16), (0x5EED0001, 32), (0x81234567, 48), (0x7FFFFFFF, 24)):
+        words = expected_words(seed, rows)
+        state = lfsr_start(seed)
+        toggle = seed >> 31
+        for word_index, word in enumerate(words):
+            for row in range(rows):
+                for column in range(COLUMNS):
+                    bit = expected_bit(state, toggle, word_index, row, column)
+                    if (word >> (row * COLUMNS + column)) & 1 != bit:
+                        fail("pattern seed %08x word %d row %d column %d" % (seed, word_index, row, column))
+            if not toggle:
+                state = lfsr_step(state)
+
+    seconds = time.time() - start
+    verdict = "FAIL (%d)" % len(failures) if failures else "PASS"
+    print("selftest%s: %d review cases, %d random maps (%d repairable, most slots %d), "
+          "%d runs x 4 row counts, %.1f s: %s"
+          % (" --break" if broken else "", len(review_cases()), map_count, repairable,
+             most_slots, runs, seconds, verdict))
+    return 1 if failures else 0
+
+
+# ----------------------------------------------------------------------------
+# Test cases
+# ----------------------------------------------------------------------------
+
+def cases_clean(rows):
+    return clean_groups(), None, "No fails."
+
+
+def cases_all_fail(rows):
+    return [case_all_fail() for _ in range(GROUPS)], None, "Every bond fails."
+
+
+def cases_single(rows):
+    places = ((0, 0), (91, 31), (45, 17), (95, 33), (92, 0), (60, 32), (47, 33), (88, 12))
+    groups = [Group().fail(row, column) for row, column in places]
+    return groups, None, "One failing bond a group, spares included."
+
+
+def cases_o1(rows):
+    groups = clean_groups()
+    groups[0] = case_o1()
+    groups[1] = Group().fail_column(32, range(40, 45)).fail_column(7, range(1, 6))
+    groups[2] = case_o1b()
+    groups[3] = Group().dead_column(33).dead_column(20)
+    groups[4] = (Group().fail_column(32, range(10, 15)).fail_column(33, range(50, 55))
+                 .fail_column(3, range(60, 65)))
+    groups[5] = Group().dead_row(70).fail_column(33, range(40, 44)).fail_column(7, range(1, 6))
+    groups[6] = (Group().fail_column(33, range(40, 44)).fail_column(7, range(1, 6))
+                 .fail_column(9, range(81, 86)))
+    groups[7] = case_o1().fail_row(93, (7, 33))
+    return groups, None, "Failing spare lines beside must-repair lines."
+
+
+def cases_c3(rows):
+    groups = clean_groups()
+    groups[0] = case_c3()
+    groups[1] = case_c3().fail(92, 6)
+    groups[2] = case_c3().fail_column(5, range(93, 96))
+    groups[3] = Group().fail_column(5, range(10, 14)).fail(92, 5)
+    groups[4] = (Group().fail(95, 30).fail_column(30, range(60, 63))
+                 .fail_column(28, range(70, 74)).fail_column(29, range(70, 74)))
+    return groups, None, "Spare row fails in columns near the must-repair limit."
+
+
+def cases_c4(rows):
+    groups = clean_groups()
+    groups[0] = case_c4()
+    groups[1] = Group().dead_row(10).fail(20, 1).fail(30, 2).fail(40, 3)
+    groups[2] = (Group().dead_row(10).dead_row(11)
+                 .fail(20, 1).fail(30, 1).fail(40, 2).fail(50, 2))
+    groups[3] = case_c4().dead_row(92)
+    groups[4] = Group().dead_row(3).dead_row(33).dead_row(63).dead_row(91).fail(60, 5)
+    groups[5] = Group().dead_row(3).dead_row(33).dead_row(50).dead_row(63).dead_row(91)
+    return groups, None, "Dead rows with single fails."
+
+
+def cases_c4b(rows):
+    groups = clean_groups()
+    groups[0] = case_c4b()
+    groups[1] = (Group().dead_column(0).dead_column(31, range(REGULAR_ROWS))
+                 .fail(8, 4).fail(19, 9).fail(44, 14).fail(71, 22))
+    groups[2] = (Group().dead_column(12).fail(93, 3).fail_column(3, range(5, 8))
+                 .fail(8, 20).fail(9, 21))
+    groups[3] = Group().dead_column(33).dead_column(12)
+    groups[4] = Group().dead_column(33).dead_column(12).dead_column(13)
+    return groups, None, "Dead columns through the spare rows."
+
+
+def cases_dense(rows):
+    groups = clean_groups()
+    groups[0] = (Group().dead_column(3).dead_column(17)
+                 .fail(10, 5).fail(50, 8).fail(70, 21).fail(91, 30))
+    groups[1] = (Group().dead_column(33).fail_column(9, range(0, 4))
+                 .fail(40, 1).fail(41, 2).fail(42, 3).fail(43, 4))
+    groups[2] = Group().dead_column(33).fail_column(31, range(0, 4))
+    for index in range(4):
+        groups[2].fail_row(4 + index, (2 * index, 2 * index + 1))
+    groups[3] = Group().fail_column(30, range(0, 4)).fail_column(31, range(4, 8))
+    for index in range(4):
+        groups[3].fail_row(8 + index, (2 * index, 2 * index + 1))
+    groups[3].fail(92, 30).fail(93, 31).fail_row(94, (30, 31))
+    groups[4] = Group().dead_column(5)
+    for row in (20, 40, 60, 80):
+        groups[4].dead_row(row)
+    groups[5] = (Group().dead_column(20).fail_column(33, range(30, 36))
+                 .fail(40, 32).fail(41, 32).fail(50, 1).fail(51, 2))
+    groups[6] = (Group().dead_column(7).dead_column(25, range(REGULAR_ROWS))
+                 .fail(15, 32).fail(35, 33).fail_row(55, (32, 33)).fail(75, 32))
+    groups[7] = (Group().dead_row(0).dead_row(91).fail_column(32, (30, 31))
+                 .dead_column(15).fail(45, 9).fail(46, 10))
+    return groups, None, "Dense maps, all repairable, up to 96 rows read or 12 slots."
+
+
+def cases_unrepairable(rows):
+    groups = clean_groups()
+    for row in (5, 25, 45, 65, 85):
+        groups[0].fail_row(row, (1, 2, 3))
+    for index, column in enumerate((2, 9, 20)):
+        groups[1].fail_column(column, range(30 * index, 30 * index + 5))
+    for row in range(21):
+        groups[2].fail(4 * row, row)
+    for row in range(7):
+        groups[3].fail(10 + 10 * row, row)
+    for row in range(20):
+        groups[4].fail(4 * row + 1, row + 4)
+    groups[5].dead_column(10).dead_column(11).fail_column(33, range(40, 45))
+    groups[6].dead_row(40)
+    for row in range(REGULAR_ROWS, ROWS):
+        groups[6].dead_row(row)
+    for row in (10, 30, 50, 70):
+        groups[7].fail_row(row, (6, 7, 8))
+    groups[7].fail_row(94, (1, 2, 3))
+    return groups, None, "A different cause of failure in each group."
+
+
+def random_case(seed, with_faults):
+    rng = random.Random(seed)
+    good = []
+    bad = []
+    while len(good) < 4 or len(bad) < 4:
+        group = random_group(rng)
+        if allocate_map(group.rows).repairable:
+            if len(good) < 4:
+                good.append(group)
+        elif len(bad) < 4:
+            bad.append(group)
+    groups = good + bad
+    rng.shuffle(groups)
+    masks = [random_fault_masks(rng, group.rows) for group in groups] if with_faults else None
+    return groups, masks
+
+
+def cases_random(number):
+    def build(rows):
+        groups, masks = random_case(1000 + number, number % 2 == 0)
+        text = "Random maps from seed %d." % (1000 + number)
+        if masks:
+            text += " Rows fail on random words."
+        return groups, masks, text
+    return build
+
+
+def cases_last_word(rows):
+    groups = random_case(2000, False)[0]
+    masks = [[1 << 63 if flags else 0 for flags in group.rows] for group in groups]
+    return groups, masks, "Random maps failing on word 63 only."
+
+
+def cases_last_row(rows):
+    rng = random.Random(3000)
+    patterns = (
+        lambda index: 1 << (index % COLUMNS),
+        lambda index: ROW_MASK,
+        lambda index: 3 << 32,
+        lambda index: 1 | 1 << 31,
+        lambda index: 0b111 << (3 * index),
+        lambda index: 1 << 33,
+        lambda index: 1 << 5,
+        lambda index: rng.getrandbits(COLUMNS) & rng.getrandbits(COLUMNS),
+    )
+    groups = clean_groups()
+    for group, pattern in zip(groups, patterns):
+        for index, row in enumerate(range(rows - 1, ROWS, rows)):
+            group.rows[row] = pattern(index) & ROW_MASK
+    return groups, None, "Fails in local row R-1 of each pass only."
+
+
+CASES = [
+    ("clean", cases_clean),
+    ("all_fail", cases_all_fail),
+    ("single", cases_single),
+    ("o1", cases_o1),
+    ("c3", cases_c3),
+    ("c4", cases_c4),
+    ("c4b", cases_c4b),
+    ("dense", cases_dense),
+    ("unrepairable", cases_unrepairable),
+    ("random_1", cases_random(1)),
+    ("random_2", cases_random(2)),
+    ("random_3", cases_random(3)),
+    ("random_4", cases_random(4)),
+    ("last_word", cases_last_word),
+    ("last_row", cases_last_row),
+]
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+REASONS = {"must rows": "U rows", "must columns": "U cols",
+           "slot overflow": "U slots", "no configuration": "U search"}
+
+
+def outcome(fail_map, word):
+    if word >> 46:
+        return REASONS[allocate_map(fail_map).reason]
+    row_pairs, column_pairs = decode_word(word)
+    return "%d/%d" % (len(row_pairs), len(column_pairs))
+
+
+def write_cases(directory, rows):
+    os.makedirs(directory, exist_ok=True)
+    table = []
+    for name, build in CASES:
+        groups, masks, text = build(rows)
+        maps = [group.rows for group in groups]
+
+        # Both pattern modes must give back the same map and words
+        results = [run_engine(maps, seed, rows, masks) for seed in (0x2C5A0713, 0x9E3779B9)]
+        words = results[0][1]
+        for stats, run_words, fail_words in results:
+            if [group_stats.fail_map for group_stats in stats] != maps or run_words != words:
+                raise AssertionError(name + ": word-level run disagrees with the map")
+        for group, fail_map in enumerate(maps):
+            exists = find_repair(fail_map) is not None
+            if exists != (not words[group] >> 46) or exists and not repair_is_valid(fail_map, words[group]):
+                raise AssertionError("%s group %d: allocation not exact" % (name, group))
+
+        base = os.path.join(directory, name)
+        write_hex(base + ".map.hex", [flags for fail_map in maps for flags in fail_map], 9)
+        write_hex(base + ".rmap.hex", words, 12)
+        fault_path = base + ".fault.hex"
+        if masks:
+            write_hex(fault_path, [mask for group_masks in masks for mask in group_masks], 16)
+        elif os.path.exists(fault_path):
+            os.remove(fault_path)
+        table.append((name, text, masks is not None, [outcome(fail_map, word) for fail_map, word in zip(maps, words)]))
+
+    write_readme(os.path.join(directory, "README.rst"), rows, table)
+
+
+def rst_table(header, lines):
+    widths = [max(len(str(line[index])) for line in [header] + lines)
+              for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for line in lines:
+        text.append("  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip())
+    text.append(rule)
+    return "\n".join(text)
+
+
+README = """\
+.. generated by model/btr_model.py
+
+==========================
+Weka-BTR fail map cases
+==========================
+
+1 Files
+=======
+
+Each case is a set of fail maps for the eight groups of one run, written by the
+reference model with rows per pass R = {rows}. The testbench drives every failing
+bond with the inverse of its expected bit on the words selected by the fault mask,
+and the expected bit otherwise, then compares the fail map in the SRAM and the
+repair map registers against the files below.
+
+{files}
+
+Every file opens with a comment line. Where no fault file is present, a failing
+bond fails on every word of its pass.
+
+2 Cases
+=======
+
+The cases and their contents are listed in the table below.
+
+{contents}
+
+3 Expected outcome
+==================
+
+The outcome of each group is given below as the number of spare rows and spare
+columns used (rows/columns). An unrepairable group is marked U with its cause:
+more than four must rows (rows), more than two must columns (cols), more than
+20 slots (slots), or no search configuration that succeeds (search).
+
+{outcomes}
+
+The files are regenerated with ``python3 model/btr_model.py cases tests/cases``.
+The map of ``last_row`` depends on R, and the other maps do not.
+"""
+
+
+def write_readme(path, rows, table):
+    contents = rst_table(("Case", "Fault file", "Contents"),
+                         [(name, "yes" if faults else "no", text)
+                          for name, text, faults, outcomes in table])
+    outcomes = rst_table(("Case",) + tuple(str(group) for group in range(GROUPS)),
+                         [(name,) + tuple(outcomes) for name, text, faults, outcomes in table])
+    files = rst_table(("File", "Lines", "Contents"), [
+        ("``<case>.map.hex``", 768, "fail flags of row a in group g at line 96g + a, bit c for column c"),
+        ("``<case>.rmap.hex``", 8, "repair word of group g at line g"),
+        ("``<case>.fault.hex``", 768, "words on which row a of group g fails, bit p for word p"),
+    ])
+    with open(path, "w") as handle:
+        handle.write(README.format(rows=rows, files=files, contents=contents, outcomes=outcomes))
