@@ -1,0 +1,62 @@
+// ============================================================================
+// btr_pattern_gen.v  Expected bits from the pass seed
+// ============================================================================
+
+`include "btr_config.vh"
+
+module btr_pattern_gen #(
+    parameter integer ROWS_PER_PASS = `BTR_ROWS_PER_PASS
+) (
+    input  wire                        clk,
+    input  wire                        srst,
+    input  wire                        test_enable,
+    input  wire [31:0]                 seed,
+    input  wire                        seed_load,
+    input  wire                        advance,
+    output wire [ROWS_PER_PASS*34-1:0] expected
+);
+
+    reg  [30:0] state;
+    reg         toggle_mode;
+    wire [30:0] start_state;
+    wire [30:0] next_state;
+    wire        pattern_clk;
+
+    // Clock gate
+    btr_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (srst | seed_load | advance),
+        .test_enable (test_enable),
+        .gated_clk   (pattern_clk)
+    );
+
+    // State update
+    // In toggle mode the state holds the start word inverted on odd words, so
+    // the expected bits are plain taps of the state in both modes.
+    assign start_state = (seed[30:0] == 31'd0) ? 31'd1 : seed[30:0];
+    assign next_state  = toggle_mode ? ~state : {state[29:0], state[30] ^ state[27]};
+
+    always @(posedge pattern_clk) begin
+        if (srst) begin
+            state       <= 31'd0;
+            toggle_mode <= 1'b0;
+        end else if (seed_load) begin
+            state       <= start_state;
+            toggle_mode <= seed[31];
+        end else if (advance) begin
+            state       <= next_state;
+        end
+    end
+
+    // Expected bits
+    genvar row;
+    genvar column;
+    generate
+        for (row = 0; row < ROWS_PER_PASS; row = row + 1) begin : g_row
+            for (column = 0; column < 34; column = column + 1) begin : g_column
+                assign expected[row*34 + column] = state[(7*row + column) % 31];
+            end
+        end
+    endgenerate
+
+endmodule
