@@ -1,0 +1,1487 @@
+// ============================================================================
+// btr_top_tb.sv  Self-checking testbench of the engine top
+// ============================================================================
+
+`timescale 1ns/1ps
+`include "btr_config.vh"
+
+module btr_top_tb;
+
+    localparam integer R      = `BTR_ROWS_PER_PASS;
+    localparam integer PASSES = 96 / R;
+    localparam integer GW     = R * 34;
+
+    // Register map
+    localparam logic [11:0] ID           = 12'h000;
+    localparam logic [11:0] CTRL         = 12'h004;
+    localparam logic [11:0] CMD          = 12'h008;
+    localparam logic [11:0] STATUS       = 12'h00C;
+    localparam logic [11:0] IRQ_STATUS   = 12'h010;
+    localparam logic [11:0] IRQ_ENABLE   = 12'h014;
+    localparam logic [11:0] SEED         = 12'h018;
+    localparam logic [11:0] TIMEOUT      = 12'h01C;
+    localparam logic [11:0] MAP_HOLD     = 12'h020;
+    localparam logic [11:0] MAP_READ     = 12'h024;
+    localparam logic [11:0] MAP_DATA_LO  = 12'h028;
+    localparam logic [11:0] MAP_DATA_HI  = 12'h02C;
+    localparam logic [11:0] UNREPAIRABLE = 12'h030;
+    localparam logic [11:0] RMAP_BASE    = 12'h040;
+
+    // Run results in STATUS
+    localparam int RESULT_NONE    = 0;
+    localparam int RESULT_OK      = 1;
+    localparam int RESULT_POWER   = 2;
+    localparam int RESULT_TIMEOUT = 3;
+    localparam int RESULT_SOF     = 4;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    real period_ns = 0.66667;
+    real pclk_period_ns = 4.0;
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    // The APB clock starts at an odd offset so its edges walk across the core clock
+    initial begin
+        #1.237;
+        forever begin
+            #(pclk_period_ns / 2.0);
+            pclk = ~pclk;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // DUT
+    // ------------------------------------------------------------------------
+
+    logic              rst_n = 1'b0;
+    logic              presetn = 1'b0;
+    logic              bt_power_good = 1'b1;
+    logic              test_mode = 1'b0;
+    logic [8*GW-1:0]   cap_data = '0;
+    logic [7:0]        cap_valid = '0;
+    logic              psel = 1'b0;
+    logic              penable = 1'b0;
+    logic              pwrite = 1'b0;
+    logic [11:0]       paddr = '0;
+    logic [31:0]       pwdata = '0;
+    wire  [35:0]       scan_out;
+    wire  [255:0]      seed;
+    wire  [7:0]        seed_valid;
+    wire  [2:0]        seed_pass;
+    wire  [8*47-1:0]   rmap;
+    wire  [7:0]        rmap_valid;
+    wire               sof;
+    wire  [31:0]       prdata;
+    wire               pready;
+    wire               pslverr;
+    wire               irq;
+
+    btr_top dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .bt_power_good (bt_power_good),
+        .scan_en       (1'b0),
+        .test_mode     (test_mode),
+        .scan_in       (36'h0),
+        .scan_out      (scan_out),
+        .cap_data      (cap_data),
+        .cap_valid     (cap_valid),
+        .seed          (seed),
+        .seed_valid    (seed_valid),
+        .seed_pass     (seed_pass),
+        .rmap          (rmap),
+        .rmap_valid    (rmap_valid),
+        .sof           (sof),
+        .psel          (psel),
+        .penable       (penable),
+        .pwrite        (pwrite),
+        .paddr         (paddr),
+        .pwdata        (pwdata),
+        .prdata        (prdata),
+        .pready        (pready),
+        .pslverr       (pslverr),
+        .irq           (irq)
+    );
+
+    // ------------------------------------------------------------------------
+    // Reporting
+    // ------------------------------------------------------------------------
+
+    int errors = 0;
+    longint cycle = 0;
+
+    task automatic fail(input string text);
+        errors++;
+        if (errors <= 30) begin
+            $display("ERROR at cycle %0d: %s", cycle, text);
+        end
+    endtask
+
+    task automatic wait_cycles(input int n);
+        repeat (n) @(negedge clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------------
+
+    localparam int SLOTS = 4;
+
+    logic [33:0] case_map   [SLOTS][768];
+    logic [63:0] case_fault [SLOTS][768];
+    logic [46:0] case_rmap  [SLOTS][8];
+    string       case_name  [SLOTS];
+
+    logic [33:0] file_map   [0:767];
+    logic [63:0] file_fault [0:767];
+    logic [46:0] file_rmap  [0:7];
+
+    task automatic load_case(input int slot, input string name);
+        string base = {"tests/cases/", name};
+        int fd;
+
+        $readmemh({base, ".map.hex"}, file_map);
+        $readmemh({base, ".rmap.hex"}, file_rmap);
+        fd = $fopen({base, ".fault.hex"}, "r");
+        if (fd != 0) begin
+            $fclose(fd);
+            $readmemh({base, ".fault.hex"}, file_fault);
+        end else begin
+            for (int i = 0; i < 768; i++) begin
+                file_fault[i] = '1;
+            end
+        end
+        for (int i = 0; i < 768; i++) begin
+            case_map[slot][i] = file_map[i];
+            case_fault[slot][i] = file_fault[i];
+            if ($isunknown(file_map[i]) || $isunknown(file_fault[i])) begin
+                fail($sformatf("case %s line %0d unreadable", name, i));
+            end
+        end
+        for (int g = 0; g < 8; g++) begin
+            case_rmap[slot][g] = file_rmap[g];
+            if ($isunknown(file_rmap[g])) begin
+                fail($sformatf("case %s repair word %0d unreadable", name, g));
+            end
+        end
+        case_name[slot] = name;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Bond interface model
+    // ------------------------------------------------------------------------
+
+    int unsigned bit_index [GW];
+
+    initial begin
+        for (int r = 0; r < R; r++) begin
+            for (int c = 0; c < 34; c++) begin
+                bit_index[r*34 + c] = (7*r + c) % 31;
+            end
+        end
+    end
+
+    function automatic logic [30:0] lfsr_next(input logic [30:0] l);
+        return {l[29:0], l[30] ^ l[27]};
+    endfunction
+
+    function automatic logic [31:0] expected_seed(input logic [31:0] base, input int pass, input int group);
+        return {base[31], base[30:0] ^ {1'b0, pass[2:0], group[2:0], 24'h000000}};
+    endfunction
+
+    // Outputs are judged only once the first reset has acted
+    logic monitors_on = 1'b0;
+
+    // Settings of the model, set by the tests
+    int          gap_percent = 0;
+    int          delay_max = 0;
+    int          mute_group = -1;
+    int          short_group = -1;
+    int          case_plan [16];
+    int          plan_length = 1;
+    logic [31:0] seed_base = 32'h0;
+
+    // Observations
+    int          runs_started = 0;
+    int          passes_issued = 0;
+    int          last_pass = -1;
+    longint      last_issue_cycle = 0;
+    longint      run_first_capture [$];
+    longint      pass_last_word [$];
+    realtime     pass_last_word_ns [$];
+    longint      first_fail_cycle = -1;
+    longint      sof_rise_cycle = -1;
+    int          seed_errors = 0;
+
+    // Per-group pass state
+    logic        active [8];
+    int          pass_of [8];
+    int          slot_of [8];
+    logic [30:0] lfsr [8];
+    logic        toggle [8];
+    int          word_number [8];
+    longint      start_at [8];
+    longint      pass_first_capture = -1;
+    logic        first_capture_pending = 1'b0;
+
+    function automatic logic [GW-1:0] group_word(input int g);
+        logic [GW-1:0] word;
+        logic flip = toggle[g] & word_number[g][0];
+        int line;
+
+        for (int b = 0; b < GW; b++) begin
+            word[b] = lfsr[g][bit_index[b]] ^ flip;
+        end
+        for (int r = 0; r < R; r++) begin
+            line = g*96 + pass_of[g]*R + r;
+            if (case_fault[slot_of[g]][line][word_number[g]]) begin
+                word[r*34 +: 34] ^= case_map[slot_of[g]][line];
+            end
+        end
+        return word;
+    endfunction
+
+    function automatic logic word_fails(input int g);
+        int line;
+        for (int r = 0; r < R; r++) begin
+            line = g*96 + pass_of[g]*R + r;
+            if (case_fault[slot_of[g]][line][word_number[g]] && case_map[slot_of[g]][line] != 0) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Sample on the falling edge and drive the capture pins for the next rising edge
+    always @(negedge clk) begin
+        int limit;
+        logic seed_seen;
+        logic any_word;
+
+        cycle++;
+        seed_seen = 1'b0;
+        any_word = 1'b0;
+
+        if (seed_valid !== 8'h00 && rst_n === 1'b1) begin
+            seed_seen = 1'b1;
+            if (seed_valid !== 8'hFF) begin
+                fail($sformatf("seed_valid %h, expected all groups", seed_valid));
+            end
+            if (seed_pass == 0) begin
+                runs_started++;
+                first_capture_pending = 1'b1;
+            end else if (int'(seed_pass) != last_pass + 1) begin
+                fail($sformatf("pass %0d issued after pass %0d", seed_pass, last_pass));
+            end
+            if (seed_pass >= PASSES) begin
+                fail($sformatf("seed_pass %0d out of range", seed_pass));
+            end
+            last_pass = seed_pass;
+            last_issue_cycle = cycle;
+            passes_issued++;
+            for (int g = 0; g < 8; g++) begin
+                if (seed[32*g +: 32] !== expected_seed(seed_base, seed_pass, g)) begin
+                    seed_errors++;
+                    if (seed_errors <= 4) begin
+                        fail($sformatf("group %0d pass %0d seed %h, expected %h", g, seed_pass,
+                                       seed[32*g +: 32], expected_seed(seed_base, seed_pass, g)));
+                    end
+                end
+                active[g] = (g != mute_group);
+                pass_of[g] = seed_pass % PASSES;
+                slot_of[g] = case_plan[(runs_started < 1) ? 0 : (runs_started - 1 < plan_length) ? runs_started - 1 : plan_length - 1];
+                lfsr[g] = (seed[32*g +: 31] == 31'h0) ? 31'h1 : seed[32*g +: 31];
+                toggle[g] = seed[32*g + 31];
+                word_number[g] = 0;
+                start_at[g] = cycle + 1 + $urandom_range(0, delay_max);
+            end
+        end
+
+        // Stop sending once stop-on-fail is raised
+        if (monitors_on && sof === 1'b1 && !seed_seen) begin
+            if (sof_rise_cycle < 0) begin
+                sof_rise_cycle = cycle;
+            end
+            for (int g = 0; g < 8; g++) begin
+                active[g] = 1'b0;
+            end
+        end
+
+        for (int g = 0; g < 8; g++) begin
+            limit = (g == short_group) ? 63 : 64;
+            if (active[g] && cycle >= start_at[g] && word_number[g] < limit &&
+                (gap_percent == 0 || $urandom_range(0, 99) >= gap_percent)) begin
+                cap_valid[g] = 1'b1;
+                cap_data[g*GW +: GW] = group_word(g);
+                if (first_fail_cycle < 0 && word_fails(g)) begin
+                    first_fail_cycle = cycle;
+                end
+                any_word = 1'b1;
+                if (!toggle[g]) begin
+                    lfsr[g] = lfsr_next(lfsr[g]);
+                end
+                word_number[g]++;
+                if (word_number[g] == limit) begin
+                    active[g] = 1'b0;
+                    if (g == 0) begin
+                        pass_last_word.push_back(cycle);
+                        pass_last_word_ns.push_back($realtime);
+                    end
+                end
+            end else begin
+                cap_valid[g] = 1'b0;
+                cap_data[g*GW +: GW] = {GW{cycle[0]}};
+            end
+        end
+
+        if (any_word && first_capture_pending) begin
+            run_first_capture.push_back(cycle);
+            first_capture_pending = 1'b0;
+        end
+    end
+
+    task automatic quiet_interface();
+        for (int g = 0; g < 8; g++) begin
+            active[g] = 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Repair map monitor
+    // ------------------------------------------------------------------------
+
+    logic [8*47-1:0] rmap_seen = '0;
+    logic [8*47-1:0] rmap_log [$];
+    longint          rmap_log_cycle [$];
+    realtime         rmap_log_ns [$];
+    logic            irq_seen = 1'b0;
+
+    always @(negedge clk) begin
+        if (monitors_on && irq === 1'b1) begin
+            irq_seen = 1'b1;
+        end
+        if (!monitors_on) begin
+            rmap_seen = '0;
+        end else if (rmap_valid === 8'hFF && rmap !== rmap_seen) begin
+            rmap_seen = rmap;
+            rmap_log.push_back(rmap);
+            rmap_log_cycle.push_back(cycle);
+            rmap_log_ns.push_back($realtime);
+        end else if (rmap_valid === 8'h00 && rmap !== '0) begin
+            fail("rmap not 0 while rmap_valid is 0");
+        end else if (rmap_valid !== 8'hFF && rmap_valid !== 8'h00) begin
+            fail($sformatf("rmap_valid %h", rmap_valid));
+        end
+        if (rmap_valid === 8'h00) begin
+            rmap_seen = '0;
+        end
+    end
+
+    function automatic logic [8*47-1:0] case_rmap_word(input int slot);
+        logic [8*47-1:0] word;
+        for (int g = 0; g < 8; g++) begin
+            word[47*g +: 47] = case_rmap[slot][g];
+        end
+        return word;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // APB master
+    // ------------------------------------------------------------------------
+
+    logic apb_dropped = 1'b0;
+
+    // One transfer; returns ok = 0 if it hung or was dropped by presetn
+    task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output logic error, output logic ok);
+        int waited = 0;
+
+        ok = 1'b0;
+        error = 1'b0;
+        read_data = '0;
+        @(negedge pclk);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = write;
+        paddr = address;
+        pwdata = data;
+        @(negedge pclk);
+        penable = 1'b1;
+        while (pready !== 1'b1) begin
+            @(negedge pclk);
+            waited++;
+            if (presetn !== 1'b1) begin
+                apb_dropped = 1'b1;
+                psel = 1'b0;
+                penable = 1'b0;
+                return;
+            end
+            if (waited > 400) begin
+                fail($sformatf("APB %s of %h hung", write ? "write" : "read", address));
+                psel = 1'b0;
+                penable = 1'b0;
+                return;
+            end
+        end
+        read_data = prdata;
+        error = pslverr;
+        if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata))) begin
+            fail($sformatf("APB response unknown at %h", address));
+        end
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        ok = 1'b1;
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        logic error;
+        logic ok;
+        apb_transfer(1'b1, address, data, unused, error, ok);
+        if (ok && error) begin
+            fail($sformatf("pslverr on write of %h", address));
+        end
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+        logic error;
+        logic ok;
+        apb_transfer(1'b0, address, 32'h0, data, error, ok);
+        if (ok && error) begin
+            fail($sformatf("pslverr on read of %h", address));
+        end
+    endtask
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        apb_read(address, data);
+        if (data !== expected) begin
+            fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Bring-up and run control
+    // ------------------------------------------------------------------------
+
+    // Poll until the core answers without pslverr
+    task automatic wait_core_up();
+        logic [31:0] data;
+        logic error;
+        logic ok;
+        for (int i = 0; i < 100; i++) begin
+            apb_transfer(1'b0, ID, 32'h0, data, error, ok);
+            if (ok && !error) begin
+                if (data !== {24'h425452, 8'(R)}) begin
+                    fail($sformatf("ID reads %h", data));
+                end
+                return;
+            end
+        end
+        fail("core never answered after reset");
+    endtask
+
+    // Poll STATUS; the clamps must not show open sooner than 16 cycles after released_ns
+    task automatic wait_clamps_open(input realtime released_ns = -1.0);
+        logic [31:0] data;
+        for (int i = 0; i < 100; i++) begin
+            apb_read(STATUS, data);
+            if (data[1] === 1'b1) begin
+                if (released_ns >= 0.0 && $realtime - released_ns < 16.0 * period_ns) begin
+                    fail($sformatf("clamps open %0.2f ns after the release", $realtime - released_ns));
+                end
+                return;
+            end
+        end
+        fail("clamps never opened");
+    endtask
+
+    task automatic power_up();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        bt_power_good = 1'b1;
+        test_mode = 1'b0;
+        wait_cycles(12);
+        @(negedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b1;
+        runs_started = 0;
+        wait_core_up();
+        monitors_on = 1'b1;
+        wait_clamps_open();
+    endtask
+
+    function automatic void arm_interface(input logic [31:0] base);
+        seed_base = base;
+        runs_started = 0;
+        last_pass = -1;
+    endfunction
+
+    task automatic start_sequence(input int runs, input logic sof_enable, input logic [31:0] base);
+        arm_interface(base);
+        apb_write(SEED, base);
+        apb_write(CTRL, {16'h0, 8'(runs), 7'h0, sof_enable});
+        apb_write(IRQ_STATUS, 32'h7);
+        apb_write(IRQ_ENABLE, 32'h7);
+        irq_seen = 1'b0;
+        apb_write(CMD, 32'h1);
+    endtask
+
+    // Wait for the sequence and any allocation to finish, then return STATUS
+    task automatic wait_sequence(input int limit_us, output logic [31:0] status);
+        realtime deadline = $realtime + limit_us * 1000.0;
+        do begin
+            apb_read(STATUS, status);
+            if ($realtime > deadline) begin
+                fail($sformatf("sequence still busy, STATUS %h", status));
+                return;
+            end
+        end while (status[0] !== 1'b0 || status[8] !== 1'b0);
+    endtask
+
+    task automatic check_result(input logic [31:0] status, input int result, input string what);
+        if (status[6:4] !== 3'(result)) begin
+            fail($sformatf("%s: result %0d, expected %0d (STATUS %h)", what, status[6:4], result, status));
+        end
+    endtask
+
+    task automatic check_irq_status(input logic [2:0] expected, input string what);
+        logic [31:0] data;
+        apb_read(IRQ_STATUS, data);
+        if (data[2:0] !== expected) begin
+            fail($sformatf("%s: IRQ_STATUS %b, expected %b", what, data[2:0], expected));
+        end
+        if (irq !== (|expected)) begin
+            fail($sformatf("%s: irq %b with IRQ_STATUS %b and all enabled", what, irq, expected));
+        end
+    endtask
+
+    // Repair map at the pins and in the registers
+    task automatic check_repair_map(input int slot, input string what);
+        logic [31:0] data;
+        logic [7:0] unrepairable_expected;
+
+        if (rmap_valid !== 8'hFF) begin
+            fail($sformatf("%s: rmap_valid %h", what, rmap_valid));
+        end
+        for (int g = 0; g < 8; g++) begin
+            unrepairable_expected[g] = case_rmap[slot][g][46];
+            if (rmap[47*g +: 47] !== case_rmap[slot][g]) begin
+                fail($sformatf("%s (%s): group %0d repair word %h, expected %h", what, case_name[slot], g,
+                               rmap[47*g +: 47], case_rmap[slot][g]));
+            end
+            apb_read(RMAP_BASE + 12'(8*g), data);
+            if (data !== case_rmap[slot][g][31:0]) begin
+                fail($sformatf("%s: RMAP_LO_%0d %h, expected %h", what, g, data, case_rmap[slot][g][31:0]));
+            end
+            apb_read(RMAP_BASE + 12'(8*g + 4), data);
+            if (data !== {1'b1, 16'h0, case_rmap[slot][g][46:32]}) begin
+                fail($sformatf("%s: RMAP_HI_%0d %h, expected %h", what, g, data,
+                               {1'b1, 16'h0, case_rmap[slot][g][46:32]}));
+            end
+        end
+        expect_register(UNREPAIRABLE, {24'h0, unrepairable_expected}, what);
+    endtask
+
+    // Indirect read of one map row
+    task automatic read_map_row(input int map, input int group, input int row, output logic [33:0] flags);
+        logic [31:0] low;
+        logic [31:0] high;
+        apb_write(MAP_READ, {21'h0, 3'(group), 1'(map), 7'(row)});
+        for (int i = 0; i < 200; i++) begin
+            apb_read(MAP_DATA_HI, high);
+            if (high[31] === 1'b1) begin
+                apb_read(MAP_DATA_LO, low);
+                flags = {high[1:0], low};
+                return;
+            end
+        end
+        fail($sformatf("map read of group %0d row %0d never completed", group, row));
+        flags = 'x;
+    endtask
+
+    task automatic check_map_rows(input int slot, input int map, input int count);
+        logic [33:0] flags;
+        int group;
+        int row;
+        int checked = 0;
+
+        // Failing rows first, then any rows
+        for (int i = 0; i < 768 && checked < count / 2; i += 37) begin
+            if (case_map[slot][i] != 0) begin
+                group = i / 96;
+                row = i % 96;
+                read_map_row(map, group, row, flags);
+                if (flags !== case_map[slot][i]) begin
+                    fail($sformatf("%s map %0d group %0d row %0d reads %h, expected %h", case_name[slot], map,
+                                   group, row, flags, case_map[slot][i]));
+                end
+                checked++;
+            end
+        end
+        while (checked < count) begin
+            group = $urandom_range(0, 7);
+            row = $urandom_range(0, 95);
+            read_map_row(map, group, row, flags);
+            if (flags !== case_map[slot][group*96 + row]) begin
+                fail($sformatf("%s map %0d group %0d row %0d reads %h, expected %h", case_name[slot], map,
+                               group, row, flags, case_map[slot][group*96 + row]));
+            end
+            checked++;
+        end
+    endtask
+
+    function automatic void plan(input int first, input int second = -1);
+        case_plan[0] = first;
+        plan_length = 1;
+        if (second >= 0) begin
+            for (int i = 0; i < 16; i++) begin
+                case_plan[i] = (i % 2 == 0) ? first : second;
+            end
+            plan_length = 16;
+        end
+    endfunction
+
+    // One whole sequence of one case, checked at the end
+    task automatic run_case(input int slot, input int runs, input int map_rows, input string what);
+        logic [31:0] status;
+        plan(slot);
+        start_sequence(runs, 1'b0, $urandom);
+        wait_sequence(200, status);
+        check_result(status, RESULT_OK, what);
+        if (runs_started != ((runs == 0) ? 1 : runs)) begin
+            fail($sformatf("%s: %0d runs started, expected %0d", what, runs_started, runs));
+        end
+        check_irq_status(3'b101, what);
+        check_repair_map(slot, what);
+        if (map_rows > 0) begin
+            check_map_rows(slot, status[9], map_rows);
+        end
+    endtask
+
+    // Wait until the interface sees a given pass of the current run issued
+    task automatic wait_pass(input int pass, input int extra_cycles);
+        for (int i = 0; i < 5000; i++) begin
+            if (last_pass == pass && runs_started > 0) begin
+                wait_cycles(extra_cycles);
+                return;
+            end
+            @(negedge clk);
+        end
+        fail($sformatf("pass %0d never issued", pass));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------------
+
+    // Back-to-back runs of sparse repairable cases, one dense map for the power window
+    task automatic test_workload();
+        logic [31:0] status;
+        longint interval;
+        longint worst = 0;
+        longint alloc_end;
+        longint flush_start;
+        logic window_found = 1'b0;
+        realtime flush_start_ns;
+        realtime alloc_end_ns;
+        int runs = 5;
+
+        load_case(0, "single");
+        load_case(1, "last_row");
+        load_case(2, "dense");
+        case_plan[0] = 0;
+        case_plan[1] = 1;
+        case_plan[2] = 2;
+        case_plan[3] = 0;
+        case_plan[4] = 1;
+        plan_length = runs;
+        gap_percent = 0;
+        delay_max = 0;
+        rmap_log.delete();
+        rmap_log_cycle.delete();
+        rmap_log_ns.delete();
+        pass_last_word_ns.delete();
+        run_first_capture.delete();
+        pass_last_word.delete();
+        start_sequence(runs, 1'b0, 32'h1234_5678);
+        wait_sequence(200, status);
+        check_result(status, RESULT_OK, "workload");
+        check_irq_status(3'b101, "workload");
+        check_repair_map(1, "workload");
+
+        if (run_first_capture.size() != runs) begin
+            fail($sformatf("%0d runs captured, expected %0d", run_first_capture.size(), runs));
+        end else begin
+            for (int i = 1; i < runs; i++) begin
+                interval = run_first_capture[i] - run_first_capture[i-1];
+                $display("run %0d to %0d: %0d cycles", i - 1, i, interval);
+                if (interval > worst) begin
+                    worst = interval;
+                end
+            end
+            $display("FIGURE run_cycles %0d", worst);
+            if (worst > PASSES * (64 + R)) begin
+                fail($sformatf("run interval %0d cycles, limit %0d", worst, PASSES * (64 + R)));
+            end
+        end
+        $display("FIGURE rows_per_pass %0d", R);
+
+        // Maps differ from run to run, so every allocation shows at the pins
+        if (rmap_log.size() != runs) begin
+            fail($sformatf("%0d repair map updates, expected %0d", rmap_log.size(), runs));
+        end
+        for (int i = 0; i < rmap_log.size() && i < runs; i++) begin
+            if (rmap_log[i] !== case_rmap_word(case_plan[i])) begin
+                fail($sformatf("repair map update %0d does not match run %0d (%s)", i, i, case_name[case_plan[i]]));
+            end
+        end
+
+        // Power window: the first flush of a run while the map of the run before is allocated.
+        // The tile flush follows the 64th word by three cycles.
+        for (int i = 1; i < runs && !window_found && i < rmap_log_cycle.size(); i++) begin
+            alloc_end = rmap_log_cycle[i - 1];
+            flush_start = pass_last_word[i * PASSES] + 3;
+            $display("run %0d: first flush at cycle %0d, allocation of run %0d ends at cycle %0d", i,
+                     flush_start, i - 1, alloc_end);
+            if (alloc_end > flush_start + 4) begin
+                flush_start_ns = pass_last_word_ns[i * PASSES] + 3 * period_ns;
+                alloc_end_ns = rmap_log_ns[i - 1];
+                if (alloc_end > flush_start + R) begin
+                    alloc_end_ns = flush_start_ns + R * period_ns;
+                end
+                $display("FIGURE flush_alloc_start_ns %0.3f", flush_start_ns);
+                $display("FIGURE flush_alloc_end_ns %0.3f", alloc_end_ns);
+                window_found = 1'b1;
+            end
+        end
+        if (!window_found) begin
+            fail("no flush overlapped an allocation");
+        end
+        check_map_rows(1, status[9], 6);
+    endtask
+
+    task automatic test_maps(input string names [$]);
+        foreach (names[i]) begin
+            load_case(0, names[i]);
+            gap_percent = (i % 3 == 1) ? 20 : 0;
+            delay_max = i % 4;
+            run_case(0, 1, 6, names[i]);
+        end
+    endtask
+
+    task automatic test_dense();
+        logic [31:0] status;
+        load_case(0, "dense");
+        load_case(1, "clean");
+        gap_percent = 0;
+        run_case(0, 4, 4, "dense back to back");
+        run_case(1, 1, 0, "clean between");
+        gap_percent = 10;
+        run_case(0, 1, 8, "dense single run");
+    endtask
+
+    task automatic test_sof();
+        logic [31:0] status;
+        longint latency;
+
+        load_case(0, "single");
+        load_case(1, "o1");
+        load_case(2, "clean");
+
+        // Enabled but nothing fails
+        plan(2);
+        start_sequence(2, 1'b1, 32'h0bad_cafe);
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, "sof clean");
+        if (sof_rise_cycle >= 0) begin
+            fail("sof rose on a clean run");
+        end
+        run_case(0, 1, 0, "sof before");
+
+        // Failing run with stop-on-fail
+        first_fail_cycle = -1;
+        sof_rise_cycle = -1;
+        plan(1);
+        start_sequence(1, 1'b1, 32'h7777_0001);
+        wait_sequence(100, status);
+        check_result(status, RESULT_SOF, "sof");
+        check_irq_status(3'b010, "sof");
+        check_repair_map(0, "sof leaves the repair map");
+        if (first_fail_cycle < 0 || sof_rise_cycle < 0) begin
+            fail("no failing word or no sof");
+        end else begin
+            latency = sof_rise_cycle - first_fail_cycle;
+            $display("FIGURE sof_latency_cycles %0d", latency);
+            if (latency > 9) begin
+                fail($sformatf("sof %0d cycles after the failing word, limit 9", latency));
+            end
+        end
+        if (sof !== 1'b1) begin
+            fail("sof fell before the next run");
+        end
+
+        // Next run clears sof and works
+        plan(2);
+        sof_rise_cycle = -1;
+        start_sequence(1, 1'b1, 32'h0000_0000);
+        wait_cycles(4);
+        if (sof !== 1'b0) begin
+            fail("sof still high after the next run started");
+        end
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, "after sof");
+        check_repair_map(2, "after sof");
+    endtask
+
+    // Low pulse on power-good while a run is in pass 0
+    task automatic power_pulse_in_run(input int slot, input real low_ns, input string what);
+        logic [31:0] status;
+        realtime raised;
+        plan(slot);
+        start_sequence(1, 1'b0, $urandom);
+        wait_pass(0, 20);
+        @(posedge clk);
+        #(period_ns * 0.2);
+        bt_power_good = 1'b0;
+        #(low_ns);
+        bt_power_good = 1'b1;
+        raised = $realtime;
+        quiet_interface();
+        wait_sequence(100, status);
+        check_result(status, RESULT_POWER, what);
+        check_irq_status(3'b010, what);
+        if (status[1] === 1'b1 && test_mode === 1'b0 && $realtime - raised < 16.0 * period_ns) begin
+            fail($sformatf("%s: clamps open %0.2f ns after power-good rose", what, $realtime - raised));
+        end
+        wait_clamps_open();
+    endtask
+
+    task automatic test_power();
+        logic [31:0] status;
+
+        load_case(0, "single");
+        load_case(1, "o1");
+
+        // Start with the tiles off
+        bt_power_good = 1'b0;
+        wait_cycles(20);
+        apb_read(STATUS, status);
+        if (status[2:1] !== 2'b00) begin
+            fail($sformatf("tiles off: STATUS %h shows clamps open or power good", status));
+        end
+        plan(0);
+        start_sequence(1, 1'b0, 32'h1);
+        wait_sequence(50, status);
+        check_result(status, RESULT_POWER, "tiles off");
+        check_irq_status(3'b010, "tiles off");
+        if (runs_started != 0) begin
+            fail("a pass was issued with the tiles off");
+        end
+        if (rmap_valid !== 8'h00) begin
+            fail("repair map published by a run with the tiles off");
+        end
+        bt_power_good = 1'b1;
+        wait_clamps_open();
+        run_case(0, 1, 0, "after power-up");
+
+        // Power-good falls in pass 1
+        plan(1);
+        start_sequence(1, 1'b0, 32'h5555_aaaa);
+        wait_pass(1, 15);
+        bt_power_good = 1'b0;
+        quiet_interface();
+        wait_cycles(30);
+        wait_sequence(50, status);
+        check_result(status, RESULT_POWER, "power drop");
+        check_irq_status(3'b010, "power drop");
+        check_repair_map(0, "power drop leaves the repair map");
+        bt_power_good = 1'b1;
+        wait_clamps_open();
+
+        // Short pulses, then the next run must work
+        power_pulse_in_run(1, period_ns * 0.3, "sub-cycle pulse");
+        run_case(1, 1, 2, "after sub-cycle pulse");
+        power_pulse_in_run(0, period_ns * 2.0, "two-cycle pulse");
+        run_case(0, 1, 2, "after two-cycle pulse");
+
+        // Test mode skips the wait, but the clamps still close
+        test_mode = 1'b1;
+        wait_cycles(4);
+        power_pulse_in_run(1, period_ns * 0.3, "test mode sub-cycle pulse");
+        apb_read(STATUS, status);
+        run_case(1, 1, 0, "test mode after sub-cycle pulse");
+        @(posedge clk);
+        #(period_ns * 0.2);
+        bt_power_good = 1'b0;
+        #(period_ns * 2.0);
+        bt_power_good = 1'b1;
+        apb_read(STATUS, status);
+        if (status[2:1] !== 2'b11) begin
+            fail($sformatf("test mode: clamps not open at once after a pulse, STATUS %h", status));
+        end
+        power_pulse_in_run(0, period_ns * 2.0, "test mode two-cycle pulse");
+        run_case(0, 1, 0, "test mode after two-cycle pulse");
+        test_mode = 1'b0;
+    endtask
+
+    // Clean state after a core reset
+    task automatic check_core_reset_state(input string what);
+        logic [31:0] status;
+        if (rmap_valid !== 8'h00 || rmap !== '0) begin
+            fail($sformatf("%s: repair map not cleared", what));
+        end
+        expect_register(CTRL, 32'h0, what);
+        expect_register(SEED, 32'h0, what);
+        expect_register(TIMEOUT, 32'h400, what);
+        expect_register(MAP_HOLD, 32'h0, what);
+        expect_register(IRQ_STATUS, 32'h0, what);
+        expect_register(IRQ_ENABLE, 32'h0, what);
+        expect_register(UNREPAIRABLE, 32'h0, what);
+        expect_register(RMAP_BASE + 12'h4, 32'h0, what);
+        apb_read(STATUS, status);
+        if (status[0] !== 1'b0 || status[6:4] !== 3'd0 || status[8] !== 1'b0 || status[10] !== 1'b0) begin
+            fail($sformatf("%s: STATUS %h after core reset", what, status));
+        end
+        if (irq !== 1'b0) begin
+            fail($sformatf("%s: irq after core reset", what));
+        end
+    endtask
+
+    task automatic core_reset(input int cycles);
+        @(negedge clk);
+        rst_n = 1'b0;
+        wait_cycles(cycles);
+        rst_n = 1'b1;
+        runs_started = 0;
+    endtask
+
+    task automatic apb_reset(input int cycles);
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (cycles) @(negedge pclk);
+        presetn = 1'b1;
+    endtask
+
+    // A write to SEED with a reset landing in a given core cycle of it
+    task automatic reset_in_transfer(input int kind, input int offset);
+        logic [31:0] data;
+        logic [31:0] value = {$urandom} | 32'h1;
+        logic [31:0] previous;
+        logic error;
+        logic ok;
+
+        apb_read(SEED, previous);
+        fork
+            apb_transfer(1'b1, SEED, value, data, error, ok);
+            begin
+                @(posedge psel);
+                #(offset * period_ns / 3.0);
+                if (kind == 0 || kind == 2) begin
+                    rst_n = 1'b0;
+                end
+                if (kind == 1 || kind == 2) begin
+                    presetn = 1'b0;
+                end
+                if (kind == 0) begin
+                    wait_cycles(4);
+                end else begin
+                    repeat (4) @(negedge pclk);
+                end
+                rst_n = 1'b1;
+                presetn = 1'b1;
+            end
+        join
+        if (kind == 0 && !ok) begin
+            fail($sformatf("core reset at offset %0d: the transfer did not complete", offset));
+        end
+        wait_core_up();
+        apb_read(SEED, data);
+        if (kind != 1 && data !== 32'h0) begin
+            fail($sformatf("reset kind %0d at offset %0d: SEED %h after core reset", kind, offset, data));
+        end
+        if (kind == 1 && data !== previous && data !== value) begin
+            fail($sformatf("APB reset at offset %0d: SEED %h, neither %h nor %h", offset, data, previous, value));
+        end
+        apb_write(SEED, ~value);
+        expect_register(SEED, ~value, "after reset in transfer");
+    endtask
+
+    task automatic test_resets();
+        realtime released;
+        logic [31:0] status;
+        logic [31:0] data;
+        logic error;
+        logic ok;
+
+        load_case(0, "single");
+        load_case(1, "o1");
+        run_case(0, 1, 0, "before resets");
+
+        // Core reset alone in mid-run, then an access in the first APB cycle after it
+        plan(1);
+        start_sequence(1, 1'b0, 32'h4242_4242);
+        wait_pass(1, 10);
+        irq_seen = 1'b0;
+        core_reset(4);
+        released = $realtime;
+        quiet_interface();
+        apb_transfer(1'b1, SEED, 32'hdead_beef, data, error, ok);
+        if (!ok || !error) begin
+            fail("access right after the core reset did not end with pslverr");
+        end
+        wait_core_up();
+        wait_clamps_open(released);
+        check_core_reset_state("core reset in a run");
+        if (irq_seen) begin
+            fail("irq after a core reset in a run");
+        end
+        run_case(1, 1, 2, "after core reset");
+
+        // Accesses while the core is held in reset
+        @(negedge clk);
+        rst_n = 1'b0;
+        for (int i = 0; i < 3; i++) begin
+            apb_transfer(1'b1, CTRL, 32'h0000_0301, data, error, ok);
+            if (!ok || !error) begin
+                fail("write during core reset without pslverr");
+            end
+            apb_transfer(1'b0, ID, 32'h0, data, error, ok);
+            if (!ok || !error) begin
+                fail("read during core reset without pslverr");
+            end
+        end
+        rst_n = 1'b1;
+        runs_started = 0;
+        wait_core_up();
+        check_core_reset_state("accesses during core reset");
+        wait_clamps_open();
+
+        // APB reset alone in mid-access while a run goes on
+        run_case(0, 1, 0, "before APB reset");
+        apb_write(SEED, 32'h1111_2222);
+        plan(1);
+        start_sequence(1, 1'b0, 32'h3333_4444);
+        fork
+            apb_transfer(1'b1, SEED, 32'h5555_6666, data, error, ok);
+            begin
+                @(posedge penable);
+                apb_reset(4);
+            end
+        join
+        apb_transfer(1'b0, SEED, 32'h0, data, error, ok);
+        if (!ok || error || (data !== 32'h3333_4444 && data !== 32'h5555_6666)) begin
+            fail($sformatf("access right after the APB reset: ok %b pslverr %b SEED %h", ok, error, data));
+        end
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, "run across an APB reset");
+        check_repair_map(1, "run across an APB reset");
+
+        // Minimum lengths, alone and together, from random points
+        for (int i = 0; i < 6; i++) begin
+            plan(i % 2);
+            start_sequence(2, 1'b0, $urandom);
+            wait_cycles($urandom_range(0, 600));
+            case (i % 3)
+                0: core_reset(4);
+                1: apb_reset(4);
+                default: begin
+                    fork
+                        core_reset(4);
+                        begin
+                            #($urandom_range(0, 3000) * 0.001);
+                            apb_reset(4);
+                        end
+                    join
+                end
+            endcase
+            if (i % 3 != 1) begin
+                quiet_interface();
+            end
+            wait_core_up();
+            if (i % 3 == 1) begin
+                wait_sequence(100, status);
+                check_result(status, RESULT_OK, "APB reset from a random point");
+                check_repair_map(i % 2, "APB reset from a random point");
+            end else begin
+                check_core_reset_state("minimum reset from a random point");
+                wait_clamps_open();
+                run_case(i % 2, 1, 0, "after minimum reset");
+            end
+        end
+
+        // A reset in every core cycle of one transfer
+        for (int kind = 0; kind < 3; kind++) begin
+            for (int offset = 0; offset < 3 * 40; offset += 2) begin
+                reset_in_transfer(kind, offset + (kind % 2));
+            end
+        end
+        wait_clamps_open();
+        run_case(1, 1, 0, "after reset sweep");
+    endtask
+
+    task automatic test_hold();
+        logic [31:0] status;
+        logic [33:0] flags;
+        int rows_read = 0;
+
+        load_case(0, "single");
+        load_case(1, "o1");
+        run_case(0, 2, 0, "fill both maps");
+
+        // Hold map 1, which now holds the first case
+        apb_write(MAP_HOLD, 32'h2);
+        plan(1);
+        start_sequence(4, 1'b0, 32'h9999_0000);
+        wait_cycles(800);
+        apb_read(STATUS, status);
+        if (status[0] !== 1'b1 || status[10] !== 1'b1) begin
+            fail($sformatf("run not waiting on the held map, STATUS %h", status));
+        end
+        if (runs_started != 1) begin
+            fail($sformatf("%0d runs started against a held map, expected 1", runs_started));
+        end
+        for (int g = 0; g < 8; g += 3) begin
+            for (int row = 0; row < 96; row++) begin
+                read_map_row(1, g, row, flags);
+                rows_read++;
+                if (flags !== case_map[0][g*96 + row]) begin
+                    fail($sformatf("held map group %0d row %0d reads %h, expected %h", g, row, flags,
+                                   case_map[0][g*96 + row]));
+                end
+            end
+        end
+        if (runs_started != 1) begin
+            fail("a run wrote the held map");
+        end
+        apb_read(STATUS, status);
+        if (status[10] !== 1'b1) begin
+            fail("waiting cleared while the map is held");
+        end
+        $display("%0d held rows read while runs waited", rows_read);
+        apb_write(MAP_HOLD, 32'h0);
+        wait_sequence(200, status);
+        check_result(status, RESULT_OK, "after release");
+        if (runs_started != 4) begin
+            fail($sformatf("%0d runs after release, expected 4", runs_started));
+        end
+        check_repair_map(1, "after release");
+        check_map_rows(1, 1, 4);
+        check_map_rows(1, 0, 4);
+    endtask
+
+    task automatic test_apb();
+        logic [31:0] data;
+        logic [31:0] status;
+        logic error;
+        logic ok;
+        logic [11:0] unmapped [6] = '{12'h034, 12'h038, 12'h03C, 12'h080, 12'h400, 12'hFFC};
+        longint event_cycle;
+        int cleared_before = 0;
+        int cleared_after = 0;
+
+        // Reset values
+        expect_register(ID, {24'h425452, 8'(R)}, "reset value");
+        expect_register(CTRL, 32'h0, "reset value");
+        expect_register(CMD, 32'h0, "reset value");
+        expect_register(STATUS, 32'h6, "reset value");
+        expect_register(IRQ_STATUS, 32'h0, "reset value");
+        expect_register(IRQ_ENABLE, 32'h0, "reset value");
+        expect_register(SEED, 32'h0, "reset value");
+        expect_register(TIMEOUT, 32'h400, "reset value");
+        expect_register(MAP_HOLD, 32'h0, "reset value");
+        expect_register(MAP_READ, 32'h0, "reset value");
+        expect_register(MAP_DATA_LO, 32'h0, "reset value");
+        expect_register(MAP_DATA_HI, 32'h0, "reset value");
+        expect_register(UNREPAIRABLE, 32'h0, "reset value");
+        for (int g = 0; g < 16; g++) begin
+            expect_register(RMAP_BASE + 12'(4*g), 32'h0, "reset value");
+        end
+
+        // Read and write, byte lanes ignored
+        apb_write(CTRL, 32'hFFFF_FFFF);
+        expect_register(CTRL, 32'h0000_FF01, "write");
+        apb_write(CTRL | 12'h3, 32'h0000_0300);
+        expect_register(CTRL | 12'h1, 32'h0000_0300, "paddr[1:0] ignored");
+        apb_write(SEED, 32'hA5C3_0F96);
+        expect_register(SEED, 32'hA5C3_0F96, "write");
+        apb_write(TIMEOUT, 32'hFFFF_1234);
+        expect_register(TIMEOUT, 32'h0000_1234, "write");
+        apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+        expect_register(IRQ_ENABLE, 32'h7, "write");
+        apb_write(MAP_HOLD, 32'hFFFF_FFFF);
+        expect_register(MAP_HOLD, 32'h3, "write");
+        apb_write(MAP_HOLD, 32'h0);
+        apb_write(IRQ_ENABLE, 32'h0);
+        apb_write(TIMEOUT, 32'h400);
+
+        // Read-only registers ignore writes without error
+        apb_write(ID, 32'h0);
+        apb_write(STATUS, 32'hFFFF_FFFF);
+        apb_write(UNREPAIRABLE, 32'hFF);
+        apb_write(RMAP_BASE, 32'hFFFF_FFFF);
+        apb_write(RMAP_BASE + 12'h3C, 32'hFFFF_FFFF);
+        apb_write(MAP_DATA_LO, 32'hFFFF_FFFF);
+        expect_register(ID, {24'h425452, 8'(R)}, "read-only");
+        expect_register(STATUS, 32'h6, "read-only");
+        expect_register(RMAP_BASE, 32'h0, "read-only");
+        expect_register(RMAP_BASE + 12'h3C, 32'h0, "read-only");
+        expect_register(MAP_DATA_LO, 32'h0, "read-only");
+
+        // Unmapped addresses
+        foreach (unmapped[i]) begin
+            apb_transfer(1'b1, unmapped[i], 32'hFFFF_FFFF, data, error, ok);
+            if (!ok || !error) begin
+                fail($sformatf("write to unmapped %h without pslverr", unmapped[i]));
+            end
+            apb_transfer(1'b0, unmapped[i], 32'h0, data, error, ok);
+            if (!ok || !error) begin
+                fail($sformatf("read of unmapped %h without pslverr", unmapped[i]));
+            end
+        end
+        expect_register(CTRL, 32'h0000_0300, "after unmapped writes");
+        expect_register(SEED, 32'hA5C3_0F96, "after unmapped writes");
+
+        // W1C and the interrupt enable
+        load_case(0, "single");
+        load_case(1, "last_row");
+        plan(0);
+        arm_interface(32'hA5C3_0F96);
+        apb_write(CTRL, 32'h0);
+        apb_write(IRQ_ENABLE, 32'h0);
+        apb_write(CMD, 32'h1);
+        wait_sequence(100, status);
+        if (irq !== 1'b0) begin
+            fail("irq with every source disabled");
+        end
+        expect_register(IRQ_STATUS, 32'h5, "run without enables");
+        apb_write(IRQ_ENABLE, 32'h2);
+        wait_cycles(4);
+        if (irq !== 1'b0) begin
+            fail("irq from a disabled source");
+        end
+        apb_write(IRQ_ENABLE, 32'h4);
+        wait_cycles(4);
+        if (irq !== 1'b1) begin
+            fail("no irq with alloc_done enabled");
+        end
+        apb_write(IRQ_STATUS, 32'h4);
+        expect_register(IRQ_STATUS, 32'h1, "W1C of alloc_done");
+        wait_cycles(4);
+        if (irq !== 1'b0) begin
+            fail("irq after its status bit was cleared");
+        end
+        apb_write(IRQ_STATUS, 32'h0);
+        expect_register(IRQ_STATUS, 32'h1, "W1C of nothing");
+        apb_write(IRQ_STATUS, 32'h1);
+        expect_register(IRQ_STATUS, 32'h0, "W1C of run_done");
+        arm_interface(32'hA5C3_0F96);
+        apb_write(CMD, 32'h1);
+        apb_write(CMD, 32'h1);
+        wait_sequence(100, status);
+        if (runs_started != 1) begin
+            fail($sformatf("start during a sequence was not ignored: %0d runs", runs_started));
+        end
+
+        // A second MAP_READ replaces the first
+        apb_write(MAP_READ, {21'h0, 3'd1, 1'(status[9]), 7'd92});
+        apb_write(MAP_READ, {21'h0, 3'd1, 1'(status[9]), 7'd17});
+        expect_register(MAP_READ, {21'h0, 3'd1, 1'(status[9]), 7'd17}, "MAP_READ");
+        for (int i = 0; i < 50; i++) begin
+            apb_read(MAP_DATA_HI, data);
+            if (data[31] === 1'b1) begin
+                break;
+            end
+        end
+        expect_register(MAP_DATA_LO, case_map[0][96 + 17][31:0], "replaced map read");
+        expect_register(MAP_DATA_HI, {1'b1, 29'h0, case_map[0][96 + 17][33:32]}, "replaced map read");
+
+        // Clear alloc_done around the cycle it is set; the event must show
+        plan(1);
+        start_sequence(1, 1'b0, 32'h600d_f00d);
+        wait_sequence(100, status);
+        event_cycle = rmap_log_cycle[rmap_log_cycle.size() - 1] - last_issue_cycle;
+        apb_write(IRQ_ENABLE, 32'h4);
+        for (int offset = -30; offset <= 30; offset += 2) begin
+            plan(offset % 4 == 0 ? 0 : 1);
+            apb_write(IRQ_STATUS, 32'h7);
+            wait_cycles(4);
+            irq_seen = 1'b0;
+            arm_interface(32'h600d_f00d);
+            apb_write(CMD, 32'h1);
+            wait_pass(PASSES - 1, 0);
+            wait_cycles(int'(event_cycle) + offset - 20);
+            #(($urandom_range(0, 999)) * 0.001 * period_ns);
+            apb_write(IRQ_STATUS, 32'h4);
+            wait_sequence(100, status);
+            wait_cycles(4);
+            if (!irq_seen) begin
+                fail($sformatf("alloc_done lost against its W1C at offset %0d", offset));
+            end
+            apb_read(IRQ_STATUS, data);
+            if (data[2]) begin
+                cleared_before++;
+            end else begin
+                cleared_after++;
+            end
+        end
+        $display("W1C of alloc_done: %0d before the event, %0d after it", cleared_before, cleared_after);
+        if (cleared_before == 0 || cleared_after == 0) begin
+            fail("the W1C sweep did not straddle the alloc_done event");
+        end
+    endtask
+
+    task automatic test_timeout();
+        logic [31:0] status;
+        longint issued;
+        longint ended;
+
+        load_case(0, "single");
+        load_case(1, "o1");
+        run_case(0, 1, 0, "before timeout");
+        apb_write(TIMEOUT, 32'd300);
+
+        for (int i = 0; i < 2; i++) begin
+            if (i == 0) begin
+                mute_group = 3;
+            end else begin
+                short_group = 5;
+            end
+            plan(1);
+            start_sequence(1, 1'b0, 32'h0101_0101);
+            wait_pass(0, 0);
+            issued = last_issue_cycle;
+            while (irq !== 1'b1 && cycle < issued + 2000) begin
+                @(negedge clk);
+            end
+            ended = cycle;
+            $display("timeout after %0d cycles", ended - issued);
+            if (ended - issued < 300 || ended - issued > 320) begin
+                fail($sformatf("run ended %0d cycles after the pass issue, TIMEOUT 300", ended - issued));
+            end
+            wait_sequence(50, status);
+            check_result(status, RESULT_TIMEOUT, i == 0 ? "group silent" : "group short");
+            check_irq_status(3'b010, "timeout");
+            check_repair_map(0, "timeout leaves the repair map");
+            if (runs_started != 1 || passes_issued == 0) begin
+                fail("timed-out run went on");
+            end
+            mute_group = -1;
+            short_group = -1;
+        end
+        run_case(1, 1, 2, "after timeouts");
+    endtask
+
+    task automatic test_restart();
+        logic [31:0] status;
+
+        load_case(0, "single");
+        load_case(1, "o1");
+        run_case(0, 1, 0, "before restart");
+        plan(1);
+        start_sequence(1, 1'b0, 32'hcafe_0000);
+        wait_pass(1, 30);
+        bt_power_good = 1'b0;
+        wait_cycles(3);
+        bt_power_good = 1'b1;
+        wait_sequence(50, status);
+        check_result(status, RESULT_POWER, "power drop in pass 1");
+        check_repair_map(0, "power drop in pass 1");
+        wait_clamps_open();
+        gap_percent = 15;
+        delay_max = 3;
+        run_case(1, 2, 8, "restart after abort");
+    endtask
+
+    task automatic test_last();
+        logic [31:0] status;
+        load_case(0, "last_word");
+        load_case(1, "last_row");
+        plan(0, 1);
+        gap_percent = 0;
+        rmap_log.delete();
+        start_sequence(3, 1'b0, 32'h0f0f_f0f0);
+        wait_sequence(200, status);
+        check_result(status, RESULT_OK, "last");
+        check_repair_map(0, "last");
+        if (rmap_log.size() != 3) begin
+            fail($sformatf("%0d repair map updates, expected 3", rmap_log.size()));
+        end
+        for (int i = 0; i < rmap_log.size() && i < 3; i++) begin
+            if (rmap_log[i] !== case_rmap_word(case_plan[i])) begin
+                fail($sformatf("repair map of run %0d does not match %s", i, case_name[case_plan[i]]));
+            end
+        end
+        check_map_rows(0, 0, 8);
+        check_map_rows(1, 1, 8);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------------
+
+    initial begin
+        string test_name = "workload";
+        int seed_value = 1;
+
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed_value));
+        void'($urandom(seed_value));
+        for (int g = 0; g < 8; g++) begin
+            active[g] = 1'b0;
+        end
+        plan(0);
+        load_case(0, "clean");
+
+        power_up();
+
+        case (test_name)
+            "workload": test_workload();
+            "maps":     test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b"});
+            "random":   test_maps('{"unrepairable", "random_1", "random_2", "random_3", "random_4"});
+            "dense":    test_dense();
+            "sof":      test_sof();
+            "power":    test_power();
+            "resets":   test_resets();
+            "hold":     test_hold();
+            "apb":      test_apb();
+            "timeout":  test_timeout();
+            "restart":  test_restart();
+            "last":     test_last();
+            default:    fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        #2ms;
+        $display("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_256x34.v  Kit SRAM model with plain writes
+// ============================================================================
+
+module fakeram7_256x34 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [33:0] wd_in,
+    output reg  [33:0] rd_out
+);
+
+    reg [33:0] mem [0:255];
+
+    // A write replaces the whole word. The kit model ORs into the old word,
+    // which would leave stale fails of an earlier run in the map.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= mem[addr_in];
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end
+        end else begin
+            rd_out <= {34{1'bx}};
+        end
+    end
+
+endmodule
