@@ -6,6 +6,6 @@
 `define BTR_CONFIG_VH
 
 // Rows of a group compared in one pass (16, 24, 32 or 48)
-`define BTR_ROWS_PER_PASS 32
+`define BTR_ROWS_PER_PASS 48
 
 `endif
