@@ -1,0 +1,18 @@
+# ============================================================================
+# Makefile  Build of the Weka-BTR engine
+# ============================================================================
+
+ROOT      := $(CURDIR)
+BUILD     := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all
+all: tile-place
+
+include flow/common/asap7.mk
+include tools/tools.mk
+include flow/tile/tile.mk
+-include flow/top/top.mk
+
+.PHONY: FORCE
+FORCE:

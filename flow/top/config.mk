@@ -1,0 +1,73 @@
+# ============================================================================
+# config.mk  Layout settings of btr_top for the stock flow
+# ============================================================================
+
+export DESIGN_NAME     = btr_top
+export DESIGN_NICKNAME = btr_top
+export PLATFORM        = asap7
+
+TOP_FLOW := $(ROOT)/flow/top
+COMMON   := $(ROOT)/flow/common
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+export VERILOG_FILES = $(TOP_NETLIST)
+export SDC_FILE      = $(TOP_FLOW_SDC)
+export FLOW_SDC      = $(TOP_FLOW_SDC)
+
+# Tiles and SRAMs are placed from their abstracts
+export ADDITIONAL_LEFS = $(TOP_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT   = RVT LVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_SLOW_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The floorplan script sets the die from the tile abstract, so the
+# utilization here only seeds the stock floorplan step.
+export CORE_UTILIZATION   = 5
+export CORE_ASPECT_RATIO  = 1
+export CORE_MARGIN        = 0
+export FOOTPRINT_TCL      = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.27
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/capture_hold.tcl
+export SCAN_CHAINS           = 4
+export SCAN_CHAIN_LIMIT      = 1600
+export CAPTURE_HOLD_MARGIN   = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+export NUM_CORES           = 4
+export SKIP_REPORT_METRICS = 0
