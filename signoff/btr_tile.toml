@@ -17,3 +17,33 @@ sdc  = ["constraints/btr_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/btr_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile
+# ----------------------------------------------------------------------------
+# Capture inputs keep 240 ps outside the top and up to 100 ps in it, so the
+# tile has the rest of the cycle from its pins to the capture register.
+[[timing.port]]
+name     = "cap_*"
+modes    = ["func"]
+input_ns = [0.0, 0.340]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 4.0
+
+# Every other input reaches its first flop within 250 ps, and every output
+# leaves its flop within 150 ps.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.41667]
+output_ns = [0.0, 0.51667]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0

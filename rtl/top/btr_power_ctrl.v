@@ -5,6 +5,7 @@
 module btr_power_ctrl (
     input  wire clk,
     input  wire srst,
+    input  wire core_reset_sync,
     input  wire bt_power_good,
     input  wire test_mode,
     output wire power_good,
@@ -54,14 +55,18 @@ module btr_power_ctrl (
 
     // Clamp enable
     // Cleared without a clock by a low power-good, so a pulse shorter than a
-    // cycle still closes the clamps and restarts the sequence.
+    // cycle still closes the clamps and restarts the sequence. Its core reset
+    // term comes from the reset synchronizer, which is no scan flop, so the
+    // clamps hold still while the chains shift in test mode.
+    wire clamp_closed = !pg_sync | core_reset_sync | (!wait_done & !test_mode);
+
     reg open_q;
 
     always @(posedge clk or negedge bt_power_good) begin
         if (!bt_power_good) begin
             open_q <= 1'b0;
         end else begin
-            open_q <= !tile_in_reset;
+            open_q <= !clamp_closed;
         end
     end
 

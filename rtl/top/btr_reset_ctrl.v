@@ -7,6 +7,7 @@ module btr_reset_ctrl (
     input  wire       rst_n,
     input  wire       pclk,
     input  wire       presetn,
+    output wire       core_reset_sync,
     output wire       srst_core,
     output wire [7:0] srst_group,
     output wire       srst_apb,
@@ -46,6 +47,7 @@ module btr_reset_ctrl (
         end
     end
 
+    assign core_reset_sync = core_release;
     assign srst_core  = core_stage2;
     assign srst_group = group_stage2;
     assign core_ready = core_ready_q;

@@ -50,20 +50,22 @@ module btr_top #(
     // Resets and power
     // ------------------------------------------------------------------------
 
+    wire       core_reset_sync;
     wire       srst_core;
     wire [7:0] srst_group;
     wire       srst_apb;
     wire       core_ready;
 
     btr_reset_ctrl u_reset (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .pclk       (pclk),
-        .presetn    (presetn),
-        .srst_core  (srst_core),
-        .srst_group (srst_group),
-        .srst_apb   (srst_apb),
-        .core_ready (core_ready)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .pclk            (pclk),
+        .presetn         (presetn),
+        .core_reset_sync (core_reset_sync),
+        .srst_core       (srst_core),
+        .srst_group      (srst_group),
+        .srst_apb        (srst_apb),
+        .core_ready      (core_ready)
     );
 
     wire power_good;
@@ -73,6 +75,7 @@ module btr_top #(
     btr_power_ctrl u_power (
         .clk              (clk),
         .srst             (srst_core),
+        .core_reset_sync  (core_reset_sync),
         .bt_power_good    (bt_power_good),
         .test_mode        (test_mode),
         .power_good       (power_good),
