@@ -22,12 +22,14 @@ module btr_compare #(
 
     reg  [WIDTH-1:0]         flags;
     reg  [ROWS_PER_PASS-1:0] row_any;
+    wire [WIDTH-1:0]         difference;
     wire [WIDTH-1:0]         mismatch;
-    wire [ROWS_PER_PASS-1:0] row_mismatch;
+    wire [ROWS_PER_PASS-1:0] row_difference;
     wire                     flags_clk;
 
     // Mismatch
-    assign mismatch   = (capture_data ^ expected) & {WIDTH{capture_valid}};
+    assign difference = capture_data ^ expected;
+    assign mismatch   = difference & {WIDTH{capture_valid}};
     assign pass_flags = flags | mismatch;
 
     // Sticky flags
@@ -49,10 +51,11 @@ module btr_compare #(
     end
 
     // Row partials
+    // The valid bit is applied after the row OR to keep it off the long path.
     genvar row;
     generate
         for (row = 0; row < ROWS_PER_PASS; row = row + 1) begin : g_row
-            assign row_mismatch[row] = |mismatch[row*34 +: 34];
+            assign row_difference[row] = |difference[row*34 +: 34];
         end
     endgenerate
 
@@ -62,7 +65,7 @@ module btr_compare #(
             row_any  <= {ROWS_PER_PASS{1'b0}};
             any_fail <= 1'b0;
         end else begin
-            row_any  <= row_mismatch;
+            row_any  <= row_difference & {ROWS_PER_PASS{capture_valid}};
             any_fail <= |row_any;
         end
     end

@@ -16,10 +16,10 @@ module btr_pattern_gen #(
     output wire [ROWS_PER_PASS*34-1:0] expected
 );
 
-    reg  [30:0] state;
-    reg         toggle_mode;
+    localparam integer BAND_ROWS = 8;
+    localparam integer BANDS     = (ROWS_PER_PASS + BAND_ROWS - 1) / BAND_ROWS;
+
     wire [30:0] start_state;
-    wire [30:0] next_state;
     wire        pattern_clk;
 
     // Clock gate
@@ -30,31 +30,41 @@ module btr_pattern_gen #(
         .gated_clk   (pattern_clk)
     );
 
-    // State update
-    // In toggle mode the state holds the start word inverted on odd words, so
-    // the expected bits are plain taps of the state in both modes.
     assign start_state = (seed[30:0] == 31'd0) ? 31'd1 : seed[30:0];
-    assign next_state  = toggle_mode ? ~state : {state[29:0], state[30] ^ state[27]};
 
-    always @(posedge pattern_clk) begin
-        if (srst) begin
-            state       <= 31'd0;
-            toggle_mode <= 1'b0;
-        end else if (seed_load) begin
-            state       <= start_state;
-            toggle_mode <= seed[31];
-        end else if (advance) begin
-            state       <= next_state;
-        end
-    end
-
-    // Expected bits
+    // State copies
+    // Each band of eight rows has its own copy of the state, so a state bit
+    // drives about nine compare gates near its rows instead of the whole tile.
+    // In toggle mode a copy holds the start word inverted on odd words, so the
+    // expected bits are plain taps of the state in both modes.
+    genvar band;
     genvar row;
     genvar column;
     generate
-        for (row = 0; row < ROWS_PER_PASS; row = row + 1) begin : g_row
-            for (column = 0; column < 34; column = column + 1) begin : g_column
-                assign expected[row*34 + column] = state[(7*row + column) % 31];
+        for (band = 0; band < BANDS; band = band + 1) begin : g_band
+            reg  [30:0] state;
+            reg         toggle_mode;
+            wire [30:0] next_state;
+
+            assign next_state = toggle_mode ? ~state : {state[29:0], state[30] ^ state[27]};
+
+            always @(posedge pattern_clk) begin
+                if (srst) begin
+                    state       <= 31'd0;
+                    toggle_mode <= 1'b0;
+                end else if (seed_load) begin
+                    state       <= start_state;
+                    toggle_mode <= seed[31];
+                end else if (advance) begin
+                    state       <= next_state;
+                end
+            end
+
+            // Expected bits
+            for (row = band*BAND_ROWS; row < (band + 1)*BAND_ROWS && row < ROWS_PER_PASS; row = row + 1) begin : g_row
+                for (column = 0; column < 34; column = column + 1) begin : g_column
+                    assign expected[row*34 + column] = state[(7*row + column) % 31];
+                end
             end
         end
     endgenerate

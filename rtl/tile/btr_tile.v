@@ -103,7 +103,6 @@ module btr_tile #(
         .srst          (tile_rst),
         .seed_load     (seed_load),
         .pass_last     (pass_last),
-        .capture_valid (capture_valid),
         .capture_last  (capture_last),
         .commit        (commit),
         .flags_clear   (flags_clear),

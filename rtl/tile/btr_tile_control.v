@@ -11,7 +11,6 @@ module btr_tile_control #(
     input  wire srst,
     input  wire seed_load,
     input  wire pass_last,
-    input  wire capture_valid,
     input  wire capture_last,
     output wire commit,
     output wire flags_clear,
@@ -34,8 +33,9 @@ module btr_tile_control #(
 
     // Pass state
     // Flags are cleared one cycle after seed_load, because the word then in the
-    // capture register still finishes the old pass.
-    assign commit      = capture_valid & capture_last;
+    // capture register still finishes the old pass. The capture register sets
+    // capture_last only with capture_valid, so it alone marks the last word.
+    assign commit      = capture_last;
     assign flags_clear = pass_start | commit;
 
     always @(posedge clk) begin
