@@ -13,6 +13,7 @@ include flow/common/asap7.mk
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include ci.mk
 
 .PHONY: FORCE
 FORCE:

@@ -31,12 +31,14 @@ driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 4.0
 
 # Every other input reaches its first flop within 250 ps, and every output
-# leaves its flop within 150 ps.
+# leaves its flop within 200 ps. The output share was raised from 150 ps
+# because the scan flop's inverted output needs an inverter and a port
+# buffer; the top's clamp and register take the rest of the cycle.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.41667]
-output_ns = [0.0, 0.51667]
+output_ns = [0.0, 0.46667]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
