@@ -10,14 +10,14 @@ module btr_column_count (
     input  wire         active,
     input  wire         row_included,
     input  wire         update,
-    input  wire [33:0]  head_row,
+    input  wire [31:0]  head_row,
     output reg          col_valid,
-    output reg  [203:0] col_count
+    output reg  [191:0] col_count
 );
 
-    reg  [203:0] total;
-    wire [203:0] next_total;
-    wire [33:0]  increment;
+    reg  [191:0] total;
+    wire [191:0] next_total;
+    wire [31:0]  increment;
     wire         count_clk;
 
     // Clock gate
@@ -28,21 +28,21 @@ module btr_column_count (
         .gated_clk   (count_clk)
     );
 
-    // Counters
-    assign increment = head_row & {34{active & row_included}};
+    // Regular column counters
+    assign increment = head_row & {32{active & row_included}};
 
     genvar column;
     generate
-        for (column = 0; column < 34; column = column + 1) begin : g_column
+        for (column = 0; column < 32; column = column + 1) begin : g_column
             assign next_total[6*column +: 6] = total[6*column +: 6] + {5'd0, increment[column]};
         end
     endgenerate
 
     always @(posedge count_clk) begin
         if (srst) begin
-            total <= 204'd0;
+            total <= 192'd0;
         end else if (clear) begin
-            total <= 204'd0;
+            total <= 192'd0;
         end else begin
             total <= next_total;
         end
@@ -51,7 +51,7 @@ module btr_column_count (
     // Count bus
     always @(posedge count_clk) begin
         if (srst) begin
-            col_count <= 204'd0;
+            col_count <= 192'd0;
         end else if (update) begin
             col_count <= total;
         end

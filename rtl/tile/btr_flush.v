@@ -14,7 +14,7 @@ module btr_flush #(
     input  wire [ROWS_PER_PASS*34-1:0] pass_flags,
     input  wire                        shift,
     input  wire                        staged,
-    output wire [33:0]                 head_row,
+    output wire [31:0]                 head_row,
     output reg  [33:0]                 flush_row,
     output reg  [5:0]                  flush_count
 );
@@ -22,6 +22,7 @@ module btr_flush #(
     localparam integer WIDTH = ROWS_PER_PASS * 34;
 
     reg  [WIDTH-1:0] buffer;
+    wire [33:0]      front_row;
     reg  [33:0]      stage_row;
     reg  [15:0]      stage_counts;
     wire [15:0]      byte_counts;
@@ -39,7 +40,8 @@ module btr_flush #(
     // Flush buffer
     // Zeros shift in behind the rows, so the buffer is empty once a flush ends
     // and needs no hold path while the clock gate is shut.
-    assign head_row = buffer[33:0];
+    assign front_row = buffer[33:0];
+    assign head_row  = front_row[31:0];
 
     always @(posedge flush_clk) begin
         if (srst) begin
@@ -75,7 +77,7 @@ module btr_flush #(
             stage_row    <= 34'd0;
             stage_counts <= 16'd0;
         end else if (shift) begin
-            stage_row    <= head_row;
+            stage_row    <= front_row;
             stage_counts <= byte_counts;
         end
     end

@@ -19,18 +19,34 @@ module btr_pattern_gen #(
     localparam integer BAND_ROWS = 8;
     localparam integer BANDS     = (ROWS_PER_PASS + BAND_ROWS - 1) / BAND_ROWS;
 
+    reg  [31:0] seed_q;
+    reg         seed_load_q;
     wire [30:0] start_state;
     wire        pattern_clk;
+
+    // Seed register
+    // The seed pins feed only these flops, and the state copies load from them
+    // a cycle later. The first word of a pass is compared two cycles after
+    // seed_load, so it still meets the new state.
+    always @(posedge clk) begin
+        if (srst) begin
+            seed_q      <= 32'd0;
+            seed_load_q <= 1'b0;
+        end else begin
+            seed_q      <= seed;
+            seed_load_q <= seed_load;
+        end
+    end
+
+    assign start_state = (seed_q[30:0] == 31'd0) ? 31'd1 : seed_q[30:0];
 
     // Clock gate
     btr_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (srst | seed_load | advance),
+        .enable      (srst | seed_load_q | advance),
         .test_enable (test_enable),
         .gated_clk   (pattern_clk)
     );
-
-    assign start_state = (seed[30:0] == 31'd0) ? 31'd1 : seed[30:0];
 
     // State copies
     // Each band of eight rows has its own copy of the state, so a state bit
@@ -52,9 +68,9 @@ module btr_pattern_gen #(
                 if (srst) begin
                     state       <= 31'd0;
                     toggle_mode <= 1'b0;
-                end else if (seed_load) begin
+                end else if (seed_load_q) begin
                     state       <= start_state;
-                    toggle_mode <= seed[31];
+                    toggle_mode <= seed_q[31];
                 end else if (advance) begin
                     state       <= next_state;
                 end

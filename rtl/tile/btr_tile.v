@@ -30,7 +30,7 @@ module btr_tile #(
     output wire [33:0]                 flush_row,
     output wire [5:0]                  flush_count,
     output wire                        col_valid,
-    output wire [34*6-1:0]             col_count
+    output wire [32*6-1:0]             col_count
 );
 
     localparam integer WIDTH = ROWS_PER_PASS * 34;
@@ -47,18 +47,37 @@ module btr_tile #(
     wire             row_included;
     wire             row_staged;
     wire             counts_ready;
-    wire [33:0]      head_row;
+    wire [31:0]      head_row;
+    reg              capture_reset;
+    reg              pattern_reset;
+    reg              compare_reset;
+    reg              control_reset;
+    reg              flush_reset;
+    reg              count_reset;
 
     // Scan chains are stitched in layout
     assign scan_out    = 4'd0;
     assign test_enable = scan_en | test_mode;
+
+    // Local resets
+    // tile_rst is registered once per unit, so the pin has six loads and each
+    // reset tree and clock gate enable starts at a flop. The tile therefore
+    // enters and leaves reset one cycle after the pin.
+    always @(posedge clk) begin
+        capture_reset <= tile_rst;
+        pattern_reset <= tile_rst;
+        compare_reset <= tile_rst;
+        control_reset <= tile_rst;
+        flush_reset   <= tile_rst;
+        count_reset   <= tile_rst;
+    end
 
     // Capture
     btr_capture #(
         .ROWS_PER_PASS (ROWS_PER_PASS)
     ) u_capture (
         .clk           (clk),
-        .srst          (tile_rst),
+        .srst          (capture_reset),
         .cap_data      (cap_data),
         .cap_valid     (cap_valid),
         .seed_load     (seed_load),
@@ -72,7 +91,7 @@ module btr_tile #(
         .ROWS_PER_PASS (ROWS_PER_PASS)
     ) u_pattern_gen (
         .clk         (clk),
-        .srst        (tile_rst),
+        .srst        (pattern_reset),
         .test_enable (test_enable),
         .seed        (seed),
         .seed_load   (seed_load),
@@ -85,7 +104,7 @@ module btr_tile #(
         .ROWS_PER_PASS (ROWS_PER_PASS)
     ) u_compare (
         .clk           (clk),
-        .srst          (tile_rst),
+        .srst          (compare_reset),
         .test_enable   (test_enable),
         .capture_data  (capture_data),
         .capture_valid (capture_valid),
@@ -100,7 +119,7 @@ module btr_tile #(
         .ROWS_PER_PASS (ROWS_PER_PASS)
     ) u_control (
         .clk           (clk),
-        .srst          (tile_rst),
+        .srst          (control_reset),
         .seed_load     (seed_load),
         .pass_last     (pass_last),
         .capture_last  (capture_last),
@@ -119,7 +138,7 @@ module btr_tile #(
         .ROWS_PER_PASS (ROWS_PER_PASS)
     ) u_flush (
         .clk         (clk),
-        .srst        (tile_rst),
+        .srst        (flush_reset),
         .test_enable (test_enable),
         .load        (commit),
         .pass_flags  (pass_flags),
@@ -133,7 +152,7 @@ module btr_tile #(
     // Column counts
     btr_column_count u_column_count (
         .clk          (clk),
-        .srst         (tile_rst),
+        .srst         (count_reset),
         .test_enable  (test_enable),
         .clear        (commit),
         .active       (flush_active),

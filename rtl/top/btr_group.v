@@ -21,9 +21,7 @@ module btr_group #(
     input  wire [33:0]   flush_row,
     input  wire [5:0]    flush_count,
     input  wire          col_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [203:0]  col_count,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [191:0]  col_count,
     output wire          run_flushed,
 
     input  wire          alloc_start,
@@ -75,7 +73,6 @@ module btr_group #(
     // col_count has no register here. The tile holds the bus from col_valid
     // until the col_valid of its next pass, at least 64 cycles later, so the
     // held value is added one cycle after col_valid, beside col_valid_q.
-    // Column counts of the spare columns are not used.
 
     // ------------------------------------------------------------------------
     // Run statistics
@@ -104,7 +101,7 @@ module btr_group #(
         .flush_row       (flush_row_q),
         .flush_must      (flush_must_q),
         .col_valid       (col_valid_q),
-        .col_count       (col_count[191:0]),
+        .col_count       (col_count),
         .flush_address   (flush_address),
         .run_flushed     (run_flushed),
         .run_flushed_map (run_flushed_map),

@@ -42,7 +42,7 @@ module btr_top #(
 );
 
     localparam integer GROUP_BITS  = ROWS_PER_PASS * 34;
-    localparam integer CLAMP_WIDTH = 4 + 204 + 1 + 6 + 34 + 1 + 1 + 1;
+    localparam integer CLAMP_WIDTH = 4 + 192 + 1 + 6 + 34 + 1 + 1 + 1;
 
     wire clock_gate_test = scan_en | test_mode;
 
@@ -94,7 +94,7 @@ module btr_top #(
     wire [8*34-1:0]  tile_flush_row;
     wire [8*6-1:0]   tile_flush_count;
     wire [7:0]       tile_col_valid;
-    wire [8*204-1:0] tile_col_count;
+    wire [8*192-1:0] tile_col_count;
     wire [8*4-1:0]   tile_scan_out;
 
     // Clamped tile outputs
@@ -104,7 +104,7 @@ module btr_top #(
     wire [8*34-1:0]  clamped_flush_row;
     wire [8*6-1:0]   clamped_flush_count;
     wire [7:0]       clamped_col_valid;
-    wire [8*204-1:0] clamped_col_count;
+    wire [8*192-1:0] clamped_col_count;
     wire [8*4-1:0]   clamped_scan_out;
 
     // Tile inputs and port registers
@@ -329,7 +329,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*0 +: 34]),
         .flush_count (tile_flush_count[6*0 +: 6]),
         .col_valid   (tile_col_valid[0]),
-        .col_count   (tile_col_count[204*0 +: 204])
+        .col_count   (tile_col_count[192*0 +: 192])
     );
 
     btr_clamp #(
@@ -337,7 +337,7 @@ module btr_top #(
     ) u_clamp_g0 (
         .open      (clamp_open[0]),
         .from_tile ({tile_scan_out[4*0 +: 4],
-                     tile_col_count[204*0 +: 204],
+                     tile_col_count[192*0 +: 192],
                      tile_col_valid[0],
                      tile_flush_count[6*0 +: 6],
                      tile_flush_row[34*0 +: 34],
@@ -345,7 +345,7 @@ module btr_top #(
                      tile_pass_done[0],
                      tile_any_fail[0]}),
         .to_top    ({clamped_scan_out[4*0 +: 4],
-                     clamped_col_count[204*0 +: 204],
+                     clamped_col_count[192*0 +: 192],
                      clamped_col_valid[0],
                      clamped_flush_count[6*0 +: 6],
                      clamped_flush_row[34*0 +: 34],
@@ -398,7 +398,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*0 +: 34]),
         .flush_count  (clamped_flush_count[6*0 +: 6]),
         .col_valid    (clamped_col_valid[0]),
-        .col_count    (clamped_col_count[204*0 +: 204]),
+        .col_count    (clamped_col_count[192*0 +: 192]),
         .run_flushed  (run_flushed[0]),
         .alloc_start  (group_alloc_start[0]),
         .alloc_busy   (alloc_busy[0]),
@@ -432,7 +432,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*1 +: 34]),
         .flush_count (tile_flush_count[6*1 +: 6]),
         .col_valid   (tile_col_valid[1]),
-        .col_count   (tile_col_count[204*1 +: 204])
+        .col_count   (tile_col_count[192*1 +: 192])
     );
 
     btr_clamp #(
@@ -440,7 +440,7 @@ module btr_top #(
     ) u_clamp_g1 (
         .open      (clamp_open[1]),
         .from_tile ({tile_scan_out[4*1 +: 4],
-                     tile_col_count[204*1 +: 204],
+                     tile_col_count[192*1 +: 192],
                      tile_col_valid[1],
                      tile_flush_count[6*1 +: 6],
                      tile_flush_row[34*1 +: 34],
@@ -448,7 +448,7 @@ module btr_top #(
                      tile_pass_done[1],
                      tile_any_fail[1]}),
         .to_top    ({clamped_scan_out[4*1 +: 4],
-                     clamped_col_count[204*1 +: 204],
+                     clamped_col_count[192*1 +: 192],
                      clamped_col_valid[1],
                      clamped_flush_count[6*1 +: 6],
                      clamped_flush_row[34*1 +: 34],
@@ -501,7 +501,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*1 +: 34]),
         .flush_count  (clamped_flush_count[6*1 +: 6]),
         .col_valid    (clamped_col_valid[1]),
-        .col_count    (clamped_col_count[204*1 +: 204]),
+        .col_count    (clamped_col_count[192*1 +: 192]),
         .run_flushed  (run_flushed[1]),
         .alloc_start  (group_alloc_start[1]),
         .alloc_busy   (alloc_busy[1]),
@@ -535,7 +535,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*2 +: 34]),
         .flush_count (tile_flush_count[6*2 +: 6]),
         .col_valid   (tile_col_valid[2]),
-        .col_count   (tile_col_count[204*2 +: 204])
+        .col_count   (tile_col_count[192*2 +: 192])
     );
 
     btr_clamp #(
@@ -543,7 +543,7 @@ module btr_top #(
     ) u_clamp_g2 (
         .open      (clamp_open[2]),
         .from_tile ({tile_scan_out[4*2 +: 4],
-                     tile_col_count[204*2 +: 204],
+                     tile_col_count[192*2 +: 192],
                      tile_col_valid[2],
                      tile_flush_count[6*2 +: 6],
                      tile_flush_row[34*2 +: 34],
@@ -551,7 +551,7 @@ module btr_top #(
                      tile_pass_done[2],
                      tile_any_fail[2]}),
         .to_top    ({clamped_scan_out[4*2 +: 4],
-                     clamped_col_count[204*2 +: 204],
+                     clamped_col_count[192*2 +: 192],
                      clamped_col_valid[2],
                      clamped_flush_count[6*2 +: 6],
                      clamped_flush_row[34*2 +: 34],
@@ -604,7 +604,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*2 +: 34]),
         .flush_count  (clamped_flush_count[6*2 +: 6]),
         .col_valid    (clamped_col_valid[2]),
-        .col_count    (clamped_col_count[204*2 +: 204]),
+        .col_count    (clamped_col_count[192*2 +: 192]),
         .run_flushed  (run_flushed[2]),
         .alloc_start  (group_alloc_start[2]),
         .alloc_busy   (alloc_busy[2]),
@@ -638,7 +638,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*3 +: 34]),
         .flush_count (tile_flush_count[6*3 +: 6]),
         .col_valid   (tile_col_valid[3]),
-        .col_count   (tile_col_count[204*3 +: 204])
+        .col_count   (tile_col_count[192*3 +: 192])
     );
 
     btr_clamp #(
@@ -646,7 +646,7 @@ module btr_top #(
     ) u_clamp_g3 (
         .open      (clamp_open[3]),
         .from_tile ({tile_scan_out[4*3 +: 4],
-                     tile_col_count[204*3 +: 204],
+                     tile_col_count[192*3 +: 192],
                      tile_col_valid[3],
                      tile_flush_count[6*3 +: 6],
                      tile_flush_row[34*3 +: 34],
@@ -654,7 +654,7 @@ module btr_top #(
                      tile_pass_done[3],
                      tile_any_fail[3]}),
         .to_top    ({clamped_scan_out[4*3 +: 4],
-                     clamped_col_count[204*3 +: 204],
+                     clamped_col_count[192*3 +: 192],
                      clamped_col_valid[3],
                      clamped_flush_count[6*3 +: 6],
                      clamped_flush_row[34*3 +: 34],
@@ -707,7 +707,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*3 +: 34]),
         .flush_count  (clamped_flush_count[6*3 +: 6]),
         .col_valid    (clamped_col_valid[3]),
-        .col_count    (clamped_col_count[204*3 +: 204]),
+        .col_count    (clamped_col_count[192*3 +: 192]),
         .run_flushed  (run_flushed[3]),
         .alloc_start  (group_alloc_start[3]),
         .alloc_busy   (alloc_busy[3]),
@@ -741,7 +741,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*4 +: 34]),
         .flush_count (tile_flush_count[6*4 +: 6]),
         .col_valid   (tile_col_valid[4]),
-        .col_count   (tile_col_count[204*4 +: 204])
+        .col_count   (tile_col_count[192*4 +: 192])
     );
 
     btr_clamp #(
@@ -749,7 +749,7 @@ module btr_top #(
     ) u_clamp_g4 (
         .open      (clamp_open[4]),
         .from_tile ({tile_scan_out[4*4 +: 4],
-                     tile_col_count[204*4 +: 204],
+                     tile_col_count[192*4 +: 192],
                      tile_col_valid[4],
                      tile_flush_count[6*4 +: 6],
                      tile_flush_row[34*4 +: 34],
@@ -757,7 +757,7 @@ module btr_top #(
                      tile_pass_done[4],
                      tile_any_fail[4]}),
         .to_top    ({clamped_scan_out[4*4 +: 4],
-                     clamped_col_count[204*4 +: 204],
+                     clamped_col_count[192*4 +: 192],
                      clamped_col_valid[4],
                      clamped_flush_count[6*4 +: 6],
                      clamped_flush_row[34*4 +: 34],
@@ -810,7 +810,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*4 +: 34]),
         .flush_count  (clamped_flush_count[6*4 +: 6]),
         .col_valid    (clamped_col_valid[4]),
-        .col_count    (clamped_col_count[204*4 +: 204]),
+        .col_count    (clamped_col_count[192*4 +: 192]),
         .run_flushed  (run_flushed[4]),
         .alloc_start  (group_alloc_start[4]),
         .alloc_busy   (alloc_busy[4]),
@@ -844,7 +844,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*5 +: 34]),
         .flush_count (tile_flush_count[6*5 +: 6]),
         .col_valid   (tile_col_valid[5]),
-        .col_count   (tile_col_count[204*5 +: 204])
+        .col_count   (tile_col_count[192*5 +: 192])
     );
 
     btr_clamp #(
@@ -852,7 +852,7 @@ module btr_top #(
     ) u_clamp_g5 (
         .open      (clamp_open[5]),
         .from_tile ({tile_scan_out[4*5 +: 4],
-                     tile_col_count[204*5 +: 204],
+                     tile_col_count[192*5 +: 192],
                      tile_col_valid[5],
                      tile_flush_count[6*5 +: 6],
                      tile_flush_row[34*5 +: 34],
@@ -860,7 +860,7 @@ module btr_top #(
                      tile_pass_done[5],
                      tile_any_fail[5]}),
         .to_top    ({clamped_scan_out[4*5 +: 4],
-                     clamped_col_count[204*5 +: 204],
+                     clamped_col_count[192*5 +: 192],
                      clamped_col_valid[5],
                      clamped_flush_count[6*5 +: 6],
                      clamped_flush_row[34*5 +: 34],
@@ -913,7 +913,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*5 +: 34]),
         .flush_count  (clamped_flush_count[6*5 +: 6]),
         .col_valid    (clamped_col_valid[5]),
-        .col_count    (clamped_col_count[204*5 +: 204]),
+        .col_count    (clamped_col_count[192*5 +: 192]),
         .run_flushed  (run_flushed[5]),
         .alloc_start  (group_alloc_start[5]),
         .alloc_busy   (alloc_busy[5]),
@@ -947,7 +947,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*6 +: 34]),
         .flush_count (tile_flush_count[6*6 +: 6]),
         .col_valid   (tile_col_valid[6]),
-        .col_count   (tile_col_count[204*6 +: 204])
+        .col_count   (tile_col_count[192*6 +: 192])
     );
 
     btr_clamp #(
@@ -955,7 +955,7 @@ module btr_top #(
     ) u_clamp_g6 (
         .open      (clamp_open[6]),
         .from_tile ({tile_scan_out[4*6 +: 4],
-                     tile_col_count[204*6 +: 204],
+                     tile_col_count[192*6 +: 192],
                      tile_col_valid[6],
                      tile_flush_count[6*6 +: 6],
                      tile_flush_row[34*6 +: 34],
@@ -963,7 +963,7 @@ module btr_top #(
                      tile_pass_done[6],
                      tile_any_fail[6]}),
         .to_top    ({clamped_scan_out[4*6 +: 4],
-                     clamped_col_count[204*6 +: 204],
+                     clamped_col_count[192*6 +: 192],
                      clamped_col_valid[6],
                      clamped_flush_count[6*6 +: 6],
                      clamped_flush_row[34*6 +: 34],
@@ -1016,7 +1016,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*6 +: 34]),
         .flush_count  (clamped_flush_count[6*6 +: 6]),
         .col_valid    (clamped_col_valid[6]),
-        .col_count    (clamped_col_count[204*6 +: 204]),
+        .col_count    (clamped_col_count[192*6 +: 192]),
         .run_flushed  (run_flushed[6]),
         .alloc_start  (group_alloc_start[6]),
         .alloc_busy   (alloc_busy[6]),
@@ -1050,7 +1050,7 @@ module btr_top #(
         .flush_row   (tile_flush_row[34*7 +: 34]),
         .flush_count (tile_flush_count[6*7 +: 6]),
         .col_valid   (tile_col_valid[7]),
-        .col_count   (tile_col_count[204*7 +: 204])
+        .col_count   (tile_col_count[192*7 +: 192])
     );
 
     btr_clamp #(
@@ -1058,7 +1058,7 @@ module btr_top #(
     ) u_clamp_g7 (
         .open      (clamp_open[7]),
         .from_tile ({tile_scan_out[4*7 +: 4],
-                     tile_col_count[204*7 +: 204],
+                     tile_col_count[192*7 +: 192],
                      tile_col_valid[7],
                      tile_flush_count[6*7 +: 6],
                      tile_flush_row[34*7 +: 34],
@@ -1066,7 +1066,7 @@ module btr_top #(
                      tile_pass_done[7],
                      tile_any_fail[7]}),
         .to_top    ({clamped_scan_out[4*7 +: 4],
-                     clamped_col_count[204*7 +: 204],
+                     clamped_col_count[192*7 +: 192],
                      clamped_col_valid[7],
                      clamped_flush_count[6*7 +: 6],
                      clamped_flush_row[34*7 +: 34],
@@ -1119,7 +1119,7 @@ module btr_top #(
         .flush_row    (clamped_flush_row[34*7 +: 34]),
         .flush_count  (clamped_flush_count[6*7 +: 6]),
         .col_valid    (clamped_col_valid[7]),
-        .col_count    (clamped_col_count[204*7 +: 204]),
+        .col_count    (clamped_col_count[192*7 +: 192]),
         .run_flushed  (run_flushed[7]),
         .alloc_start  (group_alloc_start[7]),
         .alloc_busy   (alloc_busy[7]),
