@@ -12,137 +12,171 @@ Weka-BTR Design Review
 Weka-BTR Architecture was reviewed before design work, with only the
 requirements and the plan as input. Each finding below is a case worked
 through the plan, with the fix now in the design and the run that covers it.
-The findings are those of Weka-BTR design review, where M1 is listed among
-the smaller points.
+The findings are those of Weka-BTR design review, where M1 is the chain bound
+listed among its smaller points.
 
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| ID  | Failing case                                   | Severity | Fix                                        | Covered by                 |
-+=====+================================================+==========+============================================+============================+
-| O1  | Spare column 33 fails in rows 40 to 44 and     | high     | Spare lines are left out of the            | top bench run maps, model  |
-|     | column 7 in rows 1 to 5. Both totals exceed 4, |          | must-repair rules. Their fails only limit  | self-test                  |
-|     | so two must-repair columns meet one usable     |          | where the spare can be used                |                            |
-|     | spare and the group is called unrepairable,    |          | (specification, section 4.3).              |                            |
-|     | though moving column 7 to column 32 repairs    |          |                                            |                            |
-|     | it.                                            |          |                                            |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| O2  | A central allocator needs 8 x 96 = 768 reads   | medium   | Each group scans its own map into a slot   | top bench runs dense and   |
-|     | against 192 compare cycles at R = 32, so run   |          | list in cycles without a flush write. The  | maps, allocation time in   |
-|     | n + 1 overwrites maps before they are          |          | allocation of run n must end before run    | the specification          |
-|     | allocated and the last run of a sequence gets  |          | n + 2 starts, which waits otherwise        |                            |
-|     | no reads.                                      |          | (specification, section 6).                |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| O3  | The column counts have no path to the top.     | medium   | A registered column count bus on the       | tile bench run compare,    |
-|     | 34 x 6 = 204 bits a pass cannot ride the flush |          | tile's south edge, held through the flush  | top bench run maps, clamp  |
-|     | word in 32 cycles.                             |          | and clamped in the top.                    | and domain script          |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| O4  | The flush has one cycle of slack against the   | medium   | The flags are copied into a flush buffer   | top bench run last, tile   |
-|     | next pass, and a clear at pass start zeroes    |          | and cleared in the same cycle as the 64th  | bench run compare          |
-|     | row 31 before it is read.                      |          | word. Counts and flush work from the       |                            |
-|     |                                                |          | buffer.                                    |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| O5  | Registering every tile input in the top adds   | low      | Capture data and ``cap_valid`` go to the   | top bench run sof, placed  |
-|     | 8,704 flops to the north band and an edge      |          | tile pins without a top register.          | timing of the top          |
-|     | ahead of stop-on-fail.                         |          |                                            |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| L1  | ``bt_power_good`` falls in pass 1, the clamped | high     | A run starts only with the clamps open. A  | top bench run power        |
-|     | outputs read 0, and the allocator removes      |          | run during which they close ends with      |                            |
-|     | every repair of the last good run.             |          | POWER and ``run_error`` and leaves the     |                            |
-|     |                                                |          | repair map unchanged.                      |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| L2  | A low pulse between two clock edges sets the   | high     | The controller works on levels. A low      | top bench runs power and   |
-|     | clamp register, the synchronizer misses it,    |          | ``bt_power_good`` clears the synchronizer  | resets, power-off script   |
-|     | and the clamps reopen with no tile reset. A    |          | asynchronously, the clamps stay closed     |                            |
-|     | core reset alone leaves stale tile state or    |          | while it is low or the core is in reset,   |                            |
-|     | keeps the clamps closed.                       |          | and ``tile_rst`` is asserted during a core |                            |
-|     |                                                |          | reset.                                     |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| L3  | ``test_mode`` opens the clamps with VDD_BT     | medium   | Test mode bypasses only the 16-cycle wait. | power-off script with      |
-|     | off, and X from the tiles enters the top's     |          | A low ``bt_power_good`` closes the clamps  | ``test_mode`` at 1         |
-|     | chains.                                        |          | in every mode.                             |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| L4  | A clock gate closed during a synchronous reset | medium   | Every clock gate is forced open while the  | top bench run resets,      |
-|     | leaves the reduction flops at their power-up   |          | synchronous reset of its domain is         | power-off script           |
-|     | values, and ``sof`` fires with no failing      |          | asserted.                                  |                            |
-|     | word.                                          |          |                                            |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| L5  | Reading a 96-word map over APB takes at least  | medium   | ``MAP_HOLD`` holds a map, and a run that   | top bench run hold         |
-|     | 1.5 us, about 8 runs, so run n + 2 rewrites it |          | would write it waits to start.             |                            |
-|     | after about 14 words.                          |          |                                            |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| B1  | At an even three-way share of M8 and M9, VSS   | medium   | VSS gets the largest strap share, each     | sign-off ir of the top,    |
-|     | reaches up to 2.15% at 1.25 times peak against |          | bump is fed over its pad, and VSS is       | the project's IR script    |
-|     | the top's 1.8%.                                |          | judged with both peaks at once.            |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| B2  | A read from an outer SRAM to a central         | medium   | Read data is registered in each SRAM       | placed and routed timing   |
-|     | allocator takes 240 ps of access and 220 to    |          | wrapper and the scan is local to each      | of the top                 |
-|     | 290 ps of wire, which leaves 15 to 85 ps.      |          | group.                                     |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| B3  | The capture hold fix (about 24 ps, one delay   | low      | The top's share is 100 ps, and the north   | routed hold timing of the  |
-|     | cell a bit, 33 ps at SS, 8,712 cells) does not |          | band counts one delay cell per capture     | top at the fast corner     |
-|     | fit the top's 60 ps share.                     |          | bit.                                       |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| B4  | The tile is sized from synthesized area, but 8 | medium   | The first layout sizes the tile at 72 um,  | utilization script on the  |
-|     | to 24% growth to routing makes a 55 to 65 um   |          | and the height is re-derived from the      | final tile                 |
-|     | tile read 67 to 77%.                           |          | placed area.                               |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| M1  | Tile chains reach about 1,500 flops at R = 48. | low      | The bound is 1,600 flops a chain.          | floorplan and scan script, |
-|     |                                                |          |                                            | scan shift simulation      |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Test or run                  |
++=====+==============================================+==========+============================================+==============================+
+| O1  | Spare column 33 fails in rows 40 to 44 and   | high     | Spare lines are left out of the            | top bench run maps (case     |
+|     | column 7 in rows 1 to 5. Both totals exceed  |          | must-repair rules. Their fails only limit  | o1), model self-test         |
+|     | 4, so two must-repair columns meet one       |          | where the spare can be used (Weka-BTR      |                              |
+|     | usable spare and the group is called         |          | Specification, section 4.3).               |                              |
+|     | unrepairable, though moving column 7 to      |          |                                            |                              |
+|     | column 32 repairs it.                        |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| O2  | A central allocator needs 8 x 96 = 768 reads | medium   | Each group scans its own map into a slot   | top bench runs workload and  |
+|     | against 192 compare cycles at R = 32, so run |          | list in cycles without a flush write. Run  | dense                        |
+|     | n + 1 overwrites maps before they are        |          | n + 2 waits until the allocation of run n  |                              |
+|     | allocated and the last run of a sequence     |          | is written. A dense map back to back gives |                              |
+|     | gets no reads.                               |          | a run period of 223 cycles against 224     |                              |
+|     |                                              |          | (Weka-BTR Specification, section 6).       |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| O3  | The column counts have no path to the top.   | medium   | A registered column count bus on the       | tile bench run compare, top  |
+|     | 34 x 6 = 204 bits a pass cannot ride the     |          | tile's south edge, held until the next     | bench run maps, power-off    |
+|     | flush word in 32 cycles.                     |          | pass and clamped in the top.               | check                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| O4  | The flush has one cycle of slack against the | medium   | The flags are copied into a flush buffer   | tile bench run edges, top    |
+|     | next pass, and a clear at pass start zeroes  |          | and cleared in the same cycle as the 64th  | bench run last               |
+|     | row 31 before it is read.                    |          | word. Counts and flush work from the       |                              |
+|     |                                              |          | buffer.                                    |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| O5  | Registering every tile input in the top adds | low      | Capture data and ``cap_valid`` go to the   | top bench run sof (7         |
+|     | 8,704 flops to the north band and an edge    |          | tile pins without a top register.          | cycles), top layout runs     |
+|     | ahead of stop-on-fail.                       |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| L1  | ``bt_power_good`` falls in pass 1, the       | high     | A run starts only with the clamps open. A  | top bench runs power and     |
+|     | clamped outputs read 0, and the allocator    |          | run during which they close ends with      | restart                      |
+|     | removes every repair of the last good run.   |          | POWER and ``run_error`` and leaves the     |                              |
+|     |                                              |          | repair map unchanged.                      |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| L2  | A low pulse between two clock edges sets the | high     | The controller works on levels. A low      | top bench runs power and     |
+|     | clamp register, the synchronizer misses it,  |          | ``bt_power_good`` clears the synchronizer  | resets, power-off check      |
+|     | and the clamps reopen with no tile reset. A  |          | and the clamp registers asynchronously,    |                              |
+|     | core reset alone leaves stale tile state or  |          | the clamps stay closed while it is low or  |                              |
+|     | keeps the clamps closed.                     |          | the core is in reset, and ``tile_rst`` is  |                              |
+|     |                                              |          | asserted during a core reset.              |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| L3  | ``test_mode`` opens the clamps with VDD_BT   | medium   | Test mode bypasses only the 16-cycle wait. | top bench run power,         |
+|     | off, and X from the tiles enters the top's   |          | A low ``bt_power_good`` closes the clamps  | power-off check with test    |
+|     | chains.                                      |          | in every mode, and the clamps hold still   | mode, scan shift check       |
+|     |                                              |          | during shift.                              |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| L4  | A clock gate closed during a synchronous     | medium   | Every clock gate is forced open while the  | four-state check, top bench  |
+|     | reset leaves the reduction flops at their    |          | synchronous reset of its domain is         | run resets, power-off check  |
+|     | power-up values, and ``sof`` fires with no   |          | asserted.                                  |                              |
+|     | failing word.                                |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| L5  | Reading a 96-word map over APB takes at      | medium   | ``MAP_HOLD`` holds a map, and a run that   | top bench run hold           |
+|     | least 1.5 us, about 8 runs, so run n + 2     |          | would write it waits to start.             |                              |
+|     | rewrites it after about 14 words.            |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| B1  | At an even three-way share of M8 and M9, VSS | medium   | VSS takes every other bump column and the  | sign-off IR of the routed    |
+|     | reaches up to 2.15% at 1.25 times peak       |          | largest strap share, each bump is fed over | top                          |
+|     | against the top's 1.8%.                      |          | its pad, and VSS is judged with both peaks |                              |
+|     |                                              |          | at once.                                   |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| B2  | A read from an outer SRAM to a central       | medium   | Read data is registered in each SRAM       | top layout runs, sign-off    |
+|     | allocator takes 240 ps of access and 220 to  |          | wrapper and the scan is local to each      | timing of the top            |
+|     | 290 ps of wire, which leaves 15 to 85 ps.    |          | group.                                     |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| B3  | The capture hold fix (about 24 ps, one delay | low      | The top's share is 100 ps, and the north   | top layout runs, sign-off    |
+|     | cell a bit, 33 ps at SS, 8,712 cells) does   |          | band has room for one delay cell per       | hold timing of the top       |
+|     | not fit the top's 60 ps share.               |          | capture bit.                               |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| B4  | The tile is sized from synthesized area, but | medium   | The tile height is derived from the        | tile layout runs, floorplan  |
+|     | 8 to 24% growth to routing makes a 55 to 65  |          | synthesized area with the growth measured  | check of the tile            |
+|     | um tile read 67 to 77%.                      |          | on the routed tile (1.27), giving 55.08 um |                              |
+|     |                                              |          | at R = 48.                                 |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| M1  | Tile chains reach about 1,500 flops at       | low      | The bound is 1,600 flops a chain. The tile | tile layout runs, scan shift |
+|     | R = 48.                                      |          | chains hold at most 1,419.                 | check                        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 
 2 Second review of the plan
 ===========================
 
-A second review of the plan found the cases listed below.
+A second review of the plan worked the four cases below. Each row gives how
+the design handles the case.
 
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| ID  | Failing case                                   | Severity | Fix                                        | Covered by                 |
-+=====+================================================+==========+============================================+============================+
-| S1  | A group that receives fewer than 64 words, or  | high     | A pass ends after 64 valid words in every  | top bench runs timeout and |
-|     | whose words stop, either never ends its pass   |          | tile. A pass timeout ends the run with     | workload                   |
-|     | and hangs the run, or ends it with flags from  |          | TIMEOUT, and an aborted run is not         |                            |
-|     | part of the words and gives a clean map for    |          | allocated.                                 |                            |
-|     | bonds never tested.                            |          |                                            |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| S2  | After an aborted run the next run starts at    | medium   | ``seed_pass`` comes with every seed. A new | top bench run restart      |
-|     | pass 0, and the bond interface cannot tell     |          | ``seed_valid`` drops an unfinished pass in |                            |
-|     | which rows the new seed belongs to.            |          | the tile and at the bond interface.        |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| S3  | Must-repair counts include spare bonds. A row  | medium   | Row counts cover columns 0 to 31 only and  | top bench run maps, model  |
-|     | with 2 regular fails and one at column 32      |          | column totals rows 0 to 91 only.           | self-test                  |
-|     | becomes a must row, and a column with 4        |          |                                            |                            |
-|     | regular fails and one in a spare row a must    |          |                                            |                            |
-|     | column.                                        |          |                                            |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| S4  | One dead row fails at columns 32 and 33 and    | high     | Spare column counts skip must rows, spare  | top bench run maps, model  |
-|     | disables both spare columns. One dead column   |          | row fails in replaced columns are masked,  | self-test                  |
-|     | fails in rows 92 to 95 and disables every      |          | and usability is decided for each search   |                            |
-|     | spare row.                                     |          | configuration.                             |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Test or run                  |
++=====+==============================================+==========+============================================+==============================+
+| S1  | A group that receives fewer than 64 words,   | high     | A pass ends after 64 valid words in every  | top bench runs timeout and   |
+|     | or whose words stop, either never ends its   |          | tile. A pass timeout aborts the run with   | sof                          |
+|     | pass and hangs the run, or ends it with      |          | TIMEOUT, and a rise of ``sof`` aborts it   |                              |
+|     | flags from part of the words and gives a     |          | with SOF, each with ``run_error`` and      |                              |
+|     | clean map for bonds never tested.            |          | ``irq``. An aborted run is not allocated.  |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S2  | After an aborted run the next run starts at  | medium   | ``seed_pass`` comes with every seed. A new | top bench run restart, tile  |
+|     | pass 0, and the bond interface cannot tell   |          | ``seed_valid`` drops an unfinished pass in | bench run compare            |
+|     | which rows the new seed belongs to.          |          | the tile and at the bond interface.        |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S3  | Must-repair counts include spare bonds. A    | medium   | Row counts exclude the spare columns and   | model cases c3, top bench    |
+|     | row with 2 regular fails and one at column   |          | column totals exclude the spare rows.      | run maps, model self-test    |
+|     | 32 becomes a must row, and a column with 4   |          |                                            |                              |
+|     | regular fails and one in a spare row a must  |          |                                            |                              |
+|     | column.                                      |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S4  | One dead row fails at columns 32 and 33 and  | high     | The thresholds are fixed (rows above 2,    | model cases c4 and c4b, top  |
+|     | disables both spare columns. One dead column |          | columns above 4). Spare column counts skip | bench run maps, model        |
+|     | fails in rows 92 to 95 and disables every    |          | must rows, and spare usability is decided  | self-test                    |
+|     | spare row.                                   |          | for each search configuration.             |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 
 3 Later architecture changes
 ============================
 
 The design differs from the plan in the changes below, each made for the
-failing case given.
+failing case given. C8 is a miss that is still open.
 
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| ID  | Failing case                                   | Severity | Fix                                        | Covered by                 |
-+=====+================================================+==========+============================================+============================+
-| C1  | At R = 48 the plan's separate mismatch         | medium   | The mismatches go straight into the sticky | top bench run sof, tile    |
-|     | register adds 1,632 flops a tile and gives     |          | flags and row partials at edge 2,          | bench run compare,         |
-|     | about 1,770 flops a chain against the bound of |          | ``any_fail`` at edge 3 and ``sof`` at edge | floorplan and scan script  |
-|     | 1,600.                                         |          | 7.                                         |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| C2  | Case S1, and a run that goes on after ``sof``  | high     | A pass ends after 64 valid words, with a   | top bench runs timeout,    |
-|     | waits for words that the bond interface has    |          | timeout. SOF, TIMEOUT and POWER abort a    | sof and power              |
-|     | stopped sending.                               |          | run.                                       |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| C3  | Case S2.                                       | medium   | The north output ``seed_pass[2:0]`` is     | top bench run restart      |
-|     |                                                |          | added.                                     |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
-| C4  | Cases S3 and S4.                               | high     | Row counts exclude spare columns, column   | top bench run maps, model  |
-|     |                                                |          | totals exclude spare rows, the thresholds  | self-test                  |
-|     |                                                |          | are fixed (rows above 2, columns above 4), |                            |
-|     |                                                |          | and spare usability is decided per search  |                            |
-|     |                                                |          | configuration.                             |                            |
-+-----+------------------------------------------------+----------+--------------------------------------------+----------------------------+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Test or run                  |
++=====+==============================================+==========+============================================+==============================+
+| C1  | At R = 48 the plan's separate mismatch       | medium   | The mismatches go straight into the sticky | tile bench run compare, top  |
+|     | register adds 1,632 flops a tile and gives   |          | flags and row partials at edge 2,          | bench run sof, tile layout   |
+|     | about 1,827 flops a chain against the bound  |          | ``any_fail`` at edge 3 and ``sof`` at edge | runs                         |
+|     | of 1,600.                                    |          | 7.                                         |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C2  | Case S1, and a run that goes on after        | high     | A pass ends after 64 valid words, with a   | top bench runs timeout, sof  |
+|     | ``sof`` waits for words that the bond        |          | timeout. POWER, SOF and TIMEOUT abort a    | and power                    |
+|     | interface has stopped sending.               |          | run, in that order of priority, followed   |                              |
+|     |                                              |          | by a drain of 127 cycles.                  |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C3  | Case S2.                                     | medium   | The north output ``seed_pass[2:0]`` is     | top bench run restart        |
+|     |                                              |          | added.                                     |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C4  | Cases S3 and S4.                             | high     | Spare lines are kept out of the counts,    | model cases c3, c4 and c4b,  |
+|     |                                              |          | and spare usability is decided for each    | top bench run maps, model    |
+|     |                                              |          | search configuration.                      | self-test                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C5  | With 20 slots and no limit on candidate      | high     | 12 slots, from the bound 12 - 4 x Mc. More | model self-test, top bench   |
+|     | columns the search tries up to 561           |          | than 10 - Mc candidate columns ends the    | runs dense, random and       |
+|     | configurations, one a cycle, so the          |          | job as unrepairable. At most 56 column     | workload                     |
+|     | allocation of one map outlasts the run       |          | sets are tried, both spare column choices  |                              |
+|     | period of 224 cycles at R = 48.              |          | in one cycle.                              |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C6  | The counts of columns 32 and 33 on the       | low      | The count bus carries the 32 regular       | tile bench run compare, top  |
+|     | 204-bit count bus are never used by the      |          | columns (``col_count[191:0]``).            | bench run maps               |
+|     | allocator, yet cost 24 flops, 12 pins and 12 |          |                                            |                              |
+|     | clamps a tile.                               |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C7  | The kit's scan flop has an inverted output   | medium   | The tile's output budget is 200 ps. The    | sign-off timing of the tile, |
+|     | only, so an output flop drives its pin       |          | top keeps the remaining 467 ps for the     | tile layout runs             |
+|     | through an inverter and a port buffer, which |          | clamp and the register in the south band.  |                              |
+|     | does not fit the 150 ps output budget of the |          |                                            |                              |
+|     | tile at SS.                                  |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C8  | The first top placement has 9,740 scan       | medium   | Open. The remedy is at least seven clk     | top layout runs, scan shift  |
+|     | flops, 3,220 a chain in the three clk        |          | chains in the top, which widens            | check                        |
+|     | chains, against the bound of 1,600.          |          | ``scan_in`` and ``scan_out`` and changes   |                              |
+|     |                                              |          | the scan port list.                        |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+
+The runs named above are the top testbench runs (workload, maps, random,
+dense, sof, power, resets, hold, apb, timeout, restart and last), the tile
+testbench runs (workload, compare and edges), the reference model's self-test
+(``python3 model/btr_model.py selftest``) and its cases, the power-off, scan
+shift and four-state checks, and the tile and top layout runs recorded in
+runs/. The check that every tile output reaches a clamp before any other load
+on the routed top has not been written yet.

@@ -10,12 +10,32 @@ Weka-BTR Integration Notes
 =======
 
 Weka-BTR is delivered as the hard block ``btr_top``, one for each quadrant of
-the bond field, so the chip places four. The block is a strip of about 1,070 by
-125 um, with the bond interface along its north edge and a core cluster along
-its south edge. The LEF view gives its final size. Signals are routed on M2 to
-M7 inside the block, and M8 and M9 carry its three rails from bumps at a 50 um
-pitch above the strip. The ports and registers are specified in the interface
-specification.
+the bond field, so the chip places four. The block is a strip of 1,065.96 by
+108.27 um, with the bond interface along its north edge and a core cluster
+along its south edge. It holds eight tiles of 120 x 55.08 um on a pitch of
+131.76 um and eight SRAMs. The LEF view gives the final size. Signals are
+routed on M2 to M7 inside the block, and M8 and M9 carry its three rails from
+bumps at a 50 um pitch above the strip. The ports and registers are specified
+in Weka-BTR Interface.
+
+The build uses 48 rows per pass. The pin counts that follow are listed below.
+
+=========  ===========  ================================================================
+Edge       Signal pins  Ports
+=========  ===========  ================================================================
+north      13,716       ``cap_data`` (13,056), ``cap_valid`` (8), ``seed`` (256),
+                        ``seed_valid`` (8), ``seed_pass`` (3), ``rmap`` (376),
+                        ``rmap_valid`` (8), ``sof``
+south      161          clocks, resets, ``bt_power_good``, APB (81 pins), ``irq``,
+                        ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (72)
+=========  ===========  ================================================================
+
+Each group's capture and seed pins sit straight above the tile pins that they
+feed, in the bond interface's order from west to east, with the group's
+``seed_valid``, ``rmap`` and ``rmap_valid`` east of them on M7. ``sof`` and
+``seed_pass`` leave at the centre of the strip. On the south edge ``clk`` sits
+at the centre, with APB, ``irq`` and ``bt_power_good`` to its west and
+``pclk``, the resets and the test pins to its east.
 
 2 Views
 =======
@@ -38,8 +58,9 @@ UPF          the always-on and tile domains, supply ports, VDD_BT states
 pin order    north pins in the bond interface's order, south pins by interface
 ===========  ====================================================================
 
-The SRAM has a typical Liberty view only, so the timing of its paths in these
-views is an estimate.
+The tile is also delivered on its own (LEF, Liberty for both corners, netlist
+and GDS), because the block's views reference it. The SRAM has a typical
+Liberty view only, so the timing of its paths in these views is an estimate.
 
 3 Power
 =======
@@ -47,12 +68,17 @@ views is an estimate.
 3.1 Rails
 ---------
 
-VDD feeds the always-on top and VDD_BT the tiles. VDD_BT is connected to the
-package regulator's switched rail only and never to VDD. VSS is shared by both
-domains and joined inside the block. Every VDD, VDD_BT and VSS bump above the
-strip is connected, because each rail is fed at its own bumps and the IR
-figures assume all of them. The block's IR figures run from its bumps to its
-cells, and the drop in the package and bumps comes on top of them.
+VDD feeds the always-on top and VDD_BT the tiles. The tile's own supply pins
+are named VDD and VSS, and the block connects the tile's VDD to VDD_BT.
+VDD_BT is connected to the package regulator's switched rail only and never
+to VDD. VSS is shared by both domains and joined inside the block.
+
+The bumps lie on a 50 um grid in whole columns of one rail, in the repeating
+order VSS, VDD_BT, VSS, VDD. The strip has 21 columns of 2 bumps, which gives
+11 VSS columns and 5 each of VDD_BT and VDD. Every bump must be connected,
+because each rail is fed at its own bumps and the IR figures assume all of
+them. The block's IR figures run from its bumps to its cells, and the drop in
+the package and bumps comes on top of them.
 
 No isolation cells are needed at the chip level. Every tile output meets a
 clamp gate in the always-on top, and every output port of the block is driven
@@ -63,17 +89,17 @@ from the always-on domain.
 
 ``bt_power_good`` must be low whenever VDD_BT is not within its operating range.
 A low level closes the clamps asynchronously. The port drives the asynchronous
-set of the eight clamp registers, and each register drives the clamp gates of
-its tile (about 260) through a buffer tree, so the clamps close a few gate
-delays after the port falls, without a clock. That delay is estimated at well
-below 1 ns at the slow corner.
+clear of the central clamp register and of the eight clamp registers beside
+the tiles, and each of those drives the 240 clamp gates of its tile, so the
+clamps close without a clock. The path from the port to the clamp registers
+is constrained to 1 ns at the slow corner.
 
 The tile outputs are taken as valid while VDD_BT is above 90% of its nominal
 value. ``bt_power_good`` must therefore be low at least 10 ns before VDD_BT
-drops below 90%, which leaves more than ten times the closing delay for the
-chip's own detection and wiring. On power-up, ``bt_power_good`` may rise only
-once VDD_BT is above 90% and stable. ``clk`` must then run, since the tiles are
-held in synchronous reset for 16 cycles before the clamps open. Meeting this
+drops below 90%, which leaves the chip's own detection and wiring most of that
+time. On power-up, ``bt_power_good`` may rise only once VDD_BT is above 90% and
+stable. ``clk`` must then run, since the tiles are held in synchronous reset
+and the clamps open 20 cycles after ``bt_power_good`` rises. Meeting this
 timing is the chip's responsibility, through the regulator control and the
 source of ``bt_power_good``. Any low pulse, however short, restarts the power
 sequence and aborts a run in progress.
@@ -91,12 +117,12 @@ Its obligations are listed below:
   flops take at most 270 ps, and those from ``rmap``, ``rmap_valid`` and
   ``sof`` at most 300 ps.
 * The expected words are generated from each seed by the pattern algorithm of
-  the specification, section 3. Each group receives 64 valid words per pass,
-  starting no earlier than the cycle after ``seed_valid``.
+  Weka-BTR Specification, section 3. Each group receives 64 valid words per
+  pass, starting no earlier than the cycle after ``seed_valid``.
 * A new ``seed_valid`` abandons an unfinished pass, and the new pass starts at
   word 0 on the rows that ``seed_pass`` gives.
-* For the stated run period, the words of a pass come without gaps and within
-  the delay that the specification, section 6, allows.
+* For the run period of 224 cycles, the words of a pass come without gaps and
+  the first one reaches the pins within 16 cycles of ``seed_valid``.
 * A repair word is applied only while its ``rmap_valid`` bit is set, row
   replacement first and column replacement second. A group with the
   unrepairable bit set is left to the chip's repair policy.
@@ -107,28 +133,37 @@ the run has then been aborted.
 5 Clocks, resets and scan
 =========================
 
-``clk`` (1.5 GHz) and ``pclk`` (250 MHz, asynchronous to ``clk``) enter at the
-middle of the south edge. ``rst_n`` must stay low for at least 4 ``clk`` cycles
-and ``presetn`` for at least 4 ``pclk`` cycles, with the clock running. Both are
-asserted asynchronously and released through synchronizers in the block, and
-the two may be applied in either order. ``irq`` is a level driven from a
+``clk`` (1.5 GHz) and ``pclk`` (250 MHz, asynchronous to ``clk``) enter on the
+south edge near its middle. ``rst_n`` must stay low for at least 4 ``clk``
+cycles and ``presetn`` for at least 4 ``pclk`` cycles, with the clock running.
+Both are asserted asynchronously and released through synchronizers in the
+block, and the two may be applied in either order. After a core reset the
+clamps open 22 cycles after ``rst_n`` rises. ``irq`` is a level driven from a
 ``clk`` flop, so an interrupt controller on another clock synchronizes it.
 
 The block has 36 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, as listed below.
 
-=======================  =======================================
-Chain                    Content
-=======================  =======================================
-0 to 3                   top chains
-4 + 4g + j               chain j (0 to 3) of tile g (0 to 7)
-=======================  =======================================
+=======================  ==========  =======================================
+Chain                    Clock       Content
+=======================  ==========  =======================================
+0, 1, 2                  ``clk``     top registers of the west, middle and
+                                     east thirds of the strip
+3                        ``pclk``    top registers of the APB side
+4 + 4g + j               ``clk``     chain j (0 to 3) of tile g (0 to 7)
+=======================  ==========  =======================================
 
 Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1. ``test_mode``
 is held at 1 during scan test, which opens every clock gate and skips the
 16-cycle power wait, but a low ``bt_power_good`` still keeps the clamps closed.
-With VDD_BT off, the tile chains read 0 at their outputs. The chain lengths
-are given in the scan report of the routed block.
+With VDD_BT off, the tile chains read 0 at their outputs. The kit's scan flop
+has an inverted output only, so a chain inverts at every stage, and the test
+patterns must allow for it.
+
+The tile chains hold at most 1,419 flops. The top chains 0 to 2 hold about
+3,220 flops each against the bound of 1,600. The remedy adds top chains, so
+the width of ``scan_in`` and ``scan_out`` and the chain numbering above will
+change before hand-off.
 
 6 Sign-off status
 =================

@@ -14,7 +14,7 @@ field of a stacked server processor. It tests the quadrant's 26,112 bond sites
 at assembly and at boot, and computes the repair map that steers failing bonds
 onto spare bonds. The engine is built in ASAP7 for a core clock of 1.5 GHz at
 the slow corner (SS, 0.63 V, 100 C). It follows Weka-BTR Architecture, with
-the changes recorded in the design review table.
+the changes recorded in Weka-BTR Design Review.
 
 1.1 Groups
 ----------
@@ -39,25 +39,28 @@ counts towards a must-repair decision.
 
 A tile compares R rows of its group at a time. R is the parameter
 ``ROWS_PER_PASS`` of both levels and is set once for the build in
-``btr_config.vh``. It divides 96, lies between 16 and 48, and is planned at 32.
-It will be fixed at first synthesis at the value whose tile comes nearest
-34,000 cells. A run has P = 96/R passes. In pass k a tile compares local rows
-r = 0 to R - 1, which are absolute rows a = kR + r, and bit r x 34 + c of its
-capture word holds local row r, column c.
+``btr_config.vh``. The RTL accepts every divisor of 96 from 16 to 48. R was set
+to 48 at first synthesis, because that tile came nearest the planned 34,000
+cells. A run has P = 96/R passes. In pass k a tile compares local rows r = 0
+to R - 1, which are absolute rows a = kR + r, and bit 34r + c of its capture
+word holds local row r, column c.
 
-The figures that follow from R are given below. Scan flops are counted per
-tile and delay cells for the whole strip. The run period is the throughput
-limit of section 6.
+The figures that follow from R are given below. Tile cells are those of first
+synthesis. Scan flops are counted per tile from the RTL, 103R + 538 + 32 x
+ceil(R/8), and the run period is the throughput limit of section 6.
 
-===  ======  ==========  =============  ============  ======================
-R    Passes  Run period  ``cap_data``   Tile scan     North band hold delay
-             (cycles)    bits           flops (est.)  cells
-===  ======  ==========  =============  ============  ======================
-16   6       480         4,352          2,160         4,360
-24   4       352         6,528          2,980         6,536
-32   3       288         8,704          3,800         8,712
-48   2       224         13,056         5,450         13,064
-===  ======  ==========  =============  ============  ======================
+===  ======  ==========  ============  ==========  =========  ==========
+R    Passes  Run period  ``cap_data``  Tile cells  Tile scan  Flops a
+             (cycles)    bits                      flops      tile chain
+===  ======  ==========  ============  ==========  =========  ==========
+16   6       480         4,352         6,967       2,250      563
+24   4       352         6,528         9,040       3,106      777
+32   3       288         8,704         12,136      3,962      991
+48   2       224         13,056        16,180      5,674      1,419
+===  ======  ==========  ============  ==========  =========  ==========
+
+The build uses R = 48. Every figure in this specification that depends on R is
+given at R = 48 unless a formula in R is stated.
 
 1.3 Levels and units
 --------------------
@@ -71,19 +74,25 @@ the repair map and serves the register file. The units are listed below.
 =====  ==========================  ===============================================
 Level  Unit                        Function
 =====  ==========================  ===============================================
-tile   capture register            R x 34 capture flops and the valid flop
-tile   pattern generator           LFSR and word counter, R x 34 expected bits
-                                   a cycle
+tile   capture register            R x 34 capture flops, valid flop and word
+                                   counter
+tile   pattern generator           seed hold register and one LFSR state copy
+                                   for each band of 8 rows
 tile   compare                     XOR, R x 34 sticky fail flags, per-row
-                                   partial OR, any-fail register
-tile   flush                       flush buffer, row popcount, column counts,
-                                   pass state
+                                   partial OR, ``any_fail`` register
+tile   flush                       flush buffer, two-stage row count, pass and
+                                   flush control
+tile   column counts               32 column counters and the count bus
 top    north band                  capture buffers and hold delay cells, seed
-                                   and repair map registers, tile input
-                                   registers, stop-on-fail combine
+                                   and repair map registers, stop-on-fail
+                                   combine
+top    tile ports                  per tile (``u_port_g<g>``): tile input
+                                   registers, clamp register copy, group
+                                   control registers
 top    clamps and power control    one clamp gate per tile output, power-good
                                    synchronizer, tile reset and clamp registers
-top    sequencer                   runs, passes, seeds, pass timeout, results
+top    sequencer                   runs, passes, pass timeout, results,
+                                   allocation hand-off
 top    group store                 per group (``u_group_g<g>``): SRAM wrapper,
                                    run statistics and allocator
 top    repair map                  eight 47-bit repair words and their valid
@@ -92,7 +101,12 @@ top    register file               APB3 slave in ``pclk``, bridge to ``clk``,
                                    register bank
 =====  ==========================  ===============================================
 
-The plan estimates 34,000 cells a tile and about 40,000 in the top at R = 32.
+A tile synthesized to 16,180 cells in the first synthesis and to 21,372 cells
+with the layout libraries and registers kept, far below the planned 34,000.
+The flush buffer shifts its rows out through one row counter and the column
+counts are summed one row a cycle during the flush, where the plan had counted
+R row popcounts and 34 column popcount trees.
+
 SRAMs, clock gates, synchronizers and clamps are placed behind wrappers
 (``btr_map_store``, ``btr_clock_gate``, ``btr_sync``, ``btr_reset_sync`` and
 ``btr_clamp``). The SRAM is the kit's ``fakeram7_256x34`` (8.93 x 42.0 um, pins
@@ -106,37 +120,43 @@ that involve it are estimates.
 ----------------------
 
 A run applies 64 patterns to every bond of the quadrant. Software starts a
-sequence with ``CMD.start``. A sequence performs ``CTRL.run_count`` runs back
-to back (0 is taken as 1) and ends after its last run or at the first run that
-is aborted. Runs are numbered n from core reset, and run n writes map
-m = n mod 2 in every group.
+sequence with ``CMD.start``, which is taken only while no sequence is active.
+``CTRL.run_count`` is sampled at the start, and the sequence performs that many
+runs back to back (0 is taken as 1). It ends after its last run or at the
+first run that is aborted. Runs are numbered n from core reset, counting only
+runs that started, and run n writes map m = n mod 2 in every group.
 
 A run that is due is checked in every cycle and starts as follows:
 
 1. If the clamps are closed, the run ends at once with result POWER and the
-   sequence ends.
-2. Otherwise it waits while ``MAP_HOLD`` holds map m, or while the allocation
-   of map m for run n - 2 is pending.
+   sequence ends. The run does not count, so the map of the next run is
+   unchanged.
+2. Otherwise it waits while ``MAP_HOLD`` holds map m, while the allocation of
+   a completed run is queued and not yet started, or while the allocation of
+   map m is running.
 3. Otherwise the run starts. The ``SEED`` register is captured as the base seed
    B of the run, ``sof`` is cleared and pass 0 is issued.
 
 A pass is issued in one cycle. ``seed_valid`` is 8'hFF, ``seed[32g +: 32]``
 carries the seed of group g for pass k (section 3) and ``seed_pass`` is k. In
-the same cycle every tile sees ``seed_load`` = 1 and ``pass_last`` = (k = P - 1).
-All of these are registers in the north band or next to the tile.
+the same cycle every tile sees ``seed_load`` = 1 and ``pass_last`` = (k = P -
+1). These are registers in the north band and beside each tile, and they
+change two cycles after the sequencer decides to issue. ``TIMEOUT`` is sampled
+at every issue.
 
-A pass ends when every tile has reported ``pass_done``. A ``pass_done`` seen in
-the 4 cycles after an issue is ignored, because it can only come from a pass
-that the issue dropped. Pass k + 1 is then issued with no other wait, so the
-flush of one pass overlaps the compare of the next.
+A pass ends when every tile has reported ``pass_done``. A ``pass_done`` at a
+tile pin from 2 cycles before to 2 cycles after the ``seed_load`` cycle is not
+counted for the new pass, because it comes from a pass that the issue has
+dropped or ended. Pass k + 1 is then issued with no other wait, so the flush
+of one pass overlaps the compare of the next.
 
 A run completes when every group has written the flush rows of the last pass
-into its SRAM and added its column counts. The result is OK and the run's map
-is allocated. The next run of the sequence is then due.
+into its SRAM and added its column counts. The result is OK and the run's
+allocation is queued. The next run of the sequence is then due.
 
-A pass timer restarts at every issue. If ``TIMEOUT`` cycles pass (0 is taken
-as 65,536) before every tile has reported ``pass_done``, the run ends with
-result TIMEOUT.
+A pass that has not ended ``TIMEOUT`` cycles after its ``seed_valid`` cycle
+aborts the run with result TIMEOUT (0 is taken as 65,536). The timer runs only
+while passes are issued, and not while the run waits for its last flush.
 
 The results of a run are listed below.
 
@@ -151,54 +171,87 @@ SOF      ``sof`` rises during the run           no         ``run_error``  ends
 TIMEOUT  pass timer expires                     no         ``run_error``  ends
 =======  =====================================  =========  =============  =========
 
-If one cycle meets more than one end condition, the result is the first of
-POWER, SOF and TIMEOUT. An aborted run leaves the repair map registers as they
-were. Its map keeps the rows it flushed and is not allocated.
+Within one cycle the sequencer takes the first of these conditions: clamps
+closed, ``sof`` set, the pass ended, the timer expired. A pass that ends in the
+cycle of its timeout therefore goes on, and a ``sof`` in the cycle of a pass
+end aborts the run. While the run waits for its last flush, a closed clamp
+gives POWER and a rise of ``sof`` gives SOF. SOF and TIMEOUT are not taken in
+the 5 cycles after each issue, because ``sof`` of the previous run is still
+high in the first cycles of a new one. ``sof`` is a level, so a fail in that
+window aborts the run when the window closes.
+
+An aborted run leaves the repair map registers as they were. Its map keeps the
+rows that were flushed and is not allocated. After an abort ``STATUS.busy``
+stays high for 127 more cycles, long enough for a tile to finish the pass it
+was given and flush it, and ``CMD.start`` is ignored meanwhile.
 
 2.2 Compare cycles
 ------------------
 
-Cycle 0 is the cycle in which a word is at the tile's pins.
+Cycle 0 is the cycle in which a word is at the tile's pins. The tile handles it
+as follows:
 
 1. Edge 1 loads the capture register from ``cap_data``. The word is valid when
    ``cap_valid`` is set, ``seed_load`` is not, and fewer than 64 valid words of
-   the pass have been taken. A word at the pins in the ``seed_load`` cycle or
-   earlier belongs to the previous pass and is dropped. Words after the 64th
-   and before the next ``seed_load`` are ignored.
+   the pass have been taken. Words after the 64th and before the next
+   ``seed_load`` are ignored.
 2. The pattern generator presents the expected bits of the word, aligned with
    the capture register.
 3. Edge 2 ORs the mismatches of a valid word into the sticky flags and loads
    the per-row partial OR (R flops). There is no separate mismatch register.
-4. Edge 3 loads ``any_fail`` with the OR of the row partials.
+4. Edge 3 loads ``any_fail`` with the OR of the row partials, so ``any_fail``
+   is high in cycle 3.
 
 At edge 2 of the 64th valid word the flush buffer is loaded with the flags and
-that word's mismatches, the flags are cleared in the same cycle, ``pass_done``
-pulses for one cycle and the flush starts. The first word of the next pass
-therefore never meets old flags. A ``seed_load`` clears the flags, the word
-counter and the capture valid, which drops an unfinished pass, and loads the
-pattern generator. It never disturbs a flush in progress.
+that word's mismatches, and the flags are cleared in the same cycle. The first
+word of the next pass therefore never meets old flags. ``pass_done`` is high
+in cycle 2 for one cycle, and the flush starts.
+
+A ``seed_load`` in cycle S starts a new pass. The word at the pins in cycle S
+is dropped, and the first word of the new pass may be at the pins in cycle
+S + 1. The word already in the capture register in cycle S still belongs to
+the old pass. It can raise ``any_fail``, and as a 64th word it completes that
+pass. The flags, the word counter and the capture valid are cleared one cycle
+after ``seed_load``, which drops an unfinished pass. A ``seed_load`` never
+disturbs a flush in progress.
+
+The seed is taken into a hold register at the end of cycle S, and the state
+copies load from it a cycle later, before the first word of the new pass is
+compared in cycle S + 2. The rule that replaces a zero start state (section 3)
+is applied after the hold register. In toggle mode each state copy is
+inverted on every valid word, so the expected bits are plain taps of the
+state in both modes.
+
+``tile_rst`` is registered inside the tile, once for each unit, so the tile
+enters and leaves reset one cycle after its pin. A ``tile_rst`` wins over a
+``seed_load`` of the same cycle.
 
 2.3 Flush
 ---------
 
-The flush of a pass takes R cycles. ``flush_valid`` is asserted for R
-consecutive cycles, starting F cycles after ``pass_done`` (section 14), and
-carries rows 0 to R - 1 in order. ``flush_row`` holds the row's 34 flags and
-``flush_count`` the number of flags set among columns 0 to 31. The flush
-buffer is a shift register that presents row 0 and shifts up. A flush always
-ends before the next pass can end, since R is at most 48 and a pass has 64
-words.
+The flush of a pass takes R cycles. ``flush_valid`` is high for R consecutive
+cycles, from cycle 4 to cycle R + 3 after the 64th word, which is 2 cycles
+after ``pass_done``. It carries rows 0 to R - 1 in order. ``flush_row`` holds
+the row's 34 flags and ``flush_count`` the number of flags set among columns 0
+to 31. The count is taken in two register stages. The flush buffer is a shift
+register that presents row 0, shifts up and fills with zeros, so it is empty
+when a flush ends. ``flush_row`` and ``flush_count`` keep the last row after a
+flush. A flush always ends before the next pass can end, since R is at most 48
+and a pass has 64 words.
 
-For each column c (0 to 33) the tile counts the rows of the pass whose flag c is
-set. In the last pass the local rows R - 4 to R - 1 (spare rows 92 to 95) are
-left out. ``pass_last`` is latched at ``seed_load`` and travels with the flush
-of its pass, because the next ``seed_load`` can arrive during the flush.
-``col_valid`` pulses once per pass, no later than the cycle after the last
-``flush_valid``, and ``col_count`` then holds until the next update.
+For each regular column c (0 to 31) the tile counts the rows of the pass whose
+flag c is set. In the last pass the local rows R - 4 to R - 1 (spare rows 92 to
+95) are left out. ``pass_last`` is latched at ``seed_load`` and travels with
+the flush of its pass, because the next ``seed_load`` can arrive during the
+flush. ``col_valid`` pulses in the cycle of the last ``flush_valid``, and
+``col_count`` (6 bits a column, 192 bits) then holds until the next
+``col_valid``. The spare columns have no count, because the allocator never
+uses one.
 
 The top writes each flush row of group g into SRAM g at address
 {m, kR + i}, where m and kR are latched for the group when its ``pass_done``
-is seen. It adds the column counts into 7-bit run totals per column.
+is seen. One cycle after ``col_valid`` it adds the held ``col_count`` into the
+run totals of the group.
 
 2.4 Run statistics
 ------------------
@@ -208,14 +261,19 @@ run:
 
 * must rows: regular rows whose ``flush_count`` exceeds 2, up to 4 row indices
   and an overflow flag (Mr is their number)
-* column totals T[c] for c = 0 to 31, over regular rows only
+* column totals T[c] for c = 0 to 31, over regular rows only, each saturating
+  at 5 in 3 bits because only T[c] > 4 is used
 * spare column counts N32 and N33: the number of regular rows that are not must
-  rows and have flag 32 or flag 33 set
+  rows and have flag 32 or flag 33 set, each saturating at 7
 * rows to read: a 96-bit map marking every regular row that is not a must row
   and has a flag set, and every spare row that has a flag set.
 
 The statistics are cleared at run start and taken over by the allocator when
-the run's allocation starts.
+the run's allocation starts. A ``pass_done`` within 7 cycles after a run start,
+and a flush still running at a run start, come from an aborted run. Their rows
+are written to the SRAM, but they are kept out of the statistics. A group
+reports its run flushed one cycle after it has seen both the R-th flush row
+and the ``col_valid`` of the last pass.
 
 2.5 Fail maps
 -------------
@@ -229,22 +287,30 @@ Note that the kit's behavioural SRAM model ORs a write into the old word, so
 the project's simulations use a model that writes plainly.
 
 The SRAM has one port. In each cycle a flush write goes first, then an
-allocator read, then a software read. Read data is registered in the wrapper.
-The flushes of run n write map m while the allocator reads the map of run
-n - 1, so the two share the port but never a map.
+allocator read, then a software read. The SRAM pins are driven from flops
+through a three-way multiplexer, and read data is registered in the wrapper,
+so a read has 2 cycles of latency. The flushes of run n write map m while the
+allocator reads the map of run n - 1, so the two share the port but never a
+map. A software read waits behind the flush writes and the allocator scan,
+for up to about 200 cycles.
 
 2.6 Allocation schedule
 -----------------------
 
-The allocation of a run's map is pending from the run's completion until its
-repair words are written. It starts in all eight groups in one cycle, once
-the run has completed and the allocation before it has been written. Each
-group scans its map and searches (section 4). When every group is done, the
-eight repair words are written into the repair map registers in one cycle,
-``rmap_valid`` becomes 8'hFF and stays set, and ``IRQ_STATUS.alloc_done`` is
-set. Because a run start clears the run statistics, run n + 1 does not start
-before the allocation of run n has taken them. Both wait for the allocation
-of run n - 1, which is the condition of section 2.1.
+The allocation of a run is queued when the run completes, starts in all eight
+groups in one cycle once the allocation before it has been written, and is
+pending until its repair words are written. The group's ``alloc_busy`` rises
+in the cycle after its ``alloc_start``. Each group scans its map and searches
+(section 4). The sequencer checks the groups 5 cycles after ``alloc_start`` and
+then waits until every ``alloc_busy`` is low. A registered update pulse then
+loads the eight repair words into the repair map registers together, one cycle
+later, ``rmap_valid`` becomes 8'hFF and stays set, and
+``IRQ_STATUS.alloc_done`` is set one cycle after that.
+
+Because a run start clears the run statistics, run n + 1 does not start while
+the allocation of run n is queued and has not yet taken them. Run n + 2 writes
+the map of run n, so it waits until that allocation has been written. These
+are the conditions of section 2.1.
 
 3 Pattern generator
 ===================
@@ -321,19 +387,21 @@ inputs are the run statistics of section 2.4 and the map in the SRAM.
      read has SRW = 0.
    * A regular row a gives reg = flags[31:0] & ~C_must and
      sp = flags[33:32] & usable. If reg or sp is not zero, the row takes the
-     next slot with slot_row = a, slot_reg = reg and slot_sp = sp. There are 20
-     slots. A row that needs a 21st slot makes the group unrepairable, and the
-     scan may stop there.
+     next slot with slot_row = a, slot_reg = reg and slot_sp = sp. There are 12
+     slots. A row that needs a 13th slot makes the group unrepairable, and the
+     scan stops there.
 
 4. Search. The candidate columns cand are the OR of all slot_reg, together
    with SRW[s][31:0] & ~C_must of each spare row s whose popcount of that value
-   is at most 2 - Mc. Extra column sets E are tried in this order: the empty
-   set, then each single column of cand in ascending order, then each pair
-   c1 < c2 of cand with c1 ascending and, for each c1, c2 ascending. Only sets
-   with Mc + \|E\| <= 2 are tried. For each E, Cr is the union of C_must and
-   E, and k = \|Cr\|. The spare column sets U are tried in the order {} for
-   k = 0, {32} then {33} for k = 1, and {32, 33} for k = 2. A set U that holds
-   an unusable column is skipped. For each pair (E, U):
+   is at most 2 - Mc. If cand holds more than 10 - Mc columns, the group is
+   unrepairable and no search is made. Otherwise extra column sets E are tried
+   in this order: the empty set, then each single column of cand in ascending
+   order, then each pair c1 < c2 of cand with c1 ascending and, for each c1,
+   c2 ascending. Only sets with Mc + \|E\| <= 2 are tried. For each E, Cr is
+   the union of C_must and E, and k = \|Cr\|. The spare column sets U are tried
+   in the order {} for k = 0, {32} then {33} for k = 1, and {32, 33} for
+   k = 2. A set U that holds an unusable column is skipped. For each pair
+   (E, U):
 
    * slot i is needed if (slot_reg[i] & ~Cr) != 0 or (slot_sp[i] & U) != 0,
    * spare row s is usable if (SRW[s][31:0] & ~Cr) == 0 and
@@ -347,13 +415,24 @@ inputs are the run statistics of section 2.4 and the map in the SRAM.
 5. Result. The replaced rows are the must rows and the needed slot rows,
    sorted in ascending order and assigned in that order to the usable spare
    rows in ascending order. The columns of Cr in ascending order are assigned
-   to U in ascending order. The repair word is defined in the interface
-   specification, section 4.
+   to U in ascending order. The repair word is defined in Weka-BTR Interface,
+   section 4.
+
+A slot is stored as its row, a bit that shows whether reg is not zero, the
+lowest and highest column of reg, and sp. A regular row that is not a must
+row has at most 2 regular fails, so this describes reg completely. A spare row
+is stored in the same way together with a mark for more than 2 fails outside
+C_must. Such a row can never be usable, because Cr holds at most 2 columns.
+
+The reference model keeps 20 slots and no candidate bound. By the bounds of
+section 4.3 both give the same repair word for every map, and only the cause
+that the model reports for an unrepairable group can differ.
 
 4.3 Bounds and exactness
 ------------------------
 
-The thresholds and the slot count follow from the repair model.
+The thresholds, the slot count and the candidate bound follow from the repair
+model.
 
 Must rows. A regular row with more than 2 failing regular sites cannot be
 covered by the 2 spare columns, so every valid repair replaces it. Since
@@ -372,18 +451,34 @@ never disables a spare column. In the same way a dead column is a must column,
 and the fails of the spare rows in it are masked by ~Cr, so one dead column
 never disables the spare rows.
 
-Slot bound. Take any valid repair and let E be its replaced columns outside
-C_must. A slot row is then one of three kinds:
+Slot bound. Take any valid repair, with its extra columns E and its spare
+columns U, where \|U\| = Mc + \|E\|. A slot row that the repair replaces is one
+of at most 4. A slot row that it keeps has all its reg bits in E by rule 1, and
+no fail in U by rule 3. Each column of E holds at most 4 failing regular rows,
+since it is not a must column, and a kept row with reg = 0 fails in a usable
+spare column outside U, which holds at most 4 such rows. The cases are listed
+below.
 
-* replaced, at most 4 rows
-* not replaced with reg != 0, so all its reg bits lie in E by rule 1. A column
-  of E is not a must column and holds at most 4 failing regular rows, so
-  there are at most 8 such rows
-* not replaced with reg = 0, so it has a fail at a usable spare column, and
-  there are at most N32 + N33 <= 8 such rows.
+==========  ===========  ============================================  =========
+Mc          \|E\|        Kept slot rows at most                        Slots
+==========  ===========  ============================================  =========
+0           2            8 with reg in E, none outside U               12
+0           1            4 with reg in E, 4 in the other spare column  12
+0           0            4 in each spare column                        12
+1           1            4 with reg in E, none outside U               8
+1           0            4 in the other spare column                   8
+2           0            none                                          4
+==========  ===========  ============================================  =========
 
-A repairable group therefore has at most 4 + 8 + 8 = 20 slots, and a 21st slot
+A repairable group therefore has at most 12 - 4 x Mc slots, and a 13th slot
 proves that no repair exists.
+
+Candidate bound. In the same repair, the reg bits of the kept slot rows lie in
+E, which adds at most 2 - Mc columns. Every needed slot adds at most 2 columns,
+and so does every spare row that joins cand and is not used. With n needed
+slots and u used spare rows, n <= u, so cand holds at most
+(2 - Mc) + 2n + 2(4 - u) <= 10 - Mc columns. More than that proves that no
+repair exists.
 
 Exactness. Assume that a valid repair exists, and take a replaced column c
 outside C_must and outside cand. A regular row that stays in use and fails at c
@@ -402,8 +497,11 @@ any replaced row. The repair exists for the pair exactly when the test of step
 order makes the result unique. The reference model checks this search against
 an exhaustive search over all repairs in its self-test.
 
-The search tries at most 1 + 2 x 32 + 496 = 561 pairs when Mc = 0, at most 33
-when Mc = 1 and 1 when Mc = 2.
+Search length. The allocator tries one column set a cycle, with both spare
+column choices of a single column in parallel, so the first success in the
+order above is kept. With the candidate bound it tries at most
+1 + 10 + 45 = 56 sets when Mc = 0, at most 1 + 9 = 10 when Mc = 1 and 1 when
+Mc = 2.
 
 5 Pipeline and stop-on-fail
 ===========================
@@ -428,53 +526,90 @@ Edge  Register                                          Place
 7     ``sof_q``, drives ``sof``                         beside the ``sof`` pin
 ====  ================================================  =========================
 
-The latency is 7 cycles against the limit of 9. The tile pitch is 132 um
-(120 um of tile and 12 um of channel). A half register lies at most 1.5
-pitches (198 um) from its farthest tile, and the centre registers 2 pitches
-(264 um) from each half, so no stage carries more than 264 um of wire.
+The latency is 7 cycles against the limit of 9. The tile pitch is 131.76 um.
+A half register lies at most 1.5 pitches (198 um) from its farthest tile, and
+the centre registers 2 pitches (264 um) from each half, so no stage carries
+more than 264 um of wire.
 
-At edge 7, ``sof_q`` is set when ``CTRL.sof_enable`` is set, a run is active
-and ``sof_mid_q`` is set. It is cleared when a run starts and by core reset.
-``sof`` therefore rises 7 cycles after the first failing word is at the pins
-and stays high until the next run starts. A run completes only after the flush
-of its last pass, which ends more than 7 cycles after its last word. With
-``sof_enable`` set, a run with a failing word thus always ends with SOF, and a
-fail never sets ``sof`` in a later run.
+At edge 7, ``sof_q`` is set when ``CTRL.sof_enable`` is set, the run is in its
+compare window and ``sof_mid_q`` is set. The window opens at the first pass
+issue and closes 6 cycles after the last pass ends, which covers the
+``any_fail`` of the last word on its way through the combine. ``sof_q`` is
+cleared when a run starts and by core reset. ``sof`` therefore rises 7 cycles
+after the first failing word is at the pins and stays high until the next run
+starts. A run completes only after the flush of its last pass, which ends more
+than 7 cycles after its last word. With ``sof_enable`` set, a run with a
+failing word thus always ends with SOF, and a fail never sets ``sof`` in a
+later run.
 
 6 Throughput and allocation window
 ==================================
 
 The run period is the interval between the first capture cycles of two
-back-to-back runs. The limit is P x (64 + R) cycles, given for each R in
-section 1.2. The testbench reports it as ``run_cycles``.
+back-to-back runs. The limit is P x (64 + R) cycles, 224 at R = 48. The
+testbench reports it as ``run_cycles``.
 
-A pass issued in cycle 0 has its first word at the pins in cycle D_b, set by
-the bond interface, and its 64th word in cycle D_b + 63 when the words come
-without gaps. The engine issues the next pass D_e cycles after that word. The
-last pass of a run ends with its flush, and the run completes D_f cycles after
-its last word. The next run issues its first pass D_s cycles later. With
-T_pass = D_b + 63 + D_e, the run period is
+Let D_b be the cycles from ``seed_valid`` to the first word of the pass at the
+pins, set by the bond interface (at least 1). With the words of a pass sent
+without gaps, the engine's own delays are these:
 
-   T = (P - 1) x T_pass + D_b + 63 + D_f + D_s
+* The next pass is issued 6 cycles after the 64th word of the last tile is at
+  its pins, so a pass takes T_pass = D_b + 69 cycles.
+* A run completes R + 7 cycles after its last word, and the next run's first
+  ``seed_valid`` follows 4 cycles later.
 
-and T <= P x (64 + R) sets the largest D_b that the bond interface may take.
-D_e, D_f and D_s are set with the RTL (section 14).
+The run period is therefore
 
-The allocation of run n starts when run n completes, and run n + 1 starts in
-the same condition (section 2.6). Run n + 2 needs that allocation written, so
-the allocation has one run period as its window. Let A be the worst-case
-allocation time, including the port cycles lost to the flush writes of the
-next run (at most 96 a run). In steady state the run period is max(T, A).
-Back-to-back runs therefore wait, with ``STATUS.waiting`` set, only when A
-exceeds T, and a hold on a map adds its own wait. A single run, or the last
-run of a sequence, is allocated as well, since its allocation waits for no
-later run.
+   T = (P - 1) x (D_b + 69) + D_b + 74 + R
 
-A is the sum of the scan and the search. The scan reads at most 96 rows, loses
-at most 96 cycles to flush writes and adds the read latency, so it takes at
-most about 194 cycles. The search tries at most 561 pairs (section 4.3). The
-number of cycles per pair and the resulting A at R = 32 and R = 48 are set
-with the allocator (section 14).
+which is 191 + 2 x D_b at R = 48. The limit of 224 cycles holds for D_b up to
+16.
+
+Run n + 1 starts 2 cycles after the completion of run n, and run n + 2
+waits for the allocation of run n to be written (section 2.6). The allocation
+therefore has about one run period as its window. W is the number of port
+cycles that the flush writes of the next run take during the allocation. It is
+at most 96 at any R, because only that run can write while the allocation
+runs. The allocator's longest cases, counted by the allocator from
+``alloc_start`` to the fall of ``alloc_busy``, are listed below.
+
+=======================================================  ============
+Case                                                     Cycles
+=======================================================  ============
+longest scan: 96 rows read, 10 single candidates, no     117 + W
+pair tried, no set succeeds
+longest search: 13 rows read, 10 candidates, 56 sets     79
+fail
+worst case with W = 96                                   213
+=======================================================  ============
+
+A scan that reads many rows cannot also try pairs. Pairs need Mc = 0 and both
+spare columns usable, and then every regular row read takes a slot, so the
+scan ends after at most 12 slots and the 4 spare rows.
+
+The figures measured in the top testbench at R = 48 are listed below. A is
+counted from the cycle in which ``alloc_start`` is high at the group to the
+first cycle in which every ``alloc_busy`` is low.
+
+=============================================  =====  ==============
+Case                                           A      Run period
+=============================================  =====  ==============
+clean map                                      9      193
+sparse maps (cases single and last_row)        14     193
+dense case, last run of a sequence             121    none follows
+dense case, runs back to back (W = 96)         217    223
+=============================================  =====  ==============
+
+The dense case takes 4 cycles more than the derived bound of 213, so the
+bound is to be checked again against the allocator (section 14).
+
+The run after next starts 5 cycles after the last ``alloc_busy`` falls, so
+when the allocation holds it the run period is A + 6 cycles. At R = 48 with
+D_b = 1, T is 193 cycles and the window is shorter than a dense allocation.
+The run after next then waits with ``STATUS.waiting`` set, and the run period
+rises to 223 cycles, one cycle inside the limit of 224. Sparse maps never hold
+a run. A single run, or the last run of a sequence, is allocated as well,
+since its allocation waits for no later run.
 
 7 Clocks, resets and modes
 ==========================
@@ -500,9 +635,11 @@ checked with extracted parasitics and 5% OCV at the slow and fast corners.
 ----------
 
 ``rst_n`` is synchronized in ``clk`` by ``btr_reset_sync`` and distributed
-through two register stages as the synchronous core reset. ``presetn`` is
-synchronized in ``pclk`` and distributed as the synchronous APB reset. Only
-the reset synchronizers, the synchronizers and the clamp control registers use
+through two register stages as the synchronous core reset. The second stage is
+copied nine times, once for the centre and once for each group slice, so no
+reset net spans the strip. ``presetn`` is synchronized in ``pclk`` and
+distributed through two stages as the synchronous APB reset. Only the reset
+synchronizers, the synchronizers and the clamp control registers use
 asynchronous set or clear, because the kit's scan flops have neither. Every
 clock gate is forced open while the synchronous reset of its domain is
 asserted, so that gated flops are cleared too.
@@ -529,8 +666,8 @@ Reset               Minimum low time              Effect when asserted alone
 The minimum of ``rst_n`` covers the two synchronizer stages and the two
 distribution stages, so that every core flop and clock gate is in reset at
 the same time before the release starts. The same holds for ``presetn`` in
-``pclk``. The outcome of each reset at the ports is given in the interface
-specification, section 6.
+``pclk``. The outcome of each reset at the ports is given in Weka-BTR
+Interface, section 6.
 
 7.3 Modes
 ---------
@@ -571,24 +708,35 @@ VSS is shared and joined in metal.
 -----------------------------
 
 Every tile output meets one clamp gate in the top before any other load. The
-clamp is a kit AND gate in ``btr_clamp`` (``u_clamp_g<g>``, about 260 gates a
-tile) and gives 0 when closed. Its enable comes from an always-on clamp
-register, with one copy per tile placed near the tile. The controller works
-on the level of ``bt_power_good`` and never on its edges:
+clamp is a kit AND gate in ``btr_clamp`` (``u_clamp_g<g>``, 240 gates a tile)
+and gives 0 when closed. Its enable comes from an always-on clamp register.
+A central register drives ``STATUS.clamps_open`` and the sequencer, and each
+tile port holds a copy that drives the tile's clamps and follows the central
+one a cycle later. The controller works on the level of ``bt_power_good`` and
+never on its edges:
 
-1. A low ``bt_power_good`` clears the power-good synchronizer and closes every
-   clamp register asynchronously. The clamps close within gate delays and
-   without a clock, in every mode.
-2. ``tile_rst``, a register next to each tile, is asserted while the
-   synchronized power-good is low or the core is in reset.
+1. A low ``bt_power_good`` clears the power-good synchronizer and every clamp
+   register asynchronously. The clamps close within gate delays and without a
+   clock, in every mode.
+2. ``tile_rst`` is asserted while the synchronized power-good is low or the
+   core is in reset. It is registered in the power controller and again in
+   each tile port, in step with the clamp copy.
 3. Once both have cleared, ``tile_rst`` stays asserted for 16 more cycles with
    the clock running. With ``test_mode`` = 1 this wait is skipped.
-4. The clamps open in the cycle after the last cycle of ``tile_rst``.
-   ``STATUS.clamps_open`` shows their state.
+4. The clamps open in the cycle in which ``tile_rst`` falls at the tile pin.
+
+After ``bt_power_good`` rises, the clamps open and ``tile_rst`` falls 20
+cycles later, or 4 cycles later in test mode. After a core reset they open 22
+cycles after ``rst_n`` rises. In test mode after a core reset the clamps can
+open up to 2 cycles before ``tile_rst`` falls, while the tile outputs still
+hold their reset values. The tile leaves its own reset one cycle after its
+pin (section 2.2).
 
 A low pulse of any length, even shorter than a clock period, restarts the
 sequence at step 1. ``test_mode`` bypasses only the wait, so a low
-``bt_power_good`` closes the clamps in test mode as well.
+``bt_power_good`` closes the clamps in test mode as well. The core reset term
+of the clamp register comes from the reset synchronizer, which is not a scan
+flop, so the clamps hold still while the chains shift.
 
 9 Floorplan
 ===========
@@ -602,39 +750,48 @@ core cluster on its south edge. Its three bands are listed below.
 ==========  ===========  ==============================================================
 Band        Height       Contents
 ==========  ===========  ==============================================================
-north band  about 8 um   capture buffers and hold delay cells, seed and repair map
+north band  8.10 um      capture buffers and hold delay cells, seed and repair map
                          registers, any-fail clamps, stop-on-fail combine
-tile row    H            eight tiles 120 um wide, channels of at most 12 um between
+tile row    55.08 um     eight tiles 120 um wide, channels of at most 12 um between
                          them and at both ends
-south band  about 45 um  eight SRAMs upright, one under each tile with pins facing
-                         west, group stores, shared logic
+south band  45.09 um     eight SRAMs upright, one under each tile with pins facing
+                         west, tile ports, group stores, shared logic
 ==========  ===========  ==============================================================
 
 The top's cells stay in the bands and the channels and never over a tile. The
 shared logic (sequencer, register file, power control) sits at the centre of
 the south band, under ``clk``, ``pclk`` and the APB pins. Each group store sits
-under its tile, west of its SRAM's pins.
+under its tile, west of its SRAM, and is fenced there during global placement.
 
 9.2 Main sizes
 --------------
 
 The tile width is fixed at 120 um by its north edge. Its height follows from
-its cell area A at 62% utilization:
+its synthesized cell area A at 62% utilization:
 
-   H = A x (1 + g) / (0.62 x 120 um)
+   H = A x g / (0.62 x 117.828 um) + 2 x 1.08 um
 
-where g is the growth of cell area from the scan netlist to routing, 8% to
-24%. With the plan's 4,500 um2 at R = 32, H lies between 65 and 75 um. The
-first layout sizes the tile at 72 um, and H is then re-derived from the placed
-area and rounded up to whole rows of 0.27 um. The strip is 8 x 120 + 9 x 12 =
-1,068 um wide and 8 + H + 45 um high, about 1,070 by 125 um at H = 72 um.
+where g is the growth of cell area from the synthesized netlist to the routed
+tile, 117.828 um is the core width (2,182 sites) and 1.08 um the core margin.
+The core height is rounded up to an even number of 0.27 um rows, so every
+placed copy starts on a VSS rail. The growth was measured at 1.27 on the
+routed tile at R = 32. At R = 48, A = 3,024 um2 gives a core of 196 rows and a
+tile of 120 x 55.08 um. The height is derived again from every synthesis.
 
-The SRAM is 42.0 um high and stands upright in the 45 um south band. The north
-band holds, above each tile, one hold delay cell and one input buffer per
-capture bit (34R + 1 each), 33 seed flops, 48 repair map flops, the any-fail
-clamp and ``sof_tile_q``. At R = 32 that is about 180 um2 of cells against
-1,056 um2 of band per tile pitch, so the band height is set by routing from
-the pins and not by cell area.
+The tile pitch is 131.76 um, the largest multiple of 0.432 um (the step on
+which the sites and the M3 and M5 tracks of tile and top agree) within 120 +
+12 um. The channels are 11.664 um at the west end, 11.76 um between tiles and
+11.976 um at the east end. The strip is 1,065.96 um wide and 8.10 + 55.08 +
+45.09 = 108.27 um high.
+
+The SRAM is 42.0 um high and stands upright (R0) in the 45.09 um south band,
+6 rows below the tile row, with its east edge 14.04 um inside the east edge of
+its tile. The gap keeps the column count clamps of the next channel clear of
+the SRAM. The north band holds, above each tile, one input buffer per capture
+bit and room for one hold delay cell per bit (1,633 each), 33 seed flops, 49
+repair map flops, the any-fail clamp and ``sof_tile_q``. That is about 200 um2
+of cells against 1,067 um2 of band per tile pitch, so the band height is set
+by routing from the pins and not by cell area.
 
 9.3 Pins and layers
 -------------------
@@ -645,23 +802,33 @@ east, each group's ports above its own tile, in the bond interface's order.
 =======  ===========  =========================================================
 Level    Edge         Pins
 =======  ===========  =========================================================
-top      north        ``cap_data``, ``cap_valid``, ``seed``, ``seed_valid``,
-                      ``seed_pass``, ``rmap``, ``rmap_valid``, ``sof`` (centre)
-top      south        clocks, resets, ``bt_power_good``, APB, ``irq``, test
-tile     north        ``cap_data``, ``cap_valid``, ``seed``, ``any_fail``
-tile     south        all other signal pins
+top      north        per group ``cap_data``, ``cap_valid`` and ``seed`` above
+                      the tile pins they meet, then ``seed_valid``, ``rmap``
+                      and ``rmap_valid`` on M7. ``sof`` and ``seed_pass`` at the
+                      centre
+top      south        ``clk`` at the centre, APB, ``irq`` and
+                      ``bt_power_good`` to its west, ``pclk``, resets and test
+                      pins to its east, each tile's scan ports under its scan
+                      pins
+tile     north        ``cap_data`` bit by bit from west to east, ``cap_valid``,
+                      ``seed``, ``any_fail`` at the east end
+tile     south        flush and column count outputs west of ``clk``, ``clk``
+                      at the middle, ``tile_rst``, ``seed_load``,
+                      ``pass_last``, ``scan_en`` and ``test_mode`` east of it,
+                      scan pins under the quarter of each chain
 =======  ===========  =========================================================
 
-The tile's north pins are placed in row-major order from west to east on M3 and
-M5. At R = 32 there are 1,122 of them in 120 um, 214 nm apart on each layer,
-and at R = 48 there are 1,666, 144 nm apart, which leaves at least three
-tracks per pin on either layer.
+The tile's 1,666 north pins alternate between M3 and M5 on a 71 nm step, so
+pins on one layer are 143 nm apart, four M3 tracks or three M5 tracks. Its
+south edge holds 249 pins.
 
 Tiles route signals on M2 to M6 and the top on M2 to M7. The tile's grid has
-M1 and M2 rails and M5 and M6 straps, and its supply pins (VDD_BT, VSS) are its
-M6 straps. The top joins them with M7 straps. M8 and M9 carry all three rails
-from bumps at a 50 um pitch that interleave VDD, VDD_BT and VSS. VSS gets the
-largest share of the M8 and M9 straps, and each bump is fed over its pad.
+M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6 straps
+(VDD and VSS, 5.4 um pitch). The top connects the tile's VDD to VDD_BT and
+joins the straps with M7. M8 carries VSS every 5 um and VDD_BT and VDD every
+10 um. The bumps lie on a 50 um grid in whole columns of one rail, in the
+repeating order VSS, VDD_BT, VSS, VDD, which gives 11 VSS columns and 5 each
+of VDD_BT and VDD. Each bump lands on four 1.6 um M9 straps across its pad.
 
 10 Clocking
 ===========
@@ -679,26 +846,33 @@ register file at the centre of the south band.
 
 The port budgets of the top come from the requirements and count from the mean
 clock arrival at the registers, with minimum input and output delays of 0.
-They are listed with the ports in the interface specification, section 1.
+They are listed with the ports in Weka-BTR Interface, section 1.
 
-Inside the tile an input pin reaches its first flop within 250 ps and a flop
-reaches an output pin within 150 ps at the slow corner. Capture inputs keep
-240 ps outside the top and up to 100 ps in the top for the port buffer, the
-wire and the hold delay cell. The tile's own constraints follow from that and
-are listed below.
+Inside the tile an input pin reaches its first flop within 250 ps and the last
+flop reaches an output pin within 200 ps at the slow corner. Capture inputs
+keep 240 ps outside the top and up to 100 ps in the top for the port buffer,
+the wire and the hold delay cell. The tile's own constraints follow from that
+and are listed below.
 
 =============================  ===============  ====================================
 Tile ports                     Delay at pin     Left inside the tile
 =============================  ===============  ====================================
 ``cap_data``, ``cap_valid``    input 340 ps     327 ps to the capture flop
 other inputs                   input 417 ps     250 ps to the first flop
-outputs                        output 517 ps    150 ps from the output flop
+outputs                        output 467 ps    200 ps from the last flop
 =============================  ===============  ====================================
+
+The output budget was moved from the plan's 150 ps to 200 ps. The kit's scan
+flop has an inverted output only, so every output flop drives its pin through
+an inverter and a port buffer, which does not fit 150 ps at the slow corner.
+The top keeps the remaining 467 ps for the clamp gate and the register in the
+south band, or ``sof_tile_q`` in the north band.
 
 Setup uncertainty is taken from the share inside the tile. With a minimum
 input delay of 0 and about 190 ps of clock latency at the fast corner, hold at
 the capture flops needs about 25 ps, which one delay cell per capture bit in
-the north band provides.
+the north band provides. Hold on the capture inputs is repaired after
+placement and again on the propagated clock tree.
 
 12 IR drop budget
 =================
@@ -722,49 +896,88 @@ drawing its own peak current, so VSS carries both peaks at once.
 =======
 
 Every flop is a scan flop except the reset synchronizers, the synchronizers
-and the clamp control registers. The chains are listed below. A chain stays
-within one clock.
+and the clamp control registers. The kit's scan flop has an inverted output
+only, so a chain inverts at every stage. The chains are listed below. A chain
+stays within one clock.
 
-===========================  ========================================
+===========================  ===========================================
 Scan ports                   Chain
-===========================  ========================================
-``scan_in[i]``, i = 0 to 3   top chain i
+===========================  ===========================================
+``scan_in[0]`` to ``[2]``    top ``clk`` registers of the west, middle and
+                             east thirds of the strip
+``scan_in[3]``               top ``pclk`` registers
 ``scan_in[4 + 4g + j]``      chain j (0 to 3) of ``u_tile_g<g>``
-===========================  ========================================
+===========================  ===========================================
 
 ``scan_out[i]`` ends the chain that ``scan_in[i]`` starts. Tile chain outputs
 pass through the clamps, so they read 0 while the clamps are closed.
 
-A chain holds at most 1,600 flops. The bound is set at R = 48, where the tile
-holds about 3 x 34R + R + 2 x 204 + 100 flops (section 1.2), about 1,360 a
-chain. The separate mismatch register of the plan would add 34R flops and
-give about 1,770 a chain, which is why the tile has none. The top's four
-chains can hold at most 6,400 scan flops.
+A chain holds at most 1,600 flops. The tile holds 5,674 scan flops at R = 48,
+which are listed by unit below. Its four chains are stitched in four vertical
+strips of equal flop count, west to east, and hold 1,417 to 1,419 flops each.
+
+=====================  ==============  ======
+Unit                   Flops in R      R = 48
+=====================  ==============  ======
+capture register       34R + 9         1,641
+pattern generator      33 + 32 x R/8   225
+compare                35R + 1         1,681
+flush                  34R + 104       1,736
+column counts          385             385
+local resets           6               6
+total                                  5,674
+=====================  ==============  ======
+
+The separate mismatch register of the plan would add 34R = 1,632 flops and give
+about 1,827 a chain, which is why the tile has none.
+
+The top does not meet the bound. Its first placement holds 9,740 scan flops,
+with 9,659 on ``clk`` in chains 0 to 2 (about 3,220 each) and 81 on ``pclk``
+in chain 3. At least seven ``clk`` chains are needed, so the remedy is more
+top chains, which widens ``scan_in`` and ``scan_out`` from 36 to at least 40
+bits and changes the scan port list. This is an open item (section 14).
 
 Clock gates are kit ICG cells behind ``btr_clock_gate``, with the test enable
 driven by ``scan_en`` or ``test_mode``. In the tile they gate the sticky flags,
 the pattern generator, the flush buffer and its pipeline and the column
-counters when idle. In the top they gate the allocator and the register file.
-Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1.
+counters when idle. In the top they gate ``CTRL``, ``SEED``, ``TIMEOUT``,
+``MAP_READ``, ``MAP_DATA``, the APB capture registers, the repair map and the
+allocator. Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1.
 
-14 Figures to be set
-====================
+14 Open figures
+===============
 
-The figures below depend on results not yet known. The formula or rule that
-sets each one is given in the section named.
+The figures of the plan that are now known are listed below with their
+values.
 
-=================================  =========  ==========================  ================================
-Figure                             Section    Planned                     Set at
-=================================  =========  ==========================  ================================
-R                                  1.2        32                          first synthesis
-tile cells and area at R           1.3, 9.2   34,000 cells, 4,500 um2     first synthesis
-top cells                          1.3        40,000                      first synthesis
-tile height H                      9.2        72 um                       first tile placement
-strip size                         9.2        1,068 x 125 um              first tile placement
-tile clock insertion delay         10         none                        first tile layout
-flush offset F                     2.3        none                        tile RTL
-engine cycles D_e, D_f, D_s        6          none                        top RTL
-largest bond interface delay D_b   6          none                        top RTL
-allocation time A, R = 32 and 48   6          none                        allocator RTL
-scan flops a chain, tile and top   13         at most 1,600               first scan insertion
-=================================  =========  ==========================  ================================
+=================================  =========  ==========================  ==================================
+Figure                             Section    Planned                     Value
+=================================  =========  ==========================  ==================================
+R                                  1.2        32                          48
+tile cells at R                    1.3        34,000                      16,180, and 21,372 with the layout
+                                                                          libraries
+tile area at R                     9.2        4,500 um2                   3,024 um2 synthesized
+tile size                          9.2        120 x 72 um                 120 x 55.08 um
+strip size                         9.2        1,068 x 125 um              1,065.96 x 108.27 um
+flush offset F                     2.3        none                        2 cycles after ``pass_done``
+engine cycles                      6          none                        6 to the next pass, R + 11 to the
+                                                                          next run
+largest bond interface delay D_b   6          none                        16 cycles
+allocation time A                  6          about 194 + search          213 derived, 217 measured
+tile scan flops a chain            13         at most 1,600               1,419
+=================================  =========  ==========================  ==================================
+
+The figures that are still open are listed below with the step that sets
+them.
+
+=================================  =========  ==================================================
+Figure                             Section    Set at
+=================================  =========  ==================================================
+top cell count and area            1.3        top placement record
+top scan chains and port list      13         next top synthesis, with more top chains
+tile clock insertion delay         10         tile clock tree
+hold delay cells on the capture    11         hold repair on the routed top
+inputs
+IR figure per rail                 12         sign-off of the routed tile and top
+worst-case allocation time         6          check of the derived bound against the dense case
+=================================  =========  ==================================================
