@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=maps",
-      "+test=random",
+      "+test=probes",
       "+test=dense",
       "+test=sof",
       "+test=power",

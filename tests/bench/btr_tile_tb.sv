@@ -38,7 +38,7 @@ module btr_tile_tb;
     wire  [33:0]     flush_row;
     wire  [5:0]      flush_count;
     wire             col_valid;
-    wire  [34*6-1:0] col_count;
+    wire  [32*6-1:0] col_count;
 
     btr_tile dut (
         .clk         (clk),
@@ -121,10 +121,10 @@ module btr_tile_tb;
         return n;
     endfunction
 
-    function automatic logic [34*6-1:0] column_counts(input logic [W-1:0] flags, input logic last);
-        logic [34*6-1:0] counts = '0;
+    function automatic logic [32*6-1:0] column_counts(input logic [W-1:0] flags, input logic last);
+        logic [32*6-1:0] counts = '0;
         int rows = last ? R - 4 : R;
-        for (int c = 0; c < 34; c++) begin
+        for (int c = 0; c < 32; c++) begin
             for (int r = 0; r < rows; r++) begin
                 counts[6*c +: 6] += flags[r*34 + c];
             end
@@ -161,12 +161,16 @@ module btr_tile_tb;
     int           flush_rows_seen = 0;
     logic         column_pending = 1'b0;
     longint       column_deadline = 0;
-    logic [34*6-1:0] column_expected = '0;
-    logic [34*6-1:0] column_held = '0;
+    logic [32*6-1:0] column_expected = '0;
+    logic [32*6-1:0] column_held = '0;
     int           passes_done = 0;
     int           flush_rows_total = 0;
     int           flushes_complete = 0;
     logic         last_fail_seen = 1'b0;
+
+    // The tile registers tile_rst, so the inputs of a cycle meet the pin value
+    // of the cycle before
+    logic         reset_pin_before = 1'b1;
 
     function automatic void clear_model();
         counting = 1'b0;
@@ -309,13 +313,16 @@ module btr_tile_tb;
     task automatic drive(input logic valid, input logic [W-1:0] invert, input logic load,
                          input logic [31:0] load_seed, input logic last, input logic reset);
         logic word_counts;
+        logic in_reset;
 
         // Sample and drive on the falling edge, clear of the flops
         @(negedge clk);
         cycle++;
         monitor();
 
-        word_counts = valid && !load && counting && !reset;
+        in_reset = reset_pin_before;
+        reset_pin_before = reset;
+        word_counts = valid && !load && counting && !in_reset;
         ring_cycle[cycle % 16] = cycle;
         fail_ring[cycle % 16] = 1'b0;
         done_ring[cycle % 16] = 1'b0;
@@ -345,7 +352,7 @@ module btr_tile_tb;
             cap_data = random_word();
         end
 
-        if (reset) begin
+        if (in_reset) begin
             clear_model();
             ring_cycle[cycle % 16] = cycle;
         end else if (load) begin
@@ -364,10 +371,12 @@ module btr_tile_tb;
         end
     endtask
 
+    // The cycle after the pin falls is still in reset, so its inputs are dropped
     task automatic reset_tile(input int cycles);
         repeat (cycles) begin
             drive($urandom_range(0, 1), random_word(), $urandom_range(0, 1), $urandom, 1'b0, 1'b1);
         end
+        drive($urandom_range(0, 1), random_word(), $urandom_range(0, 1), $urandom, 1'b0, 1'b0);
     endtask
 
     // ------------------------------------------------------------------------

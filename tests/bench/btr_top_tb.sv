@@ -138,7 +138,7 @@ module btr_top_tb;
     // Case files
     // ------------------------------------------------------------------------
 
-    localparam int SLOTS = 4;
+    localparam int SLOTS = 256;
 
     logic [33:0] case_map   [SLOTS][768];
     logic [63:0] case_fault [SLOTS][768];
@@ -180,6 +180,63 @@ module btr_top_tb;
         case_name[slot] = name;
     endtask
 
+    // Probe maps come as one sparse file: a line per failing row, or per column
+    // with five fails or more, and eight repair words per case
+    localparam int PROBE_LINES = 32768;
+
+    logic [127:0] probe_line [0:PROBE_LINES-1];
+    logic [46:0]  probe_rmap [0:8*SLOTS-1];
+
+    task automatic load_probes(output int count);
+        int slot;
+        int group;
+        int index;
+
+        $readmemh("tests/cases/probes.fail.hex", probe_line);
+        $readmemh("tests/cases/probes.rmap.hex", probe_rmap);
+        count = 0;
+        for (int s = 0; s < SLOTS; s++) begin
+            for (int i = 0; i < 768; i++) begin
+                case_map[s][i] = '0;
+                case_fault[s][i] = '1;
+            end
+        end
+        for (int i = 0; i < PROBE_LINES; i++) begin
+            if ($isunknown(probe_line[i]) || probe_line[i] === '1) begin
+                break;
+            end
+            slot = int'(probe_line[i][127:116]);
+            group = int'(probe_line[i][115:112]);
+            index = int'(probe_line[i][107:100]);
+            if (slot >= SLOTS || group > 7) begin
+                fail($sformatf("probe line %0d out of range", i));
+                break;
+            end
+            if (probe_line[i][108]) begin
+                for (int row = 0; row < 96; row++) begin
+                    case_map[slot][group*96 + row][index] |= probe_line[i][row];
+                end
+            end else begin
+                case_map[slot][group*96 + index] |= probe_line[i][33:0];
+            end
+            if (slot + 1 > count) begin
+                count = slot + 1;
+            end
+        end
+        for (int s = 0; s < count; s++) begin
+            case_name[s] = $sformatf("probe %0d", s);
+            for (int g = 0; g < 8; g++) begin
+                case_rmap[s][g] = probe_rmap[8*s + g];
+                if ($isunknown(probe_rmap[8*s + g])) begin
+                    fail($sformatf("probe %0d repair word %0d unreadable", s, g));
+                end
+            end
+        end
+        if (count == 0) begin
+            fail("no probe cases");
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Bond interface model
     // ------------------------------------------------------------------------
@@ -210,7 +267,7 @@ module btr_top_tb;
     int          delay_max = 0;
     int          mute_group = -1;
     int          short_group = -1;
-    int          case_plan [16];
+    int          case_plan [256];
     int          plan_length = 1;
     logic [31:0] seed_base = 32'h0;
 
@@ -224,6 +281,7 @@ module btr_top_tb;
     realtime     pass_last_word_ns [$];
     longint      first_fail_cycle = -1;
     longint      sof_rise_cycle = -1;
+    logic        sof_was_high = 1'b0;
     int          seed_errors = 0;
 
     // Per-group pass state
@@ -310,11 +368,12 @@ module btr_top_tb;
             end
         end
 
+        if (monitors_on && sof === 1'b1 && !sof_was_high && sof_rise_cycle < 0) begin
+            sof_rise_cycle = cycle;
+        end
+
         // Stop sending once stop-on-fail is raised
         if (monitors_on && sof === 1'b1 && !seed_seen) begin
-            if (sof_rise_cycle < 0) begin
-                sof_rise_cycle = cycle;
-            end
             for (int g = 0; g < 8; g++) begin
                 active[g] = 1'b0;
             end
@@ -347,9 +406,31 @@ module btr_top_tb;
             end
         end
 
+        sof_was_high = (sof === 1'b1);
+
         if (any_word && first_capture_pending) begin
             run_first_capture.push_back(cycle);
             first_capture_pending = 1'b0;
+        end
+    end
+
+    // No transfer completes while presetn is low, once the reset has passed the
+    // two distribution stages behind its synchronizer
+    int presetn_low_edges = 0;
+    int pready_late_edges = 0;
+
+    always @(posedge pclk) begin
+        presetn_low_edges = (presetn === 1'b0) ? presetn_low_edges + 1 : 0;
+    end
+
+    always @(negedge pclk) begin
+        if (monitors_on && presetn === 1'b0 && pready !== 1'b0 && presetn_low_edges > 0) begin
+            if (presetn_low_edges > pready_late_edges) begin
+                pready_late_edges = presetn_low_edges;
+            end
+            if (presetn_low_edges > 2) begin
+                fail($sformatf("pready %0d pclk edges into an APB reset", presetn_low_edges));
+            end
         end
     end
 
@@ -797,6 +878,107 @@ module btr_top_tb;
         run_case(0, 1, 8, "dense single run");
     endtask
 
+    // Probe maps back to back. Each group sees every probe, and each repair map
+    // differs from the one before, so every allocation shows at the pins.
+    task automatic test_probes();
+        logic [31:0] status;
+        int count;
+        int first = 0;
+        int runs;
+        int mismatches = 0;
+
+        load_probes(count);
+        rmap_log.delete();
+        gap_percent = 0;
+        delay_max = 3;
+        while (first < count) begin
+            runs = (count - first > 255) ? 255 : count - first;
+            for (int i = 0; i < runs; i++) begin
+                case_plan[i] = first + i;
+            end
+            plan_length = runs;
+            start_sequence(runs, 1'b0, $urandom);
+            wait_sequence(400, status);
+            check_result(status, RESULT_OK, "probes");
+            if (runs_started != runs) begin
+                fail($sformatf("probes: %0d runs started, expected %0d", runs_started, runs));
+            end
+            first += runs;
+        end
+        $display("%0d probe runs", count);
+
+        if (rmap_log.size() != count) begin
+            fail($sformatf("%0d repair map updates, expected %0d", rmap_log.size(), count));
+        end
+        for (int i = 0; i < rmap_log.size() && i < count; i++) begin
+            for (int g = 0; g < 8; g++) begin
+                if (rmap_log[i][47*g +: 47] !== case_rmap[i][g]) begin
+                    mismatches++;
+                    if (mismatches <= 20) begin
+                        fail($sformatf("probe %0d group %0d repair word %h, expected %h", i, g,
+                                       rmap_log[i][47*g +: 47], case_rmap[i][g]));
+                    end
+                end
+            end
+        end
+        check_map_rows(count - 1, status[9], 8);
+    endtask
+
+    // Every flag of every tile, read back from an all-fail map
+    task automatic test_readback();
+        logic [31:0] status;
+        logic [33:0] flags;
+        int wrong = 0;
+
+        load_case(3, "all_fail");
+        run_case(3, 1, 0, "all fail for read-back");
+        apb_read(STATUS, status);
+        for (int g = 0; g < 8; g++) begin
+            for (int row = 0; row < 96; row++) begin
+                read_map_row(status[9], g, row, flags);
+                if (flags !== case_map[3][g*96 + row]) begin
+                    wrong++;
+                    if (wrong <= 10) begin
+                        fail($sformatf("read-back group %0d row %0d: %h, expected %h", g, row, flags,
+                                       case_map[3][g*96 + row]));
+                    end
+                end
+            end
+        end
+    endtask
+
+    // One failing bond in one row of one tile on one word, with stop-on-fail
+    task automatic sof_from_row(input int group, input int row, input int pass);
+        int line = group*96 + pass*R + row;
+        int column = (5*group + 3*row + pass) % 34;
+        int word = (7*row + group) % 64;
+        logic [31:0] status;
+        longint latency;
+
+        case_map[3][line] = 34'(1) << column;
+        case_fault[3][line] = 64'(1) << word;
+        plan(3);
+        arm_interface(32'h5a5a_0f0f);
+        first_fail_cycle = -1;
+        sof_rise_cycle = -1;
+        apb_write(CMD, 32'h1);
+        for (int i = 0; i < 400 * PASSES && sof_rise_cycle < 0; i++) begin
+            @(negedge clk);
+        end
+        wait_sequence(20, status);
+        check_result(status, RESULT_SOF, $sformatf("fail in group %0d row %0d pass %0d", group, row, pass));
+        if (first_fail_cycle < 0 || sof_rise_cycle < 0) begin
+            fail($sformatf("group %0d row %0d pass %0d: no failing word or no sof", group, row, pass));
+        end else begin
+            latency = sof_rise_cycle - first_fail_cycle;
+            if (latency < 1 || latency > 9) begin
+                fail($sformatf("group %0d row %0d: sof %0d cycles after the failing word", group, row, latency));
+            end
+        end
+        case_map[3][line] = '0;
+        case_fault[3][line] = '1;
+    endtask
+
     task automatic test_sof();
         logic [31:0] status;
         longint latency;
@@ -848,6 +1030,17 @@ module btr_top_tb;
         wait_sequence(100, status);
         check_result(status, RESULT_OK, "after sof");
         check_repair_map(2, "after sof");
+
+        // Every row of every tile raises stop-on-fail on its own
+        load_case(3, "clean");
+        apb_write(SEED, 32'h5a5a_0f0f);
+        apb_write(CTRL, 32'h0000_0101);
+        for (int g = 0; g < 8; g++) begin
+            for (int row = 0; row < R; row++) begin
+                sof_from_row(g, row, (g + row) % PASSES);
+            end
+        end
+        check_repair_map(2, "after the row sweep");
     endtask
 
     // Low pulse on power-good while a run is in pass 0
@@ -1023,6 +1216,51 @@ module btr_top_tb;
         expect_register(SEED, ~value, "after reset in transfer");
     endtask
 
+    // An access held across an APB reset never completes while presetn is low,
+    // and an access set up in the first cycle after the release executes normally
+    task automatic apb_reset_held(input int lead_cycles, input int low_cycles);
+        logic [31:0] data;
+        logic [31:0] value = $urandom;
+        int waited = 0;
+
+        apb_write(SEED, 32'h1357_9bdf);
+        @(negedge pclk);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = 1'b1;
+        paddr = SEED;
+        pwdata = 32'h2468_ace0;
+        for (int i = 0; i < lead_cycles; i++) begin
+            @(negedge pclk);
+            penable = 1'b1;
+        end
+        presetn = 1'b0;
+        for (int i = 0; i < low_cycles; i++) begin
+            @(negedge pclk);
+            penable = 1'b1;
+        end
+
+        // Release with a new access already in its setup phase
+        presetn = 1'b1;
+        pwrite = 1'b1;
+        paddr = SEED;
+        pwdata = value;
+        penable = 1'b0;
+        @(negedge pclk);
+        penable = 1'b1;
+        do begin
+            @(negedge pclk);
+            waited++;
+        end while (pready !== 1'b1 && waited < 400);
+        if (pready !== 1'b1 || pslverr !== 1'b0) begin
+            fail($sformatf("access in the first cycle after an APB reset: pready %b pslverr %b", pready, pslverr));
+        end
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        expect_register(SEED, value, "write in the first cycle after an APB reset");
+    endtask
+
     task automatic test_resets();
         realtime released;
         logic [31:0] status;
@@ -1125,6 +1363,12 @@ module btr_top_tb;
                 run_case(i % 2, 1, 0, "after minimum reset");
             end
         end
+
+        // Accesses held across APB resets
+        for (int lead = 0; lead < 4; lead++) begin
+            apb_reset_held(lead, 4 + 3 * lead);
+        end
+        $display("pready seen up to %0d pclk edges into an APB reset", pready_late_edges);
 
         // A reset in every core cycle of one transfer
         for (int kind = 0; kind < 3; kind++) begin
@@ -1453,9 +1697,13 @@ module btr_top_tb;
 
         case (test_name)
             "workload": test_workload();
-            "maps":     test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b"});
-            "random":   test_maps('{"unrepairable", "random_1", "random_2", "random_3", "random_4"});
-            "dense":    test_dense();
+            "maps":     test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b", "unrepairable",
+                                    "random_1", "random_2", "random_3", "random_4"});
+            "probes":   test_probes();
+            "dense": begin
+                test_dense();
+                test_readback();
+            end
             "sof":      test_sof();
             "power":    test_power();
             "resets":   test_resets();
