@@ -5,6 +5,7 @@
 module btr_apb_slave (
     input  wire        pclk,
     input  wire        srst,
+    input  wire        reset_sync,
     input  wire        presetn,
     input  wire        rst_n,
 
@@ -129,7 +130,10 @@ module btr_apb_slave (
     end
 
     assign prdata        = prdata_q;
-    assign pready        = pready_q;
+    // The reset pipeline reaches pready_q two edges late, so the
+    // synchronizer's own output, asserted without a clock, holds pready low
+    // for the whole of an APB reset.
+    assign pready        = pready_q & !reset_sync;
     assign pslverr       = pslverr_q;
     assign request       = request_q;
     assign request_write = write_q;

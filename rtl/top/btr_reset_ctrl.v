@@ -10,6 +10,7 @@ module btr_reset_ctrl (
     output wire       core_reset_sync,
     output wire       srst_core,
     output wire [7:0] srst_group,
+    output wire       apb_reset_sync,
     output wire       srst_apb,
     output wire       core_ready
 );
@@ -72,6 +73,7 @@ module btr_reset_ctrl (
         apb_stage2 <= apb_stage1;
     end
 
-    assign srst_apb = apb_stage2;
+    assign apb_reset_sync = apb_release;
+    assign srst_apb       = apb_stage2;
 
 endmodule

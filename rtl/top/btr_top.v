@@ -53,6 +53,7 @@ module btr_top #(
     wire       core_reset_sync;
     wire       srst_core;
     wire [7:0] srst_group;
+    wire       apb_reset_sync;
     wire       srst_apb;
     wire       core_ready;
 
@@ -64,6 +65,7 @@ module btr_top #(
         .core_reset_sync (core_reset_sync),
         .srst_core       (srst_core),
         .srst_group      (srst_group),
+        .apb_reset_sync  (apb_reset_sync),
         .srst_apb        (srst_apb),
         .core_ready      (core_ready)
     );
@@ -231,6 +233,7 @@ module btr_top #(
     btr_apb_slave u_apb_slave (
         .pclk           (pclk),
         .srst           (srst_apb),
+        .reset_sync     (apb_reset_sync),
         .presetn        (presetn),
         .rst_n          (rst_n),
         .psel           (psel),
