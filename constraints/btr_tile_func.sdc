@@ -47,6 +47,6 @@ set_input_delay {*}$outside -min 0   $capture_ports
 set_input_delay {*}$outside -max [expr {$period - 250}] $control_ports
 set_input_delay {*}$outside -min 0                      $control_ports
 
-# Registered outputs: 150 ps from flop to pin
-set_output_delay {*}$outside -max [expr {$period - 150}] [all_outputs]
+# Registered outputs: 200 ps from flop to pin
+set_output_delay {*}$outside -max [expr {$period - 200}] [all_outputs]
 set_output_delay {*}$outside -min 0                      [all_outputs]

@@ -210,6 +210,36 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# Port behind a net, through buffers and inverters
+proc source_port {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+# A chain passes buffers, and the AND gate that opens its scan output while
+# scan_en is high
+proc is_link {inst} {
+    if {[is_buffer $inst]} {
+        return 1
+    }
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_port [$iterm getNet]] eq "scan_en"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Scan inputs and the scan output reached from a net through buffers
 proc next_links {net} {
     set found {}
@@ -226,7 +256,7 @@ proc next_links {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[is_buffer $inst]} {
+            } elseif {[is_link $inst]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend nets [$out getNet]

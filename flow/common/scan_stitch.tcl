@@ -67,8 +67,15 @@ foreach clock $clocks {
 # ----------------------------------------------------------------------------
 # Each chain takes a vertical strip and runs up and down columns of about
 # 10 um, an even number of them, so it starts and ends near the south edge.
-# It sweeps the strip once for each clock gate branch, since a hop between
-# branches needs hold repair for their skew and a hop within one does not.
+# By default it sweeps the strip once for each clock gate branch, since a
+# hop between branches needs hold repair for their skew and a hop within one
+# does not. On a wide strip those sweeps leave hops of the strip's width,
+# so SCAN_BY_BRANCH = 0 sweeps it once and leaves the skew to hold repair.
+set by_branch 1
+if {[info exists ::env(SCAN_BY_BRANCH)]} {
+    set by_branch $::env(SCAN_BY_BRANCH)
+}
+
 proc serpentine {members dbu} {
     set width   [expr {double([lindex $members end 1] - [lindex $members 0 1]) / $dbu}]
     set columns [expr {2 * max(1, int(round($width / 20.0)))}]
@@ -92,13 +99,17 @@ foreach clock $clocks {
     set size   [expr {int(ceil(double([llength $flops]) / $strips))}]
     for {set strip 0} {$strip < $strips} {incr strip} {
         set members [lrange $flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-        set branches {}
-        foreach flop $members {
-            dict lappend branches [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
-        }
-        set order {}
-        foreach branch [lsort [dict keys $branches]] {
-            lappend order {*}[serpentine [dict get $branches $branch] $dbu]
+        if {$by_branch} {
+            set branches {}
+            foreach flop $members {
+                dict lappend branches [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+            }
+            set order {}
+            foreach branch [lsort [dict keys $branches]] {
+                lappend order {*}[serpentine [dict get $branches $branch] $dbu]
+            }
+        } else {
+            set order [serpentine $members $dbu]
         }
         lappend orders [list $clock [lmap flop $order { lindex $flop 0 }]]
     }
@@ -107,11 +118,67 @@ foreach clock $clocks {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
+set ports_at_ends 0
+if {[info exists ::env(SCAN_PORTS_AT_ENDS)]} {
+    set ports_at_ends $::env(SCAN_PORTS_AT_ENDS)
+}
+
+# Port on the nearest free track of its own layer and edge, below the flop
+proc move_scan_port {bterm flop} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set pin   [lindex [$bterm getBPins] 0]
+    set box   [lindex [$pin getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set y     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+
+    set taken {}
+    foreach other [$block getBTerms] {
+        if {$other eq $bterm} continue
+        foreach other_pin [$other getBPins] {
+            foreach other_box [$other_pin getBoxes] {
+                if {[[$other_box getTechLayer] getName] eq $layer
+                    && [$other_box yMax] >= [$box yMin] && [$other_box yMin] <= [$box yMax]} {
+                    lappend taken [list [$other_box xMin] [$other_box xMax]]
+                }
+            }
+        }
+    }
+
+    set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPatternX 0] origin count pitch
+    lassign [$flop getLocation] flop_x
+    set track [expr {round(double($flop_x - $origin) / $pitch)}]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    for {set step 0} {$step < 200} {incr step} {
+        foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+            set x [expr {$origin + $candidate * $pitch}]
+            set free 1
+            foreach span $taken {
+                if {$x + $width + $pitch > [lindex $span 0] && $x - $width - $pitch < [lindex $span 1]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                place_pin -pin_name [$bterm getName] -layer $layer \
+                    -location [list [expr {double($x) / $dbu}] $y] -force_to_die_boundary
+                return
+            }
+        }
+    }
+    utl::warn FLW 921 "scan: no free track for [$bterm getName]"
+}
+
 set index 0
 foreach chain $orders {
     lassign $chain clock flops
     if {[llength $flops] > $limit} {
-        error "scan: chain $index has [llength $flops] flops, over $limit"
+        if {[info exists ::env(SCAN_OVER_LIMIT)] && $::env(SCAN_OVER_LIMIT) eq "warn"} {
+            utl::warn FLW 920 "scan: chain $index has [llength $flops] flops, over $limit"
+        } else {
+            error "scan: chain $index has [llength $flops] flops, over $limit"
+        }
     }
 
     set scan_in  [$block findBTerm "scan_in\[$index\]"]
@@ -135,6 +202,12 @@ foreach chain $orders {
         set tie [[lindex [$tied getITerms] 0] getInst]
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tied
+    }
+
+    # Ports move next to the chain ends where the block may choose them
+    if {$ports_at_ends} {
+        move_scan_port $scan_in  [lindex $flops 0]
+        move_scan_port $scan_out [lindex $flops end]
     }
 
     puts "scan: chain $index on $clock, [llength $flops] flops"

@@ -60,6 +60,15 @@ export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The route stage drops the slack margins, so the repair on the routed tile
+# gets its own copies.
+export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW)/route_eco.tcl
+export ROUTED_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN    = $(HOLD_SLACK_MARGIN)
+
+# ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
 export NUM_CORES = 4

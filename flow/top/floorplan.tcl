@@ -200,9 +200,10 @@ foreach port $east_ports {
 }
 
 # Chains 0 to 2 hold the clk registers of the west, middle and east thirds
-# of the strip, stitched by location from the west end of each third to its
-# east end. Their ports sit at those ends, because the last flop of a chain
-# drives its port at the full core clock in functional mode.
+# of the strip. Their ports start at the west and east ends of each third
+# and move next to the first and last flop once the chains are stitched,
+# because the last flop of a chain drives its port at the full core clock
+# in functional mode.
 for {set chain 0} {$chain < 3} {incr chain} {
     claim_pin "scan_in\[$chain\]"  M5 south [expr {$die_width * $chain / 3.0 + 2.0}] 8
     claim_pin "scan_out\[$chain\]" M5 south [expr {$die_width * ($chain + 1) / 3.0 - 2.0}] -8

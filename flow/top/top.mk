@@ -85,7 +85,8 @@ endef
 TOP_PLACE_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_SDC_FILES) $(TOP_TILE_LEF) \
     $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
     flow/top/config.mk flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/capture_hold.tcl \
-    flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/asap7.mk tools/tools.mk
+    flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
+    flow/common/asap7.mk tools/tools.mk
 
 $(TOP_DIR)/place/inputs.sha: $(TOP_PLACE_INPUTS) FORCE
 	@scripts/stamp.sh $@ $(TOP_PLACE_INPUTS) ='$(TOP_LAYOUT_DONT_USE)'
