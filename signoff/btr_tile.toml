@@ -49,3 +49,12 @@ input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Layout additions
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after global placement, and each scan output is gated by scan_en"

@@ -22,6 +22,7 @@ kit_libs = $(foreach vt,$(VT_LIST), \
 
 SLOW_LIBS := $(call kit_libs,SS)
 FAST_LIBS := $(call kit_libs,FF)
+TYP_LIBS  := $(call kit_libs,TT)
 
 KIT_LEFS := $(foreach vt,$(VT_LIST),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef

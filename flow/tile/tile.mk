@@ -205,6 +205,10 @@ $(TILE_VIEWS)/btr_tile.lef: $(TILE_DIR)/final/btr_tile.def
 	VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_LIB=$(TILE_VIEWS)/btr_tile_fast.lib \
 	$(LAYOUT_EXE) -exit -no_init flow/common/write_views.tcl > $(TILE_VIEWS)/fast.log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/fast.log; exit 1; }
+	VIEW_LIBS='$(TYP_LIBS)' VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEWS)/btr_tile.sdc \
+	VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_LIB=$(TILE_VIEWS)/btr_tile_typ.lib \
+	$(LAYOUT_EXE) -exit -no_init flow/common/write_views.tcl > $(TILE_VIEWS)/typ.log 2>&1 \
+	    || { tail -20 $(TILE_VIEWS)/typ.log; exit 1; }
 
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)/btr_tile.lef

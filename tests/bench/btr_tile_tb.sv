@@ -204,6 +204,13 @@ module btr_tile_tb;
         logic expected_fail;
         logic expected_done;
 
+        // Outputs are judged only once the first reset has reached the
+        // output flops, two edges after the pin, because the tile may start
+        // from any state
+        if (cycle < 3) begin
+            return;
+        end
+
         if (scan_out !== 4'b0) begin
             fail("scan_out is not 0");
         end
