@@ -1,0 +1,22 @@
+.. ============================================================================
+.. README.rst  Table of layout runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed below, with its record. Timing
+is at the slow corner (hold at the fast corner), from the flow's reports
+unless the stage says sign-off. Overflow is global-route overflow; DRC is
+the router's count.
+
+======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
+Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Overflow  DRC    Area (um2)     Record
+======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
+01      tile    606375b    synthesis        n/a         n/a         n/a       n/a       n/a    2,605.8        01-rows-per-pass.rst
+02a     tile    pre-c17a9  GDS              -83.5       -91.0       +8.2      0         0      2,567          02-tile-layout.rst
+02b     tile    606375b    GDS              -93.8       -146.3      +5.4      0         0      not kept       02-tile-layout.rst
+02c     tile    4eeca4c    GDS, sign-off    +17.3       0           +7.2      0         0      3,635.5        02-tile-layout.rst
+03      top     4eeca4c    placement        +26.55      0           -5.9      not run   n/a    39,763 synth   03-top-placement.rst
+======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
