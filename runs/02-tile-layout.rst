@@ -13,13 +13,13 @@ derates and 20 ps uncertainty, except where sign-off is named.
 
 The figures of the three runs are listed below.
 
-=====  ========  ====  ===========  ===========  =============  =========  ==========  ======  =======
-Run    Commit    R     Synth cells  Die (um)     Placed WNS     Final WNS  Final TNS   Hold    DRC
-=====  ========  ====  ===========  ===========  =============  =========  ==========  ======  =======
-02a    pre-c17a9  32    13,681       120 x 37.80  -26.3 ps       -83.5 ps   -91.0 ns    +8.2    0
-02b    606375b   48    21,372       120 x 55.08  -37.5 ps       -93.8 ps   -146.3 ns   +5.4    0
-02c    4eeca4c   48    19,362       120 x 53.46  +29.5 ps       +5.7 ps    0           +7.4    0
-=====  ========  ====  ===========  ===========  =============  =========  ==========  ======  =======
+===  ===========  ==  ===========  ===========  ==========  =========  =========  ====  ===
+Run  Commit       R   Synth cells  Die (um)     Placed WNS  Final WNS  Final TNS  Hold  DRC
+===  ===========  ==  ===========  ===========  ==========  =========  =========  ====  ===
+02a  pre-c17a939  32  13,681       120 x 37.80  -26.3 ps    -83.5 ps   -91.0 ns   +8.2  0
+02b  606375b      48  21,372       120 x 55.08  -37.5 ps    -93.8 ps   -146.3 ns  +5.4  0
+02c  4eeca4c      48  19,362       120 x 53.46  +29.5 ps    +5.7 ps    0          +7.4  0
+===  ===========  ==  ===========  ===========  ==========  =========  =========  ====  ===
 
 Run 02c was also signed off whole (``signoff run signoff/btr_tile.toml``,
 with the ``[[inserted]]`` entry that ``c3a24d3`` later committed): setup
