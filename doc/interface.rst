@@ -184,8 +184,8 @@ apply to every access:
   reset, an access completes with ``pslverr`` = 1 and has no effect.
 * If the core enters reset while an access waits, the access completes with
   ``pslverr`` = 1.
-* ``pready`` is 0 from the third ``pclk`` edge after ``presetn`` falls until the
-  APB reset is released.
+* ``pready`` is 0 from the moment ``presetn`` falls until the APB reset is
+  released, without waiting for a ``pclk`` edge.
 
 5.2 Register map
 ----------------
@@ -396,7 +396,8 @@ minimum reset lengths are given in Weka-BTR Specification, section 7.2.
 | Event                    | Outcome at the ports                                             |
 +==========================+==================================================================+
 | ``rst_n`` low, alone     | ``seed_valid``, ``rmap``, ``rmap_valid``, ``sof`` and ``irq`` go |
-|                          | to 0 within 4 cycles and the sequence ends without an interrupt. |
+|                          | to 0 by the third ``clk`` edge and the sequence ends without an  |
+|                          | interrupt.                                                       |
 |                          | Capture words are ignored. APB accesses complete with            |
 |                          | ``pslverr`` = 1, including one in the first cycle after the      |
 |                          | release, until the APB side has seen the core come up. A request |
@@ -404,8 +405,8 @@ minimum reset lengths are given in Weka-BTR Specification, section 7.2.
 |                          | open 22 cycles after ``rst_n`` rises. The ``pclk`` side is not   |
 |                          | reset.                                                           |
 +--------------------------+------------------------------------------------------------------+
-| ``presetn`` low, alone   | ``pready`` is 0 from the third ``pclk`` edge after ``presetn``   |
-|                          | falls until the APB reset is released. An access in flight is    |
+| ``presetn`` low, alone   | ``pready`` is 0 from the moment ``presetn`` falls until the APB  |
+|                          | reset is released. An access in flight is                        |
 |                          | dropped. A write whose request had reached ``clk`` takes effect, |
 |                          | otherwise it does not, and either outcome is allowed. The        |
 |                          | ``clk`` domain keeps running. After the release the first access |
@@ -416,8 +417,8 @@ minimum reset lengths are given in Weka-BTR Specification, section 7.2.
 | any length               | in progress ends with POWER and ``run_error``, its map is not    |
 |                          | allocated and the repair map is kept. A pending allocation of an |
 |                          | earlier run goes ahead. A run that is due while the clamps are   |
-|                          | closed ends at once with POWER. The register file is not         |
-|                          | affected. The clamps open again 20 cycles after                  |
+|                          | closed ends at once with POWER. The register file and the fail   |
+|                          | maps are not affected. The clamps open again 20 cycles after     |
 |                          | ``bt_power_good`` rises, or 4 cycles in test mode.               |
 +--------------------------+------------------------------------------------------------------+
 | ``bt_power_good``        | A run that has completed before the clamps close is OK and is    |

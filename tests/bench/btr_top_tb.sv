@@ -414,22 +414,45 @@ module btr_top_tb;
         end
     end
 
-    // No transfer completes while presetn is low, once the reset has passed the
-    // two distribution stages behind its synchronizer
-    int presetn_low_edges = 0;
-    int pready_late_edges = 0;
+    // No transfer completes while presetn is low
+    realtime presetn_fell_ns = 0.0;
+    int      pready_in_reset = 0;
 
-    always @(posedge pclk) begin
-        presetn_low_edges = (presetn === 1'b0) ? presetn_low_edges + 1 : 0;
+    always @(negedge presetn) begin
+        presetn_fell_ns = $realtime;
     end
 
-    always @(negedge pclk) begin
-        if (monitors_on && presetn === 1'b0 && pready !== 1'b0 && presetn_low_edges > 0) begin
-            if (presetn_low_edges > pready_late_edges) begin
-                pready_late_edges = presetn_low_edges;
+    always @(posedge pclk or negedge pclk or negedge clk) begin
+        if (monitors_on && presetn === 1'b0 && $realtime > presetn_fell_ns && pready !== 1'b0) begin
+            pready_in_reset++;
+            if (pready_in_reset <= 4) begin
+                fail($sformatf("pready %b %0.2f ns into an APB reset", pready, $realtime - presetn_fell_ns));
             end
-            if (presetn_low_edges > 2) begin
-                fail($sformatf("pready %0d pclk edges into an APB reset", presetn_low_edges));
+        end
+    end
+
+    // Core outputs settle within 4 clk edges of rst_n falling
+    localparam int CORE_RESET_EDGES = 3;
+
+    int core_reset_edges = 0;
+    int core_reset_latest = 0;
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b0) begin
+            core_reset_edges++;
+        end else begin
+            core_reset_edges = 0;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (monitors_on && rst_n === 1'b0 &&
+            (seed_valid !== 8'h00 || rmap_valid !== 8'h00 || rmap !== '0 || sof !== 1'b0 || irq !== 1'b0)) begin
+            if (core_reset_edges > core_reset_latest) begin
+                core_reset_latest = core_reset_edges;
+            end
+            if (core_reset_edges >= CORE_RESET_EDGES) begin
+                fail($sformatf("core outputs not at reset values %0d clk edges into a core reset", core_reset_edges));
             end
         end
     end
@@ -725,6 +748,45 @@ module btr_top_tb;
                                group, row, flags, case_map[slot][group*96 + row]));
             end
             checked++;
+        end
+    endtask
+
+    // First and last row of every pass in every group
+    task automatic check_pass_ends(input int slot, input string what);
+        logic [31:0] status;
+        logic [33:0] flags;
+        int row;
+
+        apb_read(STATUS, status);
+        for (int g = 0; g < 8; g++) begin
+            for (int p = 0; p < PASSES; p++) begin
+                for (int end_row = 0; end_row < 2; end_row++) begin
+                    row = p * R + end_row * (R - 1);
+                    read_map_row(status[9], g, row, flags);
+                    if (flags !== case_map[slot][g*96 + row]) begin
+                        fail($sformatf("%s: group %0d row %0d reads %h, expected %h", what, g, row, flags,
+                                       case_map[slot][g*96 + row]));
+                    end
+                end
+            end
+        end
+    endtask
+
+    task automatic check_whole_map(input int slot, input string what);
+        logic [31:0] status;
+        logic [33:0] flags;
+        int mismatches = 0;
+
+        apb_read(STATUS, status);
+        for (int line = 0; line < 768; line++) begin
+            read_map_row(status[9], line / 96, line % 96, flags);
+            if (flags !== case_map[slot][line]) begin
+                mismatches++;
+                if (mismatches <= 4) begin
+                    fail($sformatf("%s: group %0d row %0d reads %h, expected %h", what, line / 96, line % 96,
+                                   flags, case_map[slot][line]));
+                end
+            end
         end
     endtask
 
@@ -1132,6 +1194,24 @@ module btr_top_tb;
         power_pulse_in_run(0, period_ns * 2.0, "test mode two-cycle pulse");
         run_case(0, 1, 0, "test mode after two-cycle pulse");
         test_mode = 1'b0;
+
+        // Pass ends of the first map written after a power cycle
+        load_case(2, "last_row");
+        bt_power_good = 1'b0;
+        wait_cycles(3);
+        bt_power_good = 1'b1;
+        wait_clamps_open();
+        run_case(2, 1, 0, "last rows after power-up");
+        check_pass_ends(2, "last rows after power-up");
+
+        // A power cycle leaves the fail maps in the top as they were
+        load_case(3, "all_fail");
+        run_case(3, 1, 0, "all fail before a power cycle");
+        bt_power_good = 1'b0;
+        wait_cycles(3);
+        bt_power_good = 1'b1;
+        wait_clamps_open();
+        check_whole_map(3, "all fail after a power cycle");
     endtask
 
     // Clean state after a core reset
@@ -1272,6 +1352,12 @@ module btr_top_tb;
         load_case(1, "o1");
         run_case(0, 1, 0, "before resets");
 
+        // Core reset with irq and the repair map up
+        core_reset(4);
+        wait_core_up();
+        check_core_reset_state("core reset after a run");
+        wait_clamps_open();
+
         // Core reset alone in mid-run, then an access in the first APB cycle after it
         plan(1);
         start_sequence(1, 1'b0, 32'h4242_4242);
@@ -1368,7 +1454,7 @@ module btr_top_tb;
         for (int lead = 0; lead < 4; lead++) begin
             apb_reset_held(lead, 4 + 3 * lead);
         end
-        $display("pready seen up to %0d pclk edges into an APB reset", pready_late_edges);
+        $display("core outputs settled by clk edge %0d of a core reset", core_reset_latest + 1);
 
         // A reset in every core cycle of one transfer
         for (int kind = 0; kind < 3; kind++) begin
@@ -1488,15 +1574,17 @@ module btr_top_tb;
         expect_register(RMAP_BASE + 12'h3C, 32'h0, "read-only");
         expect_register(MAP_DATA_LO, 32'h0, "read-only");
 
-        // Unmapped addresses
+        // Unmapped addresses, each right after a read of nonzero data
         foreach (unmapped[i]) begin
+            expect_register(ID, {24'h425452, 8'(R)}, "before unmapped write");
             apb_transfer(1'b1, unmapped[i], 32'hFFFF_FFFF, data, error, ok);
-            if (!ok || !error) begin
-                fail($sformatf("write to unmapped %h without pslverr", unmapped[i]));
+            if (!ok || !error || data !== 32'h0) begin
+                fail($sformatf("write to unmapped %h: pslverr %b prdata %h", unmapped[i], error, data));
             end
+            expect_register(SEED, 32'hA5C3_0F96, "before unmapped read");
             apb_transfer(1'b0, unmapped[i], 32'h0, data, error, ok);
-            if (!ok || !error) begin
-                fail($sformatf("read of unmapped %h without pslverr", unmapped[i]));
+            if (!ok || !error || data !== 32'h0) begin
+                fail($sformatf("read of unmapped %h: pslverr %b prdata %h", unmapped[i], error, data));
             end
         end
         expect_register(CTRL, 32'h0000_0300, "after unmapped writes");

@@ -138,7 +138,9 @@ def allocate_faulty(fail_map, rows, fault=None):
         if kind == "spare_order":
             order = tuple(reversed(order))
         for used in order:
-            if used & ~usable and kind != "ignore_usable":
+            size = (extra & ~must_columns).bit_count()
+            loose = kind == "ignore_usable" or (kind == "set_ignores_usable" and fault[1] == size)
+            if used & ~usable and not loose:
                 continue
             needed = [row for row, regular, spare in slots if regular & ~replaced or spare & used]
             usable_rows = [index for index, flags in enumerate(spare_rows)
@@ -172,7 +174,7 @@ def fault_list():
     for limit in (8, 10, 11):
         faults.append(("slots", limit))
     faults += [("slots_drop",), ("last_counts",), ("no_singles",), ("no_pairs",), ("no_empty",),
-               ("spare_order",), ("ignore_usable",)]
+               ("spare_order",), ("ignore_usable",), ("set_ignores_usable", 1), ("set_ignores_usable", 2)]
     return faults
 
 
@@ -311,6 +313,21 @@ def build_no_spare_column(rng, rows):
     return fail_map
 
 
+def build_single_no_spare_column(rng, rows):
+    # Both spare columns unusable, no must column, and one column short of the
+    # must threshold, so only a single extra column could have helped
+    fail_map = blank()
+    for spare in (32, 33):
+        for row in free_rows(fail_map, rng, rng.randint(5, 6)):
+            fail_map[row] |= 1 << spare
+    columns = other_columns(rng, set(), 3)
+    column_in_passes(fail_map, rng, columns[0], [rng.randint(2, 4), 0], rows)
+    for column in columns[1:rng.randint(2, 3)]:
+        for row in free_rows(fail_map, rng, 1):
+            fail_map[row] |= 1 << column
+    return fail_map
+
+
 def build_spare_row_column(rng, rows, column):
     # Spare row fails in a column that is near the must threshold
     fail_map = blank()
@@ -377,6 +394,8 @@ def pool(rng, rows):
         maps.append(build_late(rng, rows))
     for _ in range(60):
         maps.append(build_no_spare_column(rng, rows))
+    for _ in range(40):
+        maps.append(build_single_no_spare_column(rng, rows))
     for column in range(REGULAR_COLUMNS):
         for _ in range(4):
             maps.append(build_spare_row_column(rng, rows, column))
