@@ -20,8 +20,8 @@ Synthesis                   55,967 cells, 9,761 registers, 39,763 um2
 Die                         1,065.96 x 106.65 um, channels 11.664 um
 Placed logic cells          82,419 (26,862 buffers, 13,138 at ports)
 Utilization                 57.0% with the macros
-Setup, slow corner          WNS +26.55 ps, TNS 0
-Hold at placement           -5.9 ps (``scan_in[1]``, group 3 into its SRAM)
+Setup, slow corner          WNS +2.72 ps, TNS 0 (flow report)
+Hold at placement           -10.0 ps (repaired after the clock tree)
 Capture hold cells          69 at placement
 Scan                        9,740 flops, chains of 3,220, 3,220, 3,219, 81
 Run time                    synthesis 9 s, floorplan to placed DEF 1.5 min
@@ -51,5 +51,10 @@ Groups 2 and 3 of the placed strip are shown below (tiles above, SRAMs
 upright under their tiles' east ends, each group's logic under its tile).
 
 .. image:: pictures/top_run03_place_g2_g3.png
+
+The figures are those of the flow's placement report from ``make top-place``,
+which a clean checkout reproduces exactly. A separate timing session on the
+same placement, with its own parasitic estimate, read +26.55 ps, and the
+flow's figure is the one kept.
 
 Not run here: the clock tree, routing and the hold repair after the tree.

@@ -18,5 +18,6 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 02a     tile    pre-c17a9  GDS              -83.5       -91.0       +8.2      0         0      2,567          02-tile-layout.rst
 02b     tile    606375b    GDS              -93.8       -146.3      +5.4      0         0      not kept       02-tile-layout.rst
 02c     tile    4eeca4c    GDS, sign-off    +17.3       0           +7.2      0         0      3,635.5        02-tile-layout.rst
-03      top     4eeca4c    placement        +26.55      0           -5.9      not run   n/a    39,763 synth   03-top-placement.rst
+03      top     4eeca4c    placement        +2.72       0           -10.0     not run   n/a    39,763 synth   03-top-placement.rst
+04      top     f969cd4    mutants          n/a         n/a         n/a       n/a       n/a    n/a            04-mutants.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
