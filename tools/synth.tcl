@@ -32,6 +32,12 @@ read_rtl -top $top -include $env(SYNTH_INCLUDE) -language 1364-2005 {*}$env(SYNT
 link_design $top
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Instances kept exactly as written (the top's clamps, whose AND gate must be
+# the only load of each tile output)
+if {[info exists env(SYNTH_DONT_TOUCH)] && $env(SYNTH_DONT_TOUCH) ne ""} {
+    set_dont_touch $env(SYNTH_DONT_TOUCH)
+}
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------

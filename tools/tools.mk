@@ -13,7 +13,7 @@ define synthesize
 	mkdir -p $(5)
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_INCLUDE='$(3)' SYNTH_SDC='$(4)' \
 	SYNTH_OUT='$(5)' SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_DONT_USE='$(DONT_USE_CELLS)' \
-	SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_TOUCH='$(DONT_TOUCH_CELLS)' SYNTH_THREADS=$(THREADS) \
 	gatesyn --run-record $(5)/run.json $(TOOLS_DIR)/synth.tcl > $(5)/synth.log 2>&1 \
 	    || { tail -40 $(5)/synth.log; exit 1; }
 endef
