@@ -70,10 +70,31 @@ export CAPTURE_HOLD_MARGIN   = 10
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The route stage drops the slack margins, so the repair on the routed top
+# gets its own copies.
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_eco.tcl
+export ROUTED_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN    = 6
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# The kit ships no layout of its SRAM, and the platform lets its cell stay
+# empty in the merge. The flow's own drop analysis stops on the M8 and M9
+# straps, which the platform gives no resistance, and is left to sign-off.
+export USE_FILL          = 1
+export ADDITIONAL_GDS    = $(TOP_TILE_GDS)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # ----------------------------------------------------------------------------
 # Run

@@ -92,10 +92,21 @@ dict for {group inst} $tiles {
 # Pins face west towards the group logic, which fills the space between the
 # tile's south pins and the SRAM. The gap to the east edge of the tile keeps
 # the column count clamps of the next channel clear of the SRAM.
+#
+# The SRAM pins are short M4 stubs with no access off their track, so the
+# macro is lowered until the pins sit on the M4 grid.
+set m4_grid    [$block findTrackGrid [$tech findLayer M4]]
+set m4_origin  [ord::dbu_to_microns [lindex [$m4_grid getGridPatternY 0] 0]]
+set m4_pitch   [ord::dbu_to_microns [lindex [$m4_grid getGridPatternY 0] 2]]
+set pin_box    [lindex [[lindex [[$sram_master findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_centre [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
 dict for {group inst} $srams {
     set tile_x [ord::dbu_to_microns [[[dict get $tiles $group] getBBox] xMin]]
     set x [snap_down [expr {$tile_x + $tile_width - $sram_east_gap - $sram_width}] $site_width]
     set y [expr {$tile_bottom - $sram_gap_rows * $row_height - [snap_up $sram_height $row_height]}]
+    set track [snap_down [expr {$y + $pin_centre - $m4_origin}] $m4_pitch]
+    set y [expr {$m4_origin + $track - $pin_centre}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
 }
@@ -224,3 +235,6 @@ set unplaced [lmap bterm [$block getBTerms] {expr {[$bterm getFirstPinPlacementS
 if {[llength $unplaced]} {
     utl::error FLW 903 "ports left unplaced: [lrange $unplaced 0 9]"
 }
+
+# Clamps
+source [file join [file dirname [info script]] keep_clamps.tcl]

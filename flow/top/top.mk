@@ -14,6 +14,7 @@ TOP_NETLIST   := $(TOP_DIR)/synth/btr_top.v
 TOP_TILE_LEF      ?= $(BUILD)/btr_tile/views/btr_tile.lef
 TOP_TILE_SLOW_LIB ?= $(BUILD)/btr_tile/views/btr_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(BUILD)/btr_tile/views/btr_tile_fast.lib
+TOP_TILE_GDS      ?= $(BUILD)/btr_tile/final/btr_tile.gds
 SRAM_LIB          := $(KIT_LIB_DIR)/fakeram7_256x34.lib
 
 # ----------------------------------------------------------------------------
@@ -30,6 +31,7 @@ $(TOP_DIR)/synth/inputs.sha: FORCE
 
 $(TOP_NETLIST): SLOW_LIBS += $(TOP_TILE_SLOW_LIB) $(SRAM_LIB)
 $(TOP_NETLIST): DONT_USE_CELLS := $(TOP_DONT_USE)
+$(TOP_NETLIST): DONT_TOUCH_CELLS := $(foreach g,0 1 2 3 4 5 6 7,u_clamp_g$(g))
 $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 	$(call synthesize,btr_top,$(TOP_RTL),$(TOP_INCLUDE),$(TOP_FUNC_SDC),$(TOP_DIR)/synth)
 
@@ -61,7 +63,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/top/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_FLOW_DIR) \
     ROOT=$(ROOT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
     TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
-    TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' \
+    TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # $(call top_stage_def,ODB,DEF)
@@ -84,7 +86,7 @@ endef
 # ----------------------------------------------------------------------------
 TOP_PLACE_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_SDC_FILES) $(TOP_TILE_LEF) \
     $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
-    flow/top/config.mk flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/capture_hold.tcl \
+    flow/top/config.mk flow/top/floorplan.tcl flow/top/keep_clamps.tcl flow/top/pdn.tcl flow/top/capture_hold.tcl \
     flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
     flow/common/asap7.mk tools/tools.mk
 
@@ -102,6 +104,52 @@ $(TOP_DIR)/place/btr_top.def: $(TOP_DIR)/place/inputs.sha
 
 .PHONY: top-place
 top-place: $(TOP_DIR)/place/btr_top.def
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/btr_top.def FORCE
+	@scripts/stamp.sh $@ $(TOP_DIR)/place/inputs.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl
+
+$(TOP_DIR)/cts/btr_top.def: $(TOP_DIR)/cts/inputs.sha
+	rm -f $(TOP_RESULTS)/[456]_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/[456]_*
+	$(top_flow) cts
+	$(call top_stage_def,$(TOP_RESULTS)/4_cts.odb,$@)
+	$(call top_picture,$@,$(TOP_DIR)/cts/btr_top.png)
+
+.PHONY: top-cts
+top-cts: $(TOP_DIR)/cts/btr_top.def
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/cts/btr_top.def FORCE
+	@scripts/stamp.sh $@ $(TOP_DIR)/cts/inputs.sha flow/top/route_eco.tcl
+
+$(TOP_DIR)/route/btr_top.def: $(TOP_DIR)/route/inputs.sha
+	rm -f $(TOP_RESULTS)/[56]_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/[56]_*
+	$(top_flow) route
+	$(call top_stage_def,$(TOP_RESULTS)/5_route.odb,$@)
+
+.PHONY: top-route
+top-route: $(TOP_DIR)/route/btr_top.def
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/route/btr_top.def FORCE
+	@scripts/stamp.sh $@ $(TOP_DIR)/route/inputs.sha $(TOP_TILE_GDS)
+
+$(TOP_DIR)/final/btr_top.def: $(TOP_DIR)/final/inputs.sha
+	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/6_*
+	$(top_flow) finish
+	$(call top_stage_def,$(TOP_RESULTS)/6_final.odb,$@)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/btr_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/btr_top.v
+	$(call top_picture,$@,$(TOP_DIR)/final/btr_top.png)
+
+.PHONY: top-final
+top-final: $(TOP_DIR)/final/btr_top.def
 
 # ----------------------------------------------------------------------------
 # Checks

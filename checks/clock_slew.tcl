@@ -1,0 +1,156 @@
+# ============================================================================
+# clock_slew.tcl  Clock tree pin slew against the clock path limit
+# ============================================================================
+
+set root      [file dirname [file dirname [file normalize [info script]]]]
+set level     [expr {[info exists env(CHECK_LEVEL)] ? $env(CHECK_LEVEL) : "btr_tile"}]
+set scratch   [expr {[info exists env(CHECK_SCRATCH)] ? $env(CHECK_SCRATCH) : "/var/cache/weka-btr/layout-checks"}]
+set plant     [expr {[info exists env(CHECK_PLANT)] && $env(CHECK_PLANT)}]
+set kit       $env(FLOW_HOME)/platforms/asap7
+set corners   {slow SS fast FF}
+
+proc verdict {passed text} {
+    puts "clock_slew: [expr {$passed ? {PASS} : {FAIL}}] $text"
+    exit [expr {$passed ? 0 : 1}]
+}
+
+# ----------------------------------------------------------------------------
+# Worker: one corner and one mode
+# ----------------------------------------------------------------------------
+if {[info exists env(CLOCK_SLEW_CORNER)]} {
+    set corner $env(CLOCK_SLEW_CORNER)
+    set sdc    $env(CLOCK_SLEW_SDC)
+    set limit  $env(CLOCK_SLEW_LIMIT)
+    set def    $env(CLOCK_SLEW_DEF)
+
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $kit/lef/fakeram7_256x34.lef
+    if {$level eq "btr_top"} {
+        read_lef $root/build/btr_tile/views/btr_tile.lef
+    }
+
+    set lib_dir $kit/lib/NLDM
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+                read_liberty $lib
+            }
+        }
+    }
+    read_liberty $lib_dir/fakeram7_256x34.lib
+    if {$level eq "btr_top"} {
+        set tile_corner [dict get {SS slow FF fast} $corner]
+        read_liberty $root/build/btr_tile/views/btr_tile_${tile_corner}.lib
+    }
+
+    read_def $def
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+
+    # Clock nets carry USE CLOCK in the routed DEF, so the tree is every pin on them
+    set checked 0
+    set over 0
+    set worst 0.0
+    set worst_pin ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            incr checked
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $name
+            }
+            if {$slew > $limit} {
+                incr over
+                if {$over <= 5} {
+                    puts "  over: $name $slew"
+                }
+            }
+        }
+    }
+    puts "clock_slew_job: $checked $over $worst $worst_pin"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Modes that set a clock path limit
+# ----------------------------------------------------------------------------
+set modes {}
+foreach sdc [lsort [glob -nocomplain $root/constraints/${level}_*.sdc]] {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $line -> limit]} {
+            lappend modes $sdc $limit
+        }
+    }
+}
+
+# Planted miss: a 5 ps clock path limit added to the functional mode
+if {$plant} {
+    file mkdir $scratch
+    set planted $scratch/${level}_func_planted.sdc
+    file copy -force $root/constraints/${level}_func.sdc $planted
+    set handle [open $planted a]
+    puts $handle "set_max_transition -clock_path 5 \[all_clocks\]"
+    close $handle
+    set modes [list $planted 5]
+}
+
+if {[llength $modes] == 0} {
+    verdict 1 "not applicable, no mode of $level sets set_max_transition -clock_path in constraints/"
+}
+
+# ----------------------------------------------------------------------------
+# Driver: every corner and mode in its own run
+# ----------------------------------------------------------------------------
+set def $root/build/$level/final/$level.def
+if {![file exists $def]} {
+    verdict 0 "$def is missing"
+}
+
+set passed 1
+foreach {corner_name corner} $corners {
+    foreach {sdc limit} $modes {
+        set mode [file rootname [file tail $sdc]]
+        set log $scratch/clock_slew_${mode}_${corner}.log
+        set ::env(CLOCK_SLEW_CORNER) $corner
+        set ::env(CLOCK_SLEW_SDC)    $sdc
+        set ::env(CLOCK_SLEW_LIMIT)  $limit
+        set ::env(CLOCK_SLEW_DEF)    $def
+        if {[catch {exec openroad -exit -no_init -threads 4 [info script] > $log 2>@1}]} {
+            puts "  $mode $corner_name: run failed, see $log"
+            set passed 0
+            continue
+        }
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        if {![regexp {clock_slew_job: (\d+) (\d+) (\S+) (\S*)} $text -> checked over worst pin]} {
+            puts "  $mode $corner_name: no result, see $log"
+            set passed 0
+            continue
+        }
+        puts [format "  %-28s %-5s %6d pins %5d over %s, worst %s at %s" \
+                  $mode $corner_name $checked $over $limit $worst $pin]
+        if {$over > 0 || $checked == 0} {
+            set passed 0
+        }
+    }
+}
+verdict $passed "clock tree pins of $level against set_max_transition -clock_path"

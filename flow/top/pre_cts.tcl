@@ -1,0 +1,23 @@
+# ============================================================================
+# pre_cts.tcl  Clock wire values and SRAM clock pins before the tree
+# ============================================================================
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 to M7. M5 values keep the estimate of the long trunk near the routed one.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts the SRAMs on the tiles' tree, which reaches them well
+# before the registers that read them. Their clock pins are taken off here and
+# joined to the register tree once it is built.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_256x34"} continue
+    set iterm [$inst findITerm clk]
+    set net   [$iterm getNet]
+    lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+    $iterm disconnect
+}
+utl::info FLW 920 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
