@@ -18,8 +18,8 @@ latest measured figure, the run that measured it and the commit it ran on.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps after routing, at sign-off | 02c, 4eeca4c |
-| Core clock, top, slow corner setup | as above | +2.72 ps at placement; not routed | 03, 4eeca4c |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps at sign-off; top -10.0 ps at placement, before its clock tree (open) | 02c, 03 |
+| Core clock, top, slow corner setup | as above | +15.5 ps at placement (-1 ps after a trial clock tree); not routed | make top-place, 355e59b |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps at sign-off; top -4.2 ps at placement, before its clock tree (open) | 02c; make top-place, 355e59b |
 | Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
 | Rows per pass | 16 to 48, nearest 34,000 tile cells | 48 (tile 16,180 cells at first synthesis) | 01, 606375b |
