@@ -86,7 +86,7 @@ listed among its smaller points.
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 | B4  | The tile is sized from synthesized area, but | medium   | The tile height is derived from the        | tile layout runs, floorplan  |
 |     | 8 to 24% growth to routing makes a 55 to 65  |          | synthesized area with the growth measured  | check of the tile            |
-|     | um tile read 67 to 77%.                      |          | on the routed tile (1.27), giving 55.08 um |                              |
+|     | um tile read 67 to 77%.                      |          | on the routed tile (1.27), giving 53.46 um |                              |
 |     |                                              |          | at R = 48.                                 |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 | M1  | Tile chains reach about 1,500 flops at       | low      | The bound is 1,600 flops a chain. The tile | tile layout runs, scan shift |
@@ -172,6 +172,13 @@ failing case given. C8 is a miss that is still open.
 |     | chains, against the bound of 1,600.          |          | ``scan_in`` and ``scan_out`` and changes   |                              |
 |     |                                              |          | the scan port list.                        |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| C9  | Each SRAM is 42 um high in a 45.09 um south  | high     | The south band is 52.11 um (193 rows) and  | top layout run 05, global    |
+|     | band and blocks M1 to M4, so wires along the |          | each SRAM stands 1.344 um above the south  | routing report               |
+|     | strip cross it only on M6 or in 3 um of      |          | edge, leaving 8.77 um under the tile row.  |                              |
+|     | gaps. The buses between the groups and the   |          | The strip grows to 113.67 um.              |                              |
+|     | centre overflowed global routing at every    |          |                                            |                              |
+|     | SRAM.                                        |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 
 The runs named above are the top testbench runs (workload, maps, random,
 dense, sof, power, resets, hold, apb, timeout, restart and last), the tile
@@ -179,4 +186,4 @@ testbench runs (workload, compare and edges), the reference model's self-test
 (``python3 model/btr_model.py selftest``) and its cases, the power-off, scan
 shift and four-state checks, and the tile and top layout runs recorded in
 runs/. The check that every tile output reaches a clamp before any other load
-on the routed top has not been written yet.
+on the routed top is ``checks/clamps_domains.py``.

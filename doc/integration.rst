@@ -11,8 +11,8 @@ Weka-BTR Integration Notes
 
 Weka-BTR is delivered as the hard block ``btr_top``, one for each quadrant of
 the bond field, so the chip places four. The block is a strip of 1,065.96 by
-108.27 um, with the bond interface along its north edge and a core cluster
-along its south edge. It holds eight tiles of 120 x 55.08 um on a pitch of
+113.67 um, with the bond interface along its north edge and a core cluster
+along its south edge. It holds eight tiles of 120 x 53.46 um on a pitch of
 131.76 um and eight SRAMs. The LEF view gives the final size. Signals are
 routed on M2 to M7 inside the block, and M8 and M9 carry its three rails from
 bumps at a 50 um pitch above the strip. The ports and registers are specified

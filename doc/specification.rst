@@ -752,16 +752,17 @@ Band        Height       Contents
 ==========  ===========  ==============================================================
 north band  8.10 um      capture buffers and hold delay cells, seed and repair map
                          registers, any-fail clamps, stop-on-fail combine
-tile row    55.08 um     eight tiles 120 um wide, channels of at most 12 um between
+tile row    53.46 um     eight tiles 120 um wide, channels of at most 12 um between
                          them and at both ends
-south band  45.09 um     eight SRAMs upright, one under each tile with pins facing
+south band  52.11 um     eight SRAMs upright, one under each tile with pins facing
                          west, tile ports, group stores, shared logic
 ==========  ===========  ==============================================================
 
 The top's cells stay in the bands and the channels and never over a tile. The
 shared logic (sequencer, register file, power control) sits at the centre of
 the south band, under ``clk``, ``pclk`` and the APB pins. Each group store sits
-under its tile, west of its SRAM, and is fenced there during global placement.
+under its tile, near its SRAM. Placement is not fenced, so the stores of the
+outer groups are drawn some way towards the centre.
 
 9.2 Main sizes
 --------------
@@ -775,18 +776,21 @@ where g is the growth of cell area from the synthesized netlist to the routed
 tile, 117.828 um is the core width (2,182 sites) and 1.08 um the core margin.
 The core height is rounded up to an even number of 0.27 um rows, so every
 placed copy starts on a VSS rail. The growth was measured at 1.27 on the
-routed tile at R = 32. At R = 48, A = 3,024 um2 gives a core of 196 rows and a
-tile of 120 x 55.08 um. The height is derived again from every synthesis.
+routed tile at R = 32. At R = 48, A = 2,920.7 um2 gives a core of 190 rows and a
+tile of 120 x 53.46 um. The height is derived again from every synthesis.
 
 The tile pitch is 131.76 um, the largest multiple of 0.432 um (the step on
 which the sites and the M3 and M5 tracks of tile and top agree) within 120 +
 12 um. The channels are 11.664 um at the west end, 11.76 um between tiles and
-11.976 um at the east end. The strip is 1,065.96 um wide and 8.10 + 55.08 +
-45.09 = 108.27 um high.
+11.976 um at the east end. The strip is 1,065.96 um wide and 8.10 + 53.46 +
+52.11 = 113.67 um high.
 
-The SRAM is 42.0 um high and stands upright (R0) in the 45.09 um south band,
-6 rows below the tile row, with its east edge 14.04 um inside the east edge of
-its tile. The gap keeps the column count clamps of the next channel clear of
+The SRAM is 42.0 um high and stands upright (R0) in the 52.11 um south band,
+1.344 um above the south edge (its pins on the M4 grid), with its east edge
+14.04 um inside the east edge of its tile. Over an SRAM only M6 and the gaps
+beside it carry wires along the strip, so the band leaves 8.77 um between the
+SRAM and the tile row. At 45.09 um, with 3 um of gaps, global routing
+overflowed at every SRAM. The gap keeps the column count clamps of the next channel clear of
 the SRAM. The north band holds, above each tile, one input buffer per capture
 bit and room for one hold delay cell per bit (1,633 each), 33 seed flops, 49
 repair map flops, the any-fail clamp and ``sof_tile_q``. That is about 200 um2
@@ -956,9 +960,9 @@ Figure                             Section    Planned                     Value
 R                                  1.2        32                          48
 tile cells at R                    1.3        34,000                      16,180, and 21,372 with the layout
                                                                           libraries
-tile area at R                     9.2        4,500 um2                   3,024 um2 synthesized
-tile size                          9.2        120 x 72 um                 120 x 55.08 um
-strip size                         9.2        1,068 x 125 um              1,065.96 x 108.27 um
+tile area at R                     9.2        4,500 um2                   2,920.7 um2 synthesized
+tile size                          9.2        120 x 72 um                 120 x 53.46 um
+strip size                         9.2        1,068 x 125 um              1,065.96 x 113.67 um
 flush offset F                     2.3        none                        2 cycles after ``pass_done``
 engine cycles                      6          none                        6 to the next pass, R + 11 to the
                                                                           next run

@@ -45,7 +45,7 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.27
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # ----------------------------------------------------------------------------
@@ -73,8 +73,10 @@ export CAPTURE_HOLD_MARGIN   = 10
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+# The cross-strip paths read about 60 ps worse at global routing than on the
+# placed tree, so the tree stage repairs to a setup margin.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 40
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -82,7 +84,7 @@ export SETUP_SLACK_MARGIN     = 0
 # The route stage drops the slack margins, so the repair on the routed top
 # gets its own copies.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_eco.tcl
-export ROUTED_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
+export ROUTED_SETUP_MARGIN   = 0
 export ROUTED_HOLD_MARGIN    = 6
 
 # ----------------------------------------------------------------------------
@@ -91,7 +93,8 @@ export ROUTED_HOLD_MARGIN    = 6
 # The kit ships no layout of its SRAM, and the platform lets its cell stay
 # empty in the merge. The flow's own drop analysis stops on the M8 and M9
 # straps, which the platform gives no resistance, and is left to sign-off.
-export USE_FILL          = 1
+# The platform has no metal fill rules, so no fill is inserted.
+export USE_FILL          = 0
 export ADDITIONAL_GDS    = $(TOP_TILE_GDS)
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

@@ -8,9 +8,9 @@ set site_width     0.054
 set row_height     0.270
 set origin_step    0.432
 set channel_limit  12.0
-set south_rows     167
+set south_rows     193
 set north_rows     30
-set sram_gap_rows  6
+set sram_floor_rows 5
 set sram_east_gap  14.04
 
 set block [ord::get_db_block]
@@ -93,6 +93,11 @@ dict for {group inst} $tiles {
 # tile's south pins and the SRAM. The gap to the east edge of the tile keeps
 # the column count clamps of the next channel clear of the SRAM.
 #
+# Over an SRAM only M6 and the gaps above and below it carry wires along the
+# strip. With the band at 167 rows, the buses between the groups and the
+# centre overflowed global routing at every SRAM, so the band has 26 more
+# rows and the SRAM sits on the south edge, leaving the room under the tiles.
+#
 # The SRAM pins are short M4 stubs with no access off their track, so the
 # macro is lowered until the pins sit on the M4 grid.
 set m4_grid    [$block findTrackGrid [$tech findLayer M4]]
@@ -104,7 +109,7 @@ set pin_centre [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) /
 dict for {group inst} $srams {
     set tile_x [ord::dbu_to_microns [[[dict get $tiles $group] getBBox] xMin]]
     set x [snap_down [expr {$tile_x + $tile_width - $sram_east_gap - $sram_width}] $site_width]
-    set y [expr {$tile_bottom - $sram_gap_rows * $row_height - [snap_up $sram_height $row_height]}]
+    set y [expr {$sram_floor_rows * $row_height}]
     set track [snap_down [expr {$y + $pin_centre - $m4_origin}] $m4_pitch]
     set y [expr {$m4_origin + $track - $pin_centre}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M4 to M7. M5 values keep the estimate of the long trunk near the routed one.
+# on M5 to M7. M5 values keep the estimate of the long trunk near the routed one.
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
@@ -21,3 +21,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 utl::info FLW 920 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Port names on internal nets
+# ----------------------------------------------------------------------------
+# Scan stitching keeps the RTL's tie net of a scan output where other logic
+# still reads it. That net keeps the port's name, which a written netlist then
+# joins to the port, so it is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        set name [$net getName]
+        $net rename "[string map {[ _ ] {}} $name]_tie"
+        utl::info FLW 923 "net $name renamed to [$net getName]"
+    }
+}
