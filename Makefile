@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 include ci.mk
+include signoff.mk
 
 .PHONY: FORCE
 FORCE:

@@ -6,6 +6,8 @@ set root      [file dirname [file dirname [file normalize [info script]]]]
 set level     [expr {[info exists env(CHECK_LEVEL)] ? $env(CHECK_LEVEL) : "btr_tile"}]
 set scratch   [expr {[info exists env(CHECK_SCRATCH)] ? $env(CHECK_SCRATCH) : "/var/cache/weka-btr/layout-checks"}]
 set plant     [expr {[info exists env(CHECK_PLANT)] && $env(CHECK_PLANT)}]
+set threads   [expr {[info exists env(CHECK_THREADS)] ? $env(CHECK_THREADS) : 4}]
+set views     [expr {[info exists env(CHECK_TILE_VIEWS)] ? $env(CHECK_TILE_VIEWS) : "$root/build/btr_tile/views"}]
 set kit       $env(FLOW_HOME)/platforms/asap7
 set corners   {slow SS fast FF}
 
@@ -29,7 +31,7 @@ if {[info exists env(CLOCK_SLEW_CORNER)]} {
     }
     read_lef $kit/lef/fakeram7_256x34.lef
     if {$level eq "btr_top"} {
-        read_lef $root/build/btr_tile/views/btr_tile.lef
+        read_lef $views/btr_tile.lef
     }
 
     set lib_dir $kit/lib/NLDM
@@ -43,7 +45,7 @@ if {[info exists env(CLOCK_SLEW_CORNER)]} {
     read_liberty $lib_dir/fakeram7_256x34.lib
     if {$level eq "btr_top"} {
         set tile_corner [dict get {SS slow FF fast} $corner]
-        read_liberty $root/build/btr_tile/views/btr_tile_${tile_corner}.lib
+        read_liberty $views/btr_tile_${tile_corner}.lib
     }
 
     read_def $def
@@ -112,6 +114,11 @@ if {$plant} {
     set modes [list $planted 5]
 }
 
+set def [expr {[info exists env(CHECK_DEF)] ? [file normalize $env(CHECK_DEF)] : "$root/build/$level/final/$level.def"}]
+if {![file exists $def]} {
+    verdict 0 "$def is missing"
+}
+
 if {[llength $modes] == 0} {
     verdict 1 "not applicable, no mode of $level sets set_max_transition -clock_path in constraints/"
 }
@@ -119,11 +126,7 @@ if {[llength $modes] == 0} {
 # ----------------------------------------------------------------------------
 # Driver: every corner and mode in its own run
 # ----------------------------------------------------------------------------
-set def $root/build/$level/final/$level.def
-if {![file exists $def]} {
-    verdict 0 "$def is missing"
-}
-
+file mkdir $scratch
 set passed 1
 foreach {corner_name corner} $corners {
     foreach {sdc limit} $modes {
@@ -133,7 +136,7 @@ foreach {corner_name corner} $corners {
         set ::env(CLOCK_SLEW_SDC)    $sdc
         set ::env(CLOCK_SLEW_LIMIT)  $limit
         set ::env(CLOCK_SLEW_DEF)    $def
-        if {[catch {exec openroad -exit -no_init -threads 4 [info script] > $log 2>@1}]} {
+        if {[catch {exec openroad -exit -no_init -threads $threads [info script] > $log 2>@1}]} {
             puts "  $mode $corner_name: run failed, see $log"
             set passed 0
             continue

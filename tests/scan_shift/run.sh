@@ -23,8 +23,6 @@ tile_netlist=${1:-}
 case "$tile_netlist" in ""|-*) usage ;; esac
 top_netlist=${2:-}
 
-work=${SIM_BUILD:-build/sim_checks}/scan_shift
-mkdir -p "$work"
 simulate=${SIMULATE:-tools/sim_run.sh}
 start=$(date +%s)
 
@@ -40,11 +38,18 @@ else
     define=
     netlists=("$tile_netlist")
 fi
+work=${SIM_BUILD:-build/sim_checks}/scan_shift/$top
+mkdir -p "$work"
 
 python3 tests/scan_shift/trace_chains.py --top "$top" --chains "$chains" \
-    --table "$work/chains.hex" "${netlists[@]}" > "$work/trace.log"
+    --table "$work/chains.hex" "${netlists[@]}" > "$work/trace.log" 2>&1
 traced=$?
 cat "$work/trace.log"
+
+# Shift long enough for the longest chain, even one over the bound
+longest=$(awk '/^chain/ { if ($3 > n) n = $3 } END { print n + 0 }' "$work/trace.log")
+shift_limit=$(( longest > 1600 ? longest : 1600 ))
+traced_line=$(tail -1 "$work/trace.log")
 
 # One scan input of the tile cut off from its chain, about half way down
 if [ "$plant" = 1 ]; then
@@ -61,6 +66,7 @@ fi
 {
     echo "+incdir+rtl/common"
     [ -n "$define" ] && echo "$define"
+    echo "+define+SCAN_SHIFT_LIMIT=$shift_limit"
     tests/four_state/kit_models.sh "$work/kit"
     printf '%s\n' "${netlists[@]}"
     echo tests/models/fakeram7_256x34.v
@@ -72,9 +78,11 @@ status=$?
 grep '^chain' "$work/sim.log"
 seconds=$(( $(date +%s) - start ))
 
+shifted=$(grep -o '^SCAN-SHIFT.*' "$work/sim.log" || echo "SCAN-SHIFT FAIL  no result")
+shifted=${shifted#SCAN-SHIFT }
 if [ "$status" = 0 ] && [ "$traced" = 0 ] && grep -q '^SCAN-SHIFT PASS' "$work/sim.log"; then
-    echo "scan-shift: PASS  $top, $chains chains, ${seconds} s"
+    echo "scan-shift: PASS  $top, $chains chains, longest $longest flops, ${seconds} s"
     exit 0
 fi
-echo "scan-shift: FAIL  $top (trace $traced, simulation $status, see $work/sim.log), ${seconds} s"
+echo "scan-shift: FAIL  $top, simulation ${shifted%%  *} (${shifted#*  }), $traced_line (see $work), ${seconds} s"
 exit 1

@@ -5,6 +5,11 @@
 `timescale 1ns/1ps
 `include "btr_config.vh"
 
+// Set by the run script to the longest traced chain when that is over 1,600
+`ifndef SCAN_SHIFT_LIMIT
+`define SCAN_SHIFT_LIMIT 1600
+`endif
+
 module scan_shift_tb;
 
     localparam integer R     = `BTR_ROWS_PER_PASS;
@@ -13,7 +18,7 @@ module scan_shift_tb;
 `else
     localparam integer CHAINS = 4;
 `endif
-    localparam integer LIMIT  = 1600;
+    localparam integer LIMIT  = `SCAN_SHIFT_LIMIT;
     localparam integer WINDOW = 64;
     localparam integer SHIFTS = LIMIT + 2 * WINDOW;
 
