@@ -1,0 +1,75 @@
+# ============================================================================
+# flat_timing.mk  Flat timing of the top and its tiles
+# ============================================================================
+
+# Runs alone (make -f checks/flat_timing.mk) or included by the Makefile
+ifndef ROOT
+ROOT      := $(CURDIR)
+BUILD     := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+include flow/common/asap7.mk
+include tools/tools.mk
+endif
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+FLAT_TOP_NETLIST  ?= $(BUILD)/btr_top/final/btr_top.v
+FLAT_TILE_NETLIST ?= $(BUILD)/btr_tile/final/btr_tile.v
+FLAT_TOP_SPEF     ?= $(BUILD)/btr_top/flow/results/$(PLATFORM)/btr_top/base/6_final.spef
+FLAT_TILE_SPEF    ?= $(BUILD)/btr_tile/flow/results/$(PLATFORM)/btr_tile/base/6_final.spef
+FLAT_SRAM_LIB     ?= $(KIT_LIB_DIR)/fakeram7_256x34.lib
+FLAT_SDC_DIR      ?= $(ROOT)/constraints
+FLAT_TILES        ?= u_tile_g*
+
+FLAT_LIBS_slow ?= $(SLOW_LIBS)
+FLAT_LIBS_fast ?= $(FAST_LIBS)
+
+FLAT_MODES   ?= func tiles_off shift
+FLAT_CORNERS ?= slow fast
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# One session per mode and corner. The router's executable takes the same
+# timing commands as OpenROAD's sta, and unlike sta it joins the top and tile
+# parasitics of the nets that cross a tile pin.
+FLAT_EXE     ?= $(LAYOUT_EXE)
+FLAT_THREADS ?= 4
+FLAT_SCRATCH ?= /var/cache/weka-btr/flat-timing
+FLAT_PLANT   ?=
+
+FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-run-$(mode)-$(corner)))
+
+.PHONY: $(FLAT_RUNS)
+$(FLAT_RUNS): flat-run-%:
+	@mode=$(firstword $(subst -, ,$*)); corner=$(lastword $(subst -, ,$*)); \
+	run=$(FLAT_SCRATCH)/$$mode/$$corner; \
+	rm -rf $$run; mkdir -p $$run; \
+	case $$corner in slow) libs='$(FLAT_LIBS_slow)' ;; fast) libs='$(FLAT_LIBS_fast)' ;; *) libs= ;; esac; \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$$run FLAT_LIBS="$$libs" \
+	FLAT_SDC=$(FLAT_SDC_DIR)/btr_top_$$mode.sdc FLAT_TILES='$(FLAT_TILES)' \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) FLAT_PLANT=$(FLAT_PLANT) \
+	$(FLAT_EXE) -threads $(FLAT_THREADS) -no_init -exit $(ROOT)/checks/flat_timing.tcl > $$run/flat_timing.log 2>&1; \
+	status=$$?; \
+	line=$$(grep -E '^flat-timing (PASS|FAIL) ' $$run/flat_timing.log | tail -1); \
+	if [ -z "$$line" ]; then line="flat-timing FAIL $$mode $$corner: no result (exit $$status, see $$run/flat_timing.log)"; \
+	elif [ $$status -ne 0 ] && [ "$${line#flat-timing PASS}" != "$$line" ]; then \
+	    line="flat-timing FAIL $$mode $$corner: exit $$status after a pass"; fi; \
+	echo "$$line" > $$run/result; \
+	echo "$$line"
+
+# Every run writes one result line, and a run without one fails
+.PHONY: check-flat-timing
+check-flat-timing: $(FLAT_RUNS)
+	@lines=0; failed=0; \
+	for run in $(FLAT_RUNS:flat-run-%=%); do \
+	    mode=$${run%-*}; corner=$${run##*-}; \
+	    file=$(FLAT_SCRATCH)/$$mode/$$corner/result; \
+	    if [ -s $$file ]; then lines=$$((lines + 1)); else failed=1; fi; \
+	    grep -q '^flat-timing PASS ' $$file 2>/dev/null || failed=1; \
+	done; \
+	echo "flat-timing: $$lines of $(words $(FLAT_RUNS)) runs reported, results in $(FLAT_SCRATCH)"; \
+	exit $$failed
