@@ -41,10 +41,16 @@ step tile-floorplan     make tile-check tile-check-final
 step tile-early         make tile-early
 step tile-equivalence   make tile-equiv
 
-# Top at full size, as far as the flow goes
-step top-flow           make top-place
-step top-gate           python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need place
+# Top at full size through detailed routing and GDS
+step top-flow           make top-final
+step top-gate           python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
 step top-early          make top-early
+step top-equivalence    make top-equiv
+
+# Own checks on the routed levels that need no sign-off report
+step flat-timing        make check-flat-timing
+step layout-checks      make -k checks-clamps checks-slvt checks-utilization
+step netlist-checks     make -k sim-power-off sim-four-state
 
 echo "${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
