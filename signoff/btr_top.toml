@@ -39,6 +39,14 @@ gds  = "build/btr_tile/final/btr_tile.gds"
 lib  = { slow = "build/btr_tile/views/btr_tile_slow.lib", fast = "build/btr_tile/views/btr_tile_fast.lib", typical = "build/btr_tile/views/btr_tile_typ.lib" }
 
 # ----------------------------------------------------------------------------
+# Unread ports
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned and the two low address bits are ignored, as Weka-BTR Interface section 5.1 specifies"
+
+# ----------------------------------------------------------------------------
 # Layout additions
 # ----------------------------------------------------------------------------
 [[inserted]]
