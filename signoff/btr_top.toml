@@ -39,6 +39,43 @@ gds  = "build/btr_tile/final/btr_tile.gds"
 lib  = { slow = "build/btr_tile/views/btr_tile_slow.lib", fast = "build/btr_tile/views/btr_tile_fast.lib", typical = "build/btr_tile/views/btr_tile_typ.lib" }
 
 # ----------------------------------------------------------------------------
+# Clock and reset crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.request_q", "u_apb_core.ack_q", "u_reset.core_ready_q"]
+reason = "APB request and acknowledge levels of the four-phase handshake, and the core-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.addr_q", "u_apb_slave.wdata_q", "u_apb_slave.write_q"]
+to     = ["u_apb_core.addr_q", "u_apb_core.wdata_q", "u_apb_core.write_q"]
+reason = "held on the pclk side while the request is high; the clk side captures them on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.rdata_q", "u_regfile.error_q"]
+to     = ["u_apb_slave.prdata_q", "u_apb_slave.pslverr_q"]
+reason = "held on the clk side before the acknowledge rises; the pclk side captures them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "asynchronous resets, asserted at once and released through their reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["bt_power_good"]
+to     = ["u_power.u_pg_sync.stage1", "u_power.u_pg_sync.stage2"]
+reason = "the switched rail's power-good clears the power-good synchronizer, whose input is tied high, and its rise is released through it"
+
+[[crossing]]
+scheme = "other"
+from   = ["bt_power_good"]
+to     = ["u_port_g*.open_q", "u_power.open_q"]
+reason = "a falling power-good clears the clamp registers at once, so the clamps close before the tile outputs can go unknown; the clamps open only on the synchronized rise 20 cycles later (tests power_off and the top bench run power)"
+
+# ----------------------------------------------------------------------------
 # Unread ports
 # ----------------------------------------------------------------------------
 [[allow]]

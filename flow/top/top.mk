@@ -138,13 +138,14 @@ top-route: $(TOP_DIR)/route/btr_top.def
 # Final
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/route/btr_top.def FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/route/inputs.sha $(TOP_TILE_GDS)
+	@scripts/stamp.sh $@ $(TOP_DIR)/route/inputs.sha $(TOP_TILE_GDS) flow/top/gds_single.py
 
 $(TOP_DIR)/final/btr_top.def: $(TOP_DIR)/final/inputs.sha
 	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/6_*
 	$(top_flow) finish
 	$(call top_stage_def,$(TOP_RESULTS)/6_final.odb,$@)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/btr_top.gds
+	GDS_MERGED=$(TOP_RESULTS)/6_final.gds GDS_TILE=$(TOP_TILE_GDS) GDS_OUT=$(TOP_DIR)/final/btr_top.gds \
+	    python3 flow/top/gds_single.py
 	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/btr_top.v
 	$(call top_picture,$@,$(TOP_DIR)/final/btr_top.png)
 
