@@ -34,6 +34,11 @@ module btr_top_tb;
     localparam int RESULT_TIMEOUT = 3;
     localparam int RESULT_SOF     = 4;
 
+    // Repair words of the maps built in place
+    localparam logic [46:0] UNREPAIRABLE_WORD = 47'h4000_0000_0000;
+    localparam logic [46:0] COLUMN_26_WORD    = 47'h00_698c_a0a0af;
+    localparam int          COLUMN_26_ROWS [5] = '{5, 29, 61, 83, 95};
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -427,6 +432,28 @@ module btr_top_tb;
             pready_in_reset++;
             if (pready_in_reset <= 4) begin
                 fail($sformatf("pready %b %0.2f ns into an APB reset", pready, $realtime - presetn_fell_ns));
+            end
+        end
+    end
+
+    // APB outputs at reset values once presetn has been low for 4 pclk edges
+    int apb_reset_edges = 0;
+    int apb_outputs_in_reset = 0;
+
+    always @(posedge pclk) begin
+        if (presetn === 1'b0) begin
+            apb_reset_edges++;
+        end else begin
+            apb_reset_edges = 0;
+        end
+    end
+
+    always @(negedge clk) begin
+        if (monitors_on && presetn === 1'b0 && apb_reset_edges >= 4 && (prdata !== 32'h0 || pslverr !== 1'b0)) begin
+            apb_outputs_in_reset++;
+            if (apb_outputs_in_reset <= 4) begin
+                fail($sformatf("prdata %h pslverr %b after %0d pclk edges of an APB reset", prdata, pslverr,
+                               apb_reset_edges));
             end
         end
     end
@@ -926,6 +953,114 @@ module btr_top_tb;
             gap_percent = (i % 3 == 1) ? 20 : 0;
             delay_max = i % 4;
             run_case(0, 1, 6, names[i]);
+        end
+    endtask
+
+    // Maps built in place, the same in every group
+    task automatic clear_map(input int slot, input string name, input logic [46:0] word);
+        for (int i = 0; i < 768; i++) begin
+            case_map[slot][i] = '0;
+            case_fault[slot][i] = '1;
+        end
+        for (int g = 0; g < 8; g++) begin
+            case_rmap[slot][g] = word;
+        end
+        case_name[slot] = name;
+    endtask
+
+    task automatic fail_row(input int slot, input int row, input logic [33:0] flags);
+        for (int g = 0; g < 8; g++) begin
+            case_map[slot][g*96 + row] = flags;
+        end
+    endtask
+
+    // Cycles from the last word of a single run to its repair map update
+    task automatic allocation_cycles(input int slot, output longint cycles);
+        int updates = rmap_log.size();
+        gap_percent = 0;
+        delay_max = 0;
+        run_case(slot, 1, 0, case_name[slot]);
+        cycles = -1;
+        if (rmap_log.size() != updates + 1) begin
+            fail($sformatf("%s: %0d repair map updates, expected 1", case_name[slot], rmap_log.size() - updates));
+        end else begin
+            cycles = rmap_log_cycle[rmap_log_cycle.size() - 1] - pass_last_word[pass_last_word.size() - 1];
+        end
+    endtask
+
+    // Column 26 with four regular fails and one in spare row 95, in one group.
+    // A fifth regular fail makes it a must column.
+    task automatic column_26_map(input int slot, input int group, input logic must);
+        clear_map(slot, must ? "column 26 a must column" : "column 26 searched", 47'h0);
+        case_rmap[slot][group] = COLUMN_26_WORD;
+        foreach (COLUMN_26_ROWS[i]) begin
+            case_map[slot][group*96 + COLUMN_26_ROWS[i]] = 34'h400_0000;
+        end
+        if (must) begin
+            case_map[slot][group*96 + 90] = 34'h400_0000;
+        end
+        case_map[slot][group*96 + 10] = 34'h003;
+        case_map[slot][group*96 + 20] = 34'h00c;
+        case_map[slot][group*96 + 40] = 34'h030;
+        case_map[slot][group*96 + 70] = 34'h0c0;
+    endtask
+
+    // Search length seen at the pins. Six two-fail slots on ten columns fail
+    // every set of the search. A seventh slot on an eleventh column exceeds
+    // the candidate bound, so that map is unrepairable without a search. With
+    // column 26 below the must-column limit the search reaches it after the
+    // singles below it, and as a must column the empty set fits.
+    task automatic test_search_length();
+        longint full_search;
+        longint over_bound;
+        longint column_cycles [4];
+        longint clean_cycles;
+
+        clear_map(4, "full search", UNREPAIRABLE_WORD);
+        fail_row(4, 3, 34'h003);
+        fail_row(4, 17, 34'h00c);
+        fail_row(4, 30, 34'h030);
+        fail_row(4, 52, 34'h0c0);
+        fail_row(4, 66, 34'h300);
+        fail_row(4, 80, 34'h005);
+        clear_map(5, "over the candidate bound", UNREPAIRABLE_WORD);
+        for (int i = 0; i < 768; i++) begin
+            case_map[5][i] = case_map[4][i];
+        end
+        fail_row(5, 88, 34'h400);
+        clear_map(8, "clean", 47'h0);
+
+        // A clean run between equal repair maps, so every update shows
+        allocation_cycles(4, full_search);
+        allocation_cycles(8, clean_cycles);
+        allocation_cycles(5, over_bound);
+        $display("repair map after the last word: full search %0d, over the bound %0d, clean %0d cycles",
+                 full_search, over_bound, clean_cycles);
+
+        // The full search tries 56 sets, one a cycle, and the map over the
+        // bound reads one row more
+        if (full_search - over_bound < 40) begin
+            fail($sformatf("map over the candidate bound done %0d cycles before a full search, expected 40 or more",
+                           full_search - over_bound));
+        end
+
+        // One group at a time, because the update waits for the slowest group.
+        // Ten sets against one, and the must column map reads one row more.
+        for (int g = 0; g < 8; g += 2) begin
+            for (int i = 0; i < 4; i++) begin
+                column_26_map(10 + i, g + i % 2, i >= 2);
+            end
+            for (int i = 0; i < 4; i++) begin
+                allocation_cycles(10 + i, column_cycles[i]);
+            end
+            for (int i = 0; i < 2; i++) begin
+                $display("group %0d repair map after the last word: column 26 searched %0d, must column %0d cycles",
+                         g + i, column_cycles[i], column_cycles[i + 2]);
+                if (column_cycles[i] - column_cycles[i + 2] < 5) begin
+                    fail($sformatf("group %0d: column 26 searched done %0d cycles after the must column map, expected 5 or more",
+                                   g + i, column_cycles[i] - column_cycles[i + 2]));
+                end
+            end
         end
     endtask
 
@@ -1450,6 +1585,11 @@ module btr_top_tb;
             end
         end
 
+        // APB reset right after a read of nonzero data
+        expect_register(ID, {24'h425452, 8'(R)}, "before an APB reset");
+        apb_reset(5);
+        expect_register(ID, {24'h425452, 8'(R)}, "after an APB reset");
+
         // Accesses held across APB resets
         for (int lead = 0; lead < 4; lead++) begin
             apb_reset_held(lead, 4 + 3 * lead);
@@ -1722,6 +1862,9 @@ module btr_top_tb;
 
     task automatic test_restart();
         logic [31:0] status;
+        logic [33:0] flags;
+        logic [33:0] expected;
+        int row;
 
         load_case(0, "single");
         load_case(1, "o1");
@@ -1739,6 +1882,38 @@ module btr_top_tb;
         gap_percent = 15;
         delay_max = 3;
         run_case(1, 2, 8, "restart after abort");
+
+        // Power loss after the first flush of a run. The map keeps the rows
+        // flushed by that run and the older rows of the later passes.
+        load_case(2, "all_fail");
+        load_case(3, "clean");
+        gap_percent = 0;
+        delay_max = 0;
+        run_case(2, 1, 0, "all fail before a power loss");
+        run_case(3, 1, 0, "clean between");
+        plan(3);
+        start_sequence(1, 1'b0, 32'h0ddb_a11e);
+        wait_pass(1, 0);
+        quiet_interface();
+        wait_cycles(R + 24);
+        bt_power_good = 1'b0;
+        wait_cycles(3);
+        bt_power_good = 1'b1;
+        wait_sequence(50, status);
+        check_result(status, RESULT_POWER, "power loss after the first flush");
+        wait_clamps_open();
+        wait_cycles(8);
+        for (int g = 0; g < 8; g++) begin
+            for (int i = 0; i < 4; i++) begin
+                row = (i == 0) ? 0 : (i == 1) ? R - 1 : (i == 2) ? R : 95;
+                expected = (row < R) ? case_map[3][g*96 + row] : case_map[2][g*96 + row];
+                read_map_row(status[9], g, row, flags);
+                if (flags !== expected) begin
+                    fail($sformatf("power loss after the first flush: group %0d row %0d reads %h, expected %h",
+                                   g, row, flags, expected));
+                end
+            end
+        end
     endtask
 
     task automatic test_last();
@@ -1785,8 +1960,11 @@ module btr_top_tb;
 
         case (test_name)
             "workload": test_workload();
-            "maps":     test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b", "unrepairable",
-                                    "random_1", "random_2", "random_3", "random_4"});
+            "maps": begin
+                test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b", "unrepairable",
+                            "random_1", "random_2", "random_3", "random_4"});
+                test_search_length();
+            end
             "probes":   test_probes();
             "dense": begin
                 test_dense();
