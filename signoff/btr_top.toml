@@ -2,7 +2,7 @@
 # btr_top.toml  Sign-off configuration of the engine's top level
 # ============================================================================
 
-include  = "signoff/btr_top.limits.toml"
+include  = ["signoff/btr_top.limits.toml", "flow/top/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
