@@ -4,7 +4,7 @@
 
 set root      [file dirname [file dirname [file normalize [info script]]]]
 set level     [expr {[info exists env(CHECK_LEVEL)] ? $env(CHECK_LEVEL) : "btr_tile"}]
-set scratch   [expr {[info exists env(CHECK_SCRATCH)] ? $env(CHECK_SCRATCH) : "/var/cache/weka-btr/layout-checks"}]
+set scratch   [expr {[info exists env(CHECK_SCRATCH)] ? $env(CHECK_SCRATCH) : "[file join $root build checks scratch]"}]
 set plant     [expr {[info exists env(CHECK_PLANT)] && $env(CHECK_PLANT)}]
 set threads   [expr {[info exists env(CHECK_THREADS)] ? $env(CHECK_THREADS) : 4}]
 set views     [expr {[info exists env(CHECK_TILE_VIEWS)] ? $env(CHECK_TILE_VIEWS) : "$root/build/btr_tile/views"}]

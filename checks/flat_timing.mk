@@ -36,7 +36,7 @@ FLAT_CORNERS ?= slow fast
 # parasitics of the nets that cross a tile pin.
 FLAT_EXE     ?= $(LAYOUT_EXE)
 FLAT_THREADS ?= 4
-FLAT_SCRATCH ?= /var/cache/weka-btr/flat-timing
+FLAT_SCRATCH ?= $(BUILD)/checks/flat_timing
 FLAT_PLANT   ?=
 
 FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),flat-run-$(mode)-$(corner)))
