@@ -20,4 +20,9 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 02c     tile    4eeca4c    GDS, sign-off    +17.3       0           +7.2      0         0      3,635.5        02-tile-layout.rst
 03      top     4eeca4c    placement        +2.72       0           -10.0     not run   n/a    39,763 synth   03-top-placement.rst
 04      top     f969cd4    mutants          n/a         n/a         n/a       n/a       n/a    n/a            04-mutants.rst
+04e     top     5b1f2f4    mutants          n/a         n/a         n/a       n/a       n/a    n/a            04-mutants.rst
+05a     top     9314bba    global route     -84.5       -10.4       -50.0     666       n/a    n/a            05-top-route.rst
+05b     top     efdad53    GDS              +1.0        0           +11.1     0         0      66,571         05-top-route.rst
+06a     tile    efdad53    sign-off, PASS   +17.3       0           +7.2      0         0      3,635.5        06-signoff.rst
+06b     top     84f5067    sign-off         see 06      see 06      see 06    0         0      66,571         06-signoff.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

@@ -8,28 +8,37 @@ allocates the spare rows and columns, drives the repair map and serves an
 APB3 register file. It is built in ASAP7 for 1.5 GHz at the slow corner, with
 the tiles on the switched rail VDD_BT.
 
-![Groups 2 and 3 of the placed top: tiles above, SRAMs upright under them](runs/pictures/top_run03_place_g2_g3.png)
+![Groups 1 and 2 of the routed top: tiles above, SRAMs on the south edge](runs/pictures/top_run05_g1_g2_routed.png)
 
-*Groups 2 and 3 of the placed strip, run 03 (commit 4eeca4c).*
+*Groups 1 and 2 of the routed strip, run 05b (commit efdad53).*
 
-The design is **not signed off**. The table gives each target with the
-latest measured figure, the run that measured it and the commit it ran on.
+The design is **not signed off**: the tile passes the whole sign-off, and
+the top is routed to GDS with its open items listed in `signoff/pending`.
+The table gives each target with the latest measured figure, the run that
+measured it and the commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps after routing, at sign-off | 02c, 4eeca4c |
-| Core clock, top, slow corner setup | as above | +15.5 ps at placement (-1 ps after a trial clock tree); not routed | make top-place, 355e59b |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps at sign-off; top -4.2 ps at placement, before its clock tree (open) | 02c; make top-place, 355e59b |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
+| Sign-off, top | SIGNOFF PASS | see run 06b; open items in `signoff/pending` | 06b |
+| Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
+| Core clock, top, slow corner setup | as above | +1.0 ps routed, in the flow | 05b, efdad53 |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps at sign-off; top +11.1 ps routed, in the flow | 06a; 05b, efdad53 |
+| Flat timing across both levels | met in every mode and corner | func setup +1.0 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 05b, e734b52 |
 | Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
 | Rows per pass | 16 to 48, nearest 34,000 tile cells | 48 (tile 16,180 cells at first synthesis) | 01, 606375b |
-| Tile utilization | 62% | 60.5% routed | 02c, 4eeca4c |
-| Channels | at most 12 um | 11.664 um | 03, 4eeca4c |
-| Top cells | at most 90,000 synthesized logic cells | 55,967 | 03, 4eeca4c |
-| Static IR, VDD_BT share in the tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 02c sign-off, 4eeca4c |
-| Static IR, top rails | 1.8% at peak | not measured yet | |
-| SLVT share | at most 35% | 0% by construction (no SLVT library is given to synthesis or repair); own check pending | |
-| Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top 3,220 (open) | 02c, 03 |
+| Tile utilization | 62% | 60.5% routed | 06a, efdad53 |
+| Channels | at most 12 um | 11.664 um | `make checks-utilization` on 05b, 4ecb7ff |
+| Top cells | at most 60,000 (the sign-off limit) | 55,967 synthesized | 03, 4eeca4c |
+| Static IR, tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 06a, efdad53 |
+| Static IR, top rails | 1.8% at peak | VDD 38.5%, VDD_BT 17.1%, VSS 5.1% (open) | sign-off `--only ir` on 05b, 2042397 |
+| SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
+| Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | 04e, 5b1f2f4 |
+| Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top 3,220 (open) | 02c, 05b |
+
+The RTL is frozen at commit 05cd9d3 (run record 06). A change to it now
+needs a reason from a report, a review finding or a failing test.
 
 ## Building and testing
 
@@ -38,10 +47,16 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the model's self-test, the benches and mutant checks of both levels
-through the sign-off command, the tile flow through detailed routing with its
-floorplan, early sign-off and equivalence checks, and the top flow as far as
-it goes. `make tile-final` and `make top-place` build single levels; results
+through the sign-off command, both levels through detailed routing to GDS
+with their floorplan, early sign-off and equivalence checks, flat timing
+across both levels, and the layout and netlist checks that need no sign-off
+report. `make tile-final` and `make top-final` build single levels; results
 land in `build/`, which may be a link to a cache folder.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on the tile and then on the top, and then every check of
+the project's own (`make checks`, `make check-flat-timing`, the equivalence
+runs). The own checks are described in [checks/README.rst](checks/README.rst).
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with the
@@ -68,11 +83,9 @@ step.
 ## Status
 
 Closed so far: the specification and reference model, the full RTL at
-R = 48, both benches (all runs pass), the tile through routing and GDS at
-1.5 GHz, and the top through placement at 1.5 GHz.
+R = 48, both benches (all runs pass), the tile through routing, GDS and a
+passing whole sign-off at 1.5 GHz, and the top through routing and GDS at
+1.5 GHz with flat timing met across both levels.
 
-Open items are listed with their figures in `signoff/pending`: the top's
-mutant score, the top's hold before its clock tree, and the top's scan
-chain length, which needs more top scan ports than the planned 36 chains
-allow. The top has not yet been routed, and no whole sign-off of the top
-has run. The run records in `runs/` give the causes and fixes so far.
+Open items are listed with their figures in `signoff/pending`. The run
+records in `runs/` give the causes and fixes so far.
