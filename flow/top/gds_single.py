@@ -3,9 +3,13 @@
 # ============================================================================
 
 # The flow's merge reads the kit's cells and the tile's stream into one
-# layout, and cells of the same name add up, so every standard cell and
-# common via cell under a tile holds its shapes twice. Each cell that the
-# tile's stream defines is drawn again here from that stream alone.
+# layout, and cells of the same name add up. Every standard cell under a
+# tile then holds its shapes twice, and a via cell that the top and the tile
+# both generate under one name but draw differently holds both drawings.
+# Each shared cell is split here: the tile's drawing is taken off it, an
+# identical remainder stays as the one copy, and a different remainder stays
+# as the top's cell while the tile's drawing moves to a cell of its own under
+# the tile.
 
 import os
 import sys
@@ -13,11 +17,35 @@ import sys
 import klayout.db as db
 
 
-def redraw(layout, cell, source_layout, source_cell):
-    cell.clear_shapes()
+def shape_keys(layout, cell):
+    keys = {}
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        for shape in cell.shapes(layer).each():
+            key = (info.layer, info.datatype, str(shape))
+            keys[key] = keys.get(key, 0) + 1
+    return keys
+
+
+def take_off(layout, cell, keys):
+    left = dict(keys)
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        shapes = cell.shapes(layer)
+        doomed = []
+        for shape in shapes.each():
+            key = (info.layer, info.datatype, str(shape))
+            if left.get(key, 0) > 0:
+                left[key] -= 1
+                doomed.append(shape)
+        for shape in doomed:
+            shapes.erase(shape)
+    return sum(left.values())
+
+
+def copy_shapes(layout, cell, source_layout, source_cell):
     for layer in source_layout.layer_indexes():
-        info = source_layout.get_info(layer)
-        target = layout.layer(info)
+        target = layout.layer(source_layout.get_info(layer))
         cell.shapes(target).insert(source_cell.shapes(layer))
 
 
@@ -33,8 +61,9 @@ layout.read(merged_path)
 if layout.dbu != tile.dbu:
     sys.exit(f"gds-single: FAIL  database units differ ({layout.dbu} and {tile.dbu})")
 
-redrawn = 0
-for cell in layout.each_cell():
+single = 0
+split = {}
+for cell in list(layout.each_cell()):
     if cell.name in (top_name, "btr_tile"):
         continue
     source = tile.cell(cell.name)
@@ -42,27 +71,38 @@ for cell in layout.each_cell():
         continue
     if source.child_cells():
         sys.exit(f"gds-single: FAIL  {cell.name} of the tile's stream has child cells")
-    redraw(layout, cell, tile, source)
-    redrawn += 1
+    tile_keys = shape_keys(tile, source)
+    missing = take_off(layout, cell, tile_keys)
+    if missing:
+        sys.exit(f"gds-single: FAIL  {cell.name} lacks {missing} shapes of the tile's drawing")
+    remainder = shape_keys(layout, cell)
+    if not remainder:
+        copy_shapes(layout, cell, tile, source)
+        continue
+    if remainder == tile_keys:
+        single += 1
+        continue
+    own = layout.create_cell(f"btr_tile_{cell.name}")
+    copy_shapes(layout, own, tile, source)
+    split[cell.cell_index()] = own.cell_index()
+
+# The tile's instances of a split cell move to the tile's own drawing
+tile_cells = [layout.cell("btr_tile")] + [layout.cell(index) for index in layout.cell("btr_tile").called_cells()]
+for parent in tile_cells:
+    for instance in list(parent.each_inst()):
+        if instance.cell_index in split:
+            instance.cell_index = split[instance.cell_index]
 
 # Every cell under the tile must now match the tile's own stream
 mismatched = []
 for index in layout.cell("btr_tile").called_cells():
     name = layout.cell(index).name
-    other = tile.cell(name)
-    if other is None:
+    source_name = name[len("btr_tile_"):] if index in split.values() else name
+    other = tile.cell(source_name)
+    if other is None or shape_keys(layout, layout.cell(index)) != shape_keys(tile, other):
         mismatched.append(name)
-        continue
-    for layer in layout.layer_indexes():
-        info = layout.get_info(layer)
-        other_layer = tile.find_layer(info)
-        ours = layout.cell(index).shapes(layer).size()
-        theirs = other.shapes(other_layer).size() if other_layer is not None else 0
-        if ours != theirs:
-            mismatched.append(name)
-            break
 if mismatched:
     sys.exit(f"gds-single: FAIL  {len(mismatched)} cells under the tile differ from its stream, first {mismatched[0]}")
 
 layout.write(out_path)
-print(f"gds-single: PASS  {redrawn} cells drawn again from the tile stream")
+print(f"gds-single: PASS  {single} doubled cells drawn once, {len(split)} cells split between top and tile")
