@@ -81,3 +81,34 @@ The fixes to structure, crossings and lvs were judged again with ``signoff
 run --only`` on the rebuilt GDS (section 3). The open items stand in
 ``signoff/pending`` with their figures. A second whole run of the top was
 not made in this pass.
+
+3 Fixes judged again
+====================
+
+The rebuilt top (commit ``9fe0b0e``, the layout of run 05b with the GDS of
+``flow/top/gds_single.py``) was judged again with ``signoff run --only`` on
+the checks that the fixes touch.
+
+::
+
+    PASS  structure    7 of 7 items passed        note: unread inputs that are listed: 2
+    PASS  crossings    10 of 10 items passed      note: listed with a reason, and not verified: other/bt_power_good
+    PASS  levels       1 of 1 items passed
+    PASS  lvs          7 of 7 items passed        note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
+
+The first form of the GDS fix, which drew every shared cell again from the
+tile's stream, failed lvs with 14,080 via shapes of the top's SRAM grid
+missing: the top and the tile draw ``VIA_VIA45_1_2_58_58`` with different M4
+enclosures, and the merge had added both. The fix now keeps the two
+drawings apart. drc was not run again, because its rule markers are open.
+
+4 RTL freeze
+============
+
+The RTL is frozen at commit ``05cd9d3``, the last commit that changed
+``rtl/``. The runs above raised no RTL change: the top's timing misses were
+mended in the layout, the review findings are covered as listed in Weka-BTR
+Design Review, and every bench run passes. The one open item that would
+change the RTL is the top scan chain length, which needs more scan ports
+than the plan's 36 chains. From now on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
