@@ -60,7 +60,10 @@ are listed below.
 Every timing check that had reported by then passed: slack (63 items, every
 mode at the slow, typical and fast corners), corners, parasitics,
 exceptions, constrained and sdc. So did size, design, placement, equiv,
-rtl, grid, bench, macros, coverage, power, gatesim and routing.
+rtl, grid, bench, macros, coverage, power, gatesim and routing. The
+checks clocks and levels and the record had not reported when this record
+was written, with the run still in its timing audits after three hours, so
+the port register skew of the top is not yet judged by the command.
 
 =================  ===========================================================  ==========================
 Check              Cause                                                        After
