@@ -185,7 +185,10 @@ apply to every access:
 * If the core enters reset while an access waits, the access completes with
   ``pslverr`` = 1.
 * ``pready`` is 0 from the moment ``presetn`` falls until the APB reset is
-  released, without waiting for a ``pclk`` edge.
+  released, without waiting for a ``pclk`` edge. ``prdata`` and ``pslverr``
+  are 0 from the fourth ``pclk`` edge of an APB reset.
+* After a power loss, the rows of the aborted run's map that the run did not
+  flush keep their older contents.
 
 5.2 Register map
 ----------------
