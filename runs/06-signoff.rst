@@ -60,10 +60,17 @@ are listed below.
 Every timing check that had reported by then passed: slack (63 items, every
 mode at the slow, typical and fast corners), corners, parasitics,
 exceptions, constrained and sdc. So did size, design, placement, equiv,
-rtl, grid, bench, macros, coverage, power, gatesim and routing. The
-checks clocks and levels and the record had not reported when this record
-was written, with the run still in its timing audits after three hours, so
-the port register skew of the top is not yet judged by the command.
+rtl, grid, bench, macros, coverage, power, gatesim and routing. The run
+recorded setup +3.5 ps and hold +10.5 ps over all modes and corners, and
+255 mW on the bench workload (``runs/signoff.csv``). levels and goals
+passed. The checks clocks, sdc, exceptions and constrained ended in an
+error, because the command's timing audit of ``func`` at the slow corner
+had not finished after 240 minutes (run time 15,549 s in all), so the port
+register skew of the top is not judged yet. The verdict line was:
+
+::
+
+    SIGNOFF FAIL btr_top (not signed off): 18 passed; failed: mutants, structure, crossings, ir, drc, lvs, clocks, electrical, sdc, constrained, exceptions
 
 =================  ===========================================================  ==========================
 Check              Cause                                                        After

@@ -13,3 +13,18 @@ btr_tile,setup_slack_ns,0.017282
 btr_tile,synth_cells,19362
 btr_tile,timed_endpoints,23180
 btr_tile,wire_length_um,120150
+btr_top,bench_flush_alloc_end_ns,666.7
+btr_top,bench_flush_alloc_start_ns,634.7
+btr_top,bench_rows_per_pass,48
+btr_top,bench_run_cycles,223
+btr_top,bench_sof_latency_cycles,7
+btr_top,cell_area_um2,11938.1
+btr_top,core_area_um2,121168
+btr_top,die_area_um2,121168
+btr_top,hold_slack_ns,0.010502
+btr_top,period_ns,0.666667
+btr_top,power_mw,255.17
+btr_top,run_cycles_over_target,-1
+btr_top,setup_slack_ns,0.003508
+btr_top,synth_cells,55688
+btr_top,wire_length_um,741355

@@ -20,10 +20,10 @@ measured it and the commit it ran on.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
-| Sign-off, top | SIGNOFF PASS | see run 06b; open items in `signoff/pending` | 06b |
+| Sign-off, top | SIGNOFF PASS | FAIL, 18 checks passed; open items in `signoff/pending` | 06b, 84f5067 |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
-| Core clock, top, slow corner setup | as above | +1.0 ps routed, in the flow | 05b, efdad53 |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps at sign-off; top +11.1 ps routed, in the flow | 06a; 05b, efdad53 |
+| Core clock, top, slow corner setup | as above | +3.5 ps at sign-off (+1.0 ps in the flow) | 06b, 84f5067 |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +10.5 ps, at sign-off | 06a, efdad53; 06b, 84f5067 |
 | Flat timing across both levels | met in every mode and corner | func setup +1.0 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 05b, e734b52 |
 | Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
