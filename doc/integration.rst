@@ -73,12 +73,15 @@ are named VDD and VSS, and the block connects the tile's VDD to VDD_BT.
 VDD_BT is connected to the package regulator's switched rail only and never
 to VDD. VSS is shared by both domains and joined inside the block.
 
-The bumps lie on a 50 um grid in whole columns of one rail, in the repeating
-order VSS, VDD_BT, VSS, VDD. The strip has 21 columns of 2 bumps, which gives
-11 VSS columns and 5 each of VDD_BT and VDD. Every bump must be connected,
-because each rail is fed at its own bumps and the IR figures assume all of
-them. The block's IR figures run from its bumps to its cells, and the drop in
-the package and bumps comes on top of them.
+The bumps lie on a 50 um grid of 21 columns and 2 rows centred on the strip.
+Every other column, starting at the west end, is VSS in both rows. The
+columns between carry VDD in the south row and VDD_BT in the north row,
+which gives 22 VSS bumps and 10 each of VDD and VDD_BT. Every bump must be
+connected, because each rail is fed at its own bumps and the IR figures
+assume all of them. Each bump is taken as a pad 16 um across, fed at four
+points along each of its rail's M9 straps under the pad. The block's IR
+figures run from its bumps to its cells, and the drop in the package and
+bumps comes on top of them.
 
 No isolation cells are needed at the chip level. Every tile output meets a
 clamp gate in the always-on top, and every output port of the block is driven

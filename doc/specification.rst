@@ -829,10 +829,19 @@ south edge holds 249 pins.
 Tiles route signals on M2 to M6 and the top on M2 to M7. The tile's grid has
 M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6 straps
 (VDD and VSS, 5.4 um pitch). The top connects the tile's VDD to VDD_BT and
-joins the straps with M7. M8 carries VSS every 5 um and VDD_BT and VDD every
-10 um. The bumps lie on a 50 um grid in whole columns of one rail, in the
-repeating order VSS, VDD_BT, VSS, VDD, which gives 11 VSS columns and 5 each
-of VDD_BT and VDD. Each bump lands on four 1.6 um M9 straps across its pad.
+joins the straps with M7. M8 straps 1.4 um wide at a 2.5 um pitch alternate
+VSS with a supply. The supply is VDD over the south and north bands, and
+VDD_BT over the tiles, where every third supply strap is VDD for the cells
+of the channels. The bumps lie on a 50 um grid of 21 columns and 2 rows.
+Every other column is VSS in both rows. The columns between carry VDD in the
+south row, over the band that VDD feeds, and VDD_BT in the north row, over
+the tiles. That gives 22 VSS bumps and 10 each of VDD and VDD_BT, and each
+rail's bumps stand 100 um apart along the strip. Each column has six 1.4 um
+M9 straps spread over the pads, all VSS in a VSS column and VDD and VDD_BT
+in turn in the others. A pad is taken as 16 um across. The SRAMs join the
+grid through M5 and M6 straps that cross their M4 supply bars and M7 straps
+up to M8. The top row of the north band holds no cells, because its north
+rail lies on the die edge, where the grid cannot place a via stack.
 
 10 Clocking
 ===========

@@ -85,6 +85,15 @@ dict for {group inst} $tiles {
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# The supply rail on the north edge of the die gets no via stack from the
+# grid, so the top row is left out
+set die_top [[$block getDieArea] yMax]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] == $die_top} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # ----------------------------------------------------------------------------
 # SRAMs, upright under their tiles
 # ----------------------------------------------------------------------------

@@ -2,6 +2,8 @@
 # pdn.tcl  Power grid of the top, three rails
 # ============================================================================
 
+source [file join [file dirname [info script]] bumps.tcl]
+
 # ----------------------------------------------------------------------------
 # Supply nets
 # ----------------------------------------------------------------------------
@@ -25,29 +27,28 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_BT
 
 # ----------------------------------------------------------------------------
-# Bump columns
+# Floorplan figures
 # ----------------------------------------------------------------------------
 
-# Bumps sit on a 50 um grid centred on the strip. The rails take whole
-# columns in the repeating order VSS, VDD_BT, VSS, VDD, so VSS has about half
-# of the bumps and of the M9 straps. Each bump lands on four M9 straps that
-# span its pad, which spreads the feed over the pad.
-set bump_pitch   50.0
-set pad_straps   {-6.0 -2.0 2.0 6.0}
-set column_nets  {VSS VDD_BT VSS VDD}
-
-set die [$block getDieArea]
+set die        [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set columns    [expr {int(($die_width - 2 * 8.0) / $bump_pitch) + 1}]
-set rows       [expr {int(($die_height - 2 * 8.0) / $bump_pitch) + 1}]
-set first_x    [expr {($die_width  - ($columns - 1) * $bump_pitch) / 2}]
-set first_y    [expr {($die_height - ($rows    - 1) * $bump_pitch) / 2}]
+set tile_bottom $die_height
+set tile_top    0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "btr_tile"} continue
+    set box [$inst getBBox]
+    set tile_bottom [expr {min($tile_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    set tile_top    [expr {max($tile_top,    [ord::dbu_to_microns [$box yMax]])}]
+}
 
 # ----------------------------------------------------------------------------
 # Top grid
 # ----------------------------------------------------------------------------
 
+# Straps on one layer come from one command each. The grid builder drops the
+# straps of a second command that come near those of the first, and with them
+# every via that they would have carried.
 define_pdn_grid -name top -voltage_domains CORE
 
 # Cell rails in the bands and channels
@@ -57,22 +58,48 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # M7 straps for the rails of the top
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
 
-# M8 straps across the strip in sets of VSS, VDD_BT, VSS, VDD
-add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch 10.0 -offset 0.5 -nets {VSS VDD_BT}
-add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch 10.0 -offset 5.5 -nets {VSS VDD}
-
-# M9 straps under each bump column
-for {set column 0} {$column < $columns} {incr column} {
-    set net [lindex $column_nets [expr {$column % [llength $column_nets]}]]
-    set bump_x [expr {$first_x + $column * $bump_pitch}]
-    foreach shift $pad_straps {
-        set x [expr {$bump_x + $shift - 0.8}]
-        add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $die_width -offset $x -nets [list $net]
+# M8 straps across the strip, 1.4 um wide at a 2.5 um pitch, every other one
+# VSS. The others are VDD over the south band, VDD_BT over the tiles with
+# every third VDD for the cells in the channels, and VDD over the north band,
+# whose last strap is VDD too.
+set m8_nets {}
+set m8_count [expr {int(($die_height - 0.5 + 1.1) / 2.5)}]
+set supply 0
+for {set index 0} {$index < $m8_count} {incr index} {
+    set y [expr {0.95 + $index * 2.5}]
+    if {$index == $m8_count - 1} {
+        lappend m8_nets VDD
+    } elseif {$index % 2 == 0} {
+        lappend m8_nets VSS
+    } elseif {$y > $tile_bottom + 1.0 && $y < $tile_top - 1.0} {
+        lappend m8_nets [expr {[incr supply] % 3 == 0 ? "VDD" : "VDD_BT"}]
+    } else {
+        lappend m8_nets VDD
     }
 }
+add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch [expr {2 * $die_height}] -offset 0.25 -nets $m8_nets
 
+# M9 straps under each bump column, six spread over the pads: all VSS in a
+# VSS column, and VDD and VDD_BT in turn in the others.
+set columns [dict create]
+foreach bump [bump_plan $block] {
+    lassign $bump x y net
+    dict lappend columns $x $net
+}
+set m9_span [expr {6 * 1.4 + 5 * 1.2}]
+dict for {x nets} $columns {
+    set nets [lsort -unique $nets]
+    set m9_nets {}
+    for {set index 0} {$index < 6} {incr index} {
+        lappend m9_nets [lindex $nets [expr {$index % [llength $nets]}]]
+    }
+    add_pdn_stripe -grid top -layer M9 -width 1.4 -spacing 1.2 -pitch $die_width \
+        -offset [expr {$x - $m9_span / 2}] -nets $m9_nets
+}
+
+# Cut pitches keep V6 at the deck's 45 nm spacing and V8 on its own rule
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -81,8 +108,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The tile's supply pins are its M6 straps. M7 straps over the tile join
-# them to the VDD_BT and VSS straps of M8. The V6 cut pitch keeps the via
-# arrays at the deck's 45 nm spacing.
+# them to the VDD_BT and VSS straps of M8.
 define_pdn_grid -name tiles -macro -cells btr_tile -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD_BT VSS}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
@@ -92,11 +118,15 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 # SRAMs
 # ----------------------------------------------------------------------------
 
-# The SRAM supply pins are M4 bars across the macro. M5 and M7 straps carry
-# them up to the M8 mesh of the south band.
+# The SRAM supply pins are M4 bars across the macro. M5 straps cross them,
+# M6 straps cross the M5, and M7 straps carry them up to the M8 straps. M5
+# and M7 never join directly, since both run upright and a via stack along
+# their overlap breaks the M6 width rule.
 define_pdn_grid -name srams -macro -cells fakeram7_256x34 -voltage_domains CORE -halo {0.5 0.27 0.5 0.27}
-add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.72  -pitch 2.16 -offset 0.6 -nets {VDD VSS}
-add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 2.456 -pitch 10.8 -offset 2.5 -nets {VDD VSS}
+add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.72  -pitch 2.16 -offset 0.6   -nets {VDD VSS}
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.6   -nets {VDD VSS}
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M7}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid srams -layers {M7 M8}

@@ -86,7 +86,7 @@ endef
 # ----------------------------------------------------------------------------
 TOP_PLACE_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_SDC_FILES) $(TOP_TILE_LEF) \
     $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
-    flow/top/config.mk flow/top/floorplan.tcl flow/top/keep_clamps.tcl flow/top/pdn.tcl flow/top/capture_hold.tcl \
+    flow/top/config.mk flow/top/floorplan.tcl flow/top/keep_clamps.tcl flow/top/pdn.tcl flow/top/bumps.tcl flow/top/capture_hold.tcl \
     flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
     flow/common/asap7.mk tools/tools.mk
 
