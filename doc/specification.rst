@@ -570,26 +570,66 @@ waits for the allocation of run n to be written (section 2.6). The allocation
 therefore has about one run period as its window. W is the number of port
 cycles that the flush writes of the next run take during the allocation. It is
 at most 96 at any R, because only that run can write while the allocation
-runs. The allocator's longest cases, counted by the allocator from
-``alloc_start`` to the fall of ``alloc_busy``, are listed below.
+runs.
+
+The allocation time A is counted from the cycle in which ``alloc_start`` is
+high at the groups to the first cycle in which every ``alloc_busy`` is low.
+All groups see ``alloc_start`` in the same cycle, so A is the time of the
+slowest group. For a group that reads N rows and places p spare rows (must
+rows included), with the winning column set at place k of the search order
+(0 for the empty set), the time is the sum of the steps below.
+
+=======================================================  ============
+Step                                                     Cycles
+=======================================================  ============
+load of the row bitmap and the first row address         2
+row reads, one a cycle, each flush write taking the      N + W
+port for one cycle
+return of the last read through the map store            3
+register, then the end of the scan
+search, one column set a cycle through a two-stage       4 + k
+test, up to the first set that fits
+transfer of the result, placement of one row a cycle     p + 2
+and the cycle that finds no row left
+finish, which clears ``alloc_busy``                      1
+=======================================================  ============
+
+A group therefore takes 12 + N + W + k + p cycles. A group without a fitting
+set skips the placement and takes 11 + N + W + S cycles when S sets are
+tried. A group found unrepairable at the end of its scan (too many must rows,
+must columns, slots or candidates) takes 7 + N + W cycles, and a group with
+no row to read takes 9 cycles.
+
+A scan that reads many rows cannot also try pairs. Pairs need Mc = 0 and both
+spare columns usable, and then every regular row read takes a slot, so the
+scan ends after at most 12 slots and the 4 spare rows. A scan of all 96 rows
+thus has no must row and tries only the empty set and single columns. When a
+single column fits with p spare rows, the other slots and the usable spare
+rows fail only in that column. Each of the p needed slots adds at most 2
+candidates, and so does each of the at most 4 - p unusable spare rows. The
+candidates are then at most 1 + 2p + 2(4 - p) = 9, as the candidate bound
+also gives with one must column, so k + p is at most 13. Without a fitting
+set the search tries at most 11 sets, which is 3 cycles shorter.
+
+The allocator's longest cases are listed below.
 
 =======================================================  ============
 Case                                                     Cycles
 =======================================================  ============
-longest scan: 96 rows read, 10 single candidates, no     117 + W
-pair tried, no set succeeds
-longest search: 13 rows read, 10 candidates, 56 sets     79
-fail
-worst case with W = 96                                   213
+longest scan: 96 rows read, ninth single column fits,    121 + W
+4 spare rows placed
+longest scan without a fitting set: 96 rows read, 10     118 + W
+single candidates
+longest search: 16 rows read, 10 candidates, the last    87
+of 56 sets fits, 4 spare rows placed
+worst case with W = 96                                   217
 =======================================================  ============
 
-A scan that reads many rows cannot also try pairs. Pairs need Mc = 0 and both
-spare columns usable, and then every regular row read takes a slot, so the
-scan ends after at most 12 slots and the 4 spare rows.
+The longest search ends its scan long before the next run flushes, so no
+flush write delays it.
 
-The figures measured in the top testbench at R = 48 are listed below. A is
-counted from the cycle in which ``alloc_start`` is high at the group to the
-first cycle in which every ``alloc_busy`` is low.
+The figures measured in the top testbench at R = 48 are listed below, with A
+counted as above.
 
 =============================================  =====  ==============
 Case                                           A      Run period
@@ -600,16 +640,19 @@ dense case, last run of a sequence             121    none follows
 dense case, runs back to back (W = 96)         217    223
 =============================================  =====  ==============
 
-The dense case takes 4 cycles more than the derived bound of 213, so the
-bound is to be checked again against the allocator (section 14).
+The dense case meets the derived worst case exactly. Its group 2 reads all 96
+rows while the next run flushes both of its passes, and column 31 fits as the
+ninth single column with 4 spare rows. Run alone, the same case has W = 0 and
+takes 121 cycles.
 
-The run after next starts 5 cycles after the last ``alloc_busy`` falls, so
-when the allocation holds it the run period is A + 6 cycles. At R = 48 with
-D_b = 1, T is 193 cycles and the window is shorter than a dense allocation.
-The run after next then waits with ``STATUS.waiting`` set, and the run period
-rises to 223 cycles, one cycle inside the limit of 224. Sparse maps never hold
-a run. A single run, or the last run of a sequence, is allocated as well,
-since its allocation waits for no later run.
+The run after next starts 6 cycles after the first cycle in which every
+``alloc_busy`` is low, so when the allocation holds it the run period is A + 6
+cycles. At R = 48 with D_b = 1, T is 193 cycles and the window is shorter than
+a dense allocation. The run after next then waits with ``STATUS.waiting`` set,
+and the run period rises to 223 cycles, one cycle inside the limit of 224.
+Because A is at most 217 at any D_b, a dense map never holds the period above
+223 cycles. Sparse maps never hold a run. A single run, or the last run of a
+sequence, is allocated as well, since its allocation waits for no later run.
 
 7 Clocks, resets and modes
 ==========================
@@ -976,7 +1019,7 @@ flush offset F                     2.3        none                        2 cycl
 engine cycles                      6          none                        6 to the next pass, R + 11 to the
                                                                           next run
 largest bond interface delay D_b   6          none                        16 cycles
-allocation time A                  6          about 194 + search          213 derived, 217 measured
+allocation time A                  6          about 194 + search          217 derived and measured
 tile scan flops a chain            13         at most 1,600               1,419
 =================================  =========  ==========================  ==================================
 
@@ -992,5 +1035,4 @@ tile clock insertion delay         10         tile clock tree
 hold delay cells on the capture    11         hold repair on the routed top
 inputs
 IR figure per rail                 12         sign-off of the routed tile and top
-worst-case allocation time         6          check of the derived bound against the dense case
 =================================  =========  ==================================================

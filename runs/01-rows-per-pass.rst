@@ -40,7 +40,8 @@ Consequences checked at R = 48:
   against 9.
 * The worst-case allocation of a group takes at most 213 cycles (see the
   specification, section 6), so a dense map can hold the run after next
-  for a few cycles, and sparse maps never do.
+  for a few cycles, and sparse maps never do. The derivation was corrected
+  later to 217 cycles, the figure that the dense case measures.
 
 Not checked here: the top's own cell count, which follows in the top's
 placement record.
