@@ -25,10 +25,53 @@ set setup_slack  [sta::worst_slack -max]
 set hold_slack   [sta::worst_slack -min]
 puts [format "eco: routed setup slack %.2f, hold slack %.2f" $setup_slack $hold_slack]
 
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-    puts "eco: nothing to repair"
-    return
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port buffers behind the clamps
+# ----------------------------------------------------------------------------
+# The tile scan outputs leave the top straight from their clamp gates, which
+# the flow keeps untouched, so port buffering passed them by. Each gets a
+# buffer of its own between the clamp and the port here, where the placement
+# no longer moves, with the clamp released from its hold only while the
+# buffer goes in.
+set port_buffers 0
+foreach port [get_ports -quiet scan_out*] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match u_clamp_g* [get_full_name $pin]]} {
+            set clamp [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            $clamp setDoNotTouch 0
+            insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer
+            $clamp setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "eco: $port_buffers port buffers after the clamps"
+
+# ----------------------------------------------------------------------------
+# SRAM clock leaves
+# ----------------------------------------------------------------------------
+# An SRAM's clock pin lies 40 um below the registers of its leaf, and that
+# wire made the leaf 30 ps late against the mean, with a port register on
+# it. Each leaf buffer that drives an SRAM clock pin is sized up.
+set leaves 0
+foreach pin [get_pins -quiet u_group_g*.u_map.u_sram/clk] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {[[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_R"} {
+            replace_cell [get_cells -of_objects $driver] BUFx12f_ASAP7_75t_R
+            incr leaves
+        }
+    }
+}
+puts "eco: $leaves SRAM clock leaf buffers sized up"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -36,12 +79,6 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # Unchanged cells are locked around legalization, so only the new and
