@@ -33,7 +33,7 @@ sim_env = SIM_BUILD=$(CHECK_BUILD)/sim SIM_THREADS=$(CHECK_THREADS)
 # ----------------------------------------------------------------------------
 # No target names a layout product as a prerequisite, so a check never starts
 # a layout stage. A missing input fails the check instead.
-.PHONY: checks-clamps checks-slvt checks-utilization checks-clock-slew checks-ir
+.PHONY: checks-clamps checks-slvt checks-utilization checks-clock-slew checks-port-skew checks-ir
 
 checks-clamps:
 	python3 checks/clamps_domains.py --def $(CHECK_TOP_DEF) \
@@ -51,6 +51,9 @@ checks-clock-slew:
 	$(check_env) CHECK_LEVEL=btr_tile CHECK_DEF=$(CHECK_TILE_DEF) tclsh checks/clock_slew.tcl || status=1; \
 	$(check_env) CHECK_LEVEL=btr_top CHECK_DEF=$(CHECK_TOP_DEF) tclsh checks/clock_slew.tcl || status=1; \
 	exit $$status
+
+checks-port-skew:
+	$(check_env) CHECK_LEVEL=btr_top CHECK_DEF=$(CHECK_TOP_DEF) tclsh checks/port_skew.tcl
 
 checks-ir:
 	python3 checks/ir_per_rail.py --tile $(CHECK_TILE_REPORT) --top $(CHECK_TOP_REPORT) $(plant_flag)
@@ -85,8 +88,8 @@ sim-four-state:
 # ----------------------------------------------------------------------------
 # Every check runs whatever the others gave. Each prints one line here, and
 # its whole output stays in the log beside it.
-CHECKS := checks-clamps checks-slvt checks-utilization checks-clock-slew checks-ir \
-    sim-power-off sim-scan-shift sim-four-state
+CHECKS := checks-clamps checks-slvt checks-utilization checks-clock-slew checks-port-skew \
+    checks-ir sim-power-off sim-scan-shift sim-four-state
 
 .PHONY: checks
 checks:

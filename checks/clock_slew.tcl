@@ -9,7 +9,6 @@ set plant     [expr {[info exists env(CHECK_PLANT)] && $env(CHECK_PLANT)}]
 set threads   [expr {[info exists env(CHECK_THREADS)] ? $env(CHECK_THREADS) : 4}]
 set views     [expr {[info exists env(CHECK_TILE_VIEWS)] ? $env(CHECK_TILE_VIEWS) : "$root/build/btr_tile/views"}]
 set kit       $env(FLOW_HOME)/platforms/asap7
-set corners   {slow SS fast FF}
 
 proc verdict {passed text} {
     puts "clock_slew: [expr {$passed ? {PASS} : {FAIL}}] $text"
@@ -36,24 +35,32 @@ if {[info exists env(CLOCK_SLEW_CORNER)]} {
 
     set lib_dir $kit/lib/NLDM
     foreach vt {RVT LVT SLVT} {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*] {
                 read_liberty $lib
             }
         }
     }
     read_liberty $lib_dir/fakeram7_256x34.lib
     if {$level eq "btr_top"} {
-        set tile_corner [dict get {SS slow FF fast} $corner]
+        set tile_corner [dict get {SS slow TT typ FF fast} $corner]
         read_liberty $views/btr_tile_${tile_corner}.lib
     }
 
+    # The top's mode files source its port budgets by a path from the root
+    cd $root
     read_def $def
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
+    # The extractor leaves the timer without parasitics, so its result is
+    # written out and read back before any slew is taken.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    set spef $scratch/clock_slew_[pid].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 
     # Clock nets carry USE CLOCK in the routed DEF, so the tree is every pin on them
     set checked 0
@@ -91,14 +98,19 @@ if {[info exists env(CLOCK_SLEW_CORNER)]} {
 # ----------------------------------------------------------------------------
 # Modes that set a clock path limit
 # ----------------------------------------------------------------------------
-set modes {}
+# The kit's bound on clock pin slew, 60 ps at the typical corner, holds in
+# every mode. A mode whose SDC sets its own clock path limit is also held to
+# that at the slow and fast corners.
+set jobs {}
 foreach sdc [lsort [glob -nocomplain $root/constraints/${level}_*.sdc]] {
+    if {[string match *_ports.sdc $sdc]} continue
+    lappend jobs $sdc 60 typical TT
     set handle [open $sdc]
     set text [read $handle]
     close $handle
     foreach line [split $text "\n"] {
         if {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} $line -> limit]} {
-            lappend modes $sdc $limit
+            lappend jobs $sdc $limit slow SS $sdc $limit fast FF
         }
     }
 }
@@ -111,7 +123,7 @@ if {$plant} {
     set handle [open $planted a]
     puts $handle "set_max_transition -clock_path 5 \[all_clocks\]"
     close $handle
-    set modes [list $planted 5]
+    set jobs [list $planted 5 slow SS $planted 5 fast FF]
 }
 
 set def [expr {[info exists env(CHECK_DEF)] ? [file normalize $env(CHECK_DEF)] : "$root/build/$level/final/$level.def"}]
@@ -119,8 +131,8 @@ if {![file exists $def]} {
     verdict 0 "$def is missing"
 }
 
-if {[llength $modes] == 0} {
-    verdict 1 "not applicable, no mode of $level sets set_max_transition -clock_path in constraints/"
+if {[llength $jobs] == 0} {
+    verdict 0 "no mode of $level found in constraints/"
 }
 
 # ----------------------------------------------------------------------------
@@ -128,32 +140,30 @@ if {[llength $modes] == 0} {
 # ----------------------------------------------------------------------------
 file mkdir $scratch
 set passed 1
-foreach {corner_name corner} $corners {
-    foreach {sdc limit} $modes {
-        set mode [file rootname [file tail $sdc]]
-        set log $scratch/clock_slew_${mode}_${corner}.log
-        set ::env(CLOCK_SLEW_CORNER) $corner
-        set ::env(CLOCK_SLEW_SDC)    $sdc
-        set ::env(CLOCK_SLEW_LIMIT)  $limit
-        set ::env(CLOCK_SLEW_DEF)    $def
-        if {[catch {exec openroad -exit -no_init -threads $threads [info script] > $log 2>@1}]} {
-            puts "  $mode $corner_name: run failed, see $log"
-            set passed 0
-            continue
-        }
-        set handle [open $log]
-        set text [read $handle]
-        close $handle
-        if {![regexp {clock_slew_job: (\d+) (\d+) (\S+) (\S*)} $text -> checked over worst pin]} {
-            puts "  $mode $corner_name: no result, see $log"
-            set passed 0
-            continue
-        }
-        puts [format "  %-28s %-5s %6d pins %5d over %s, worst %s at %s" \
-                  $mode $corner_name $checked $over $limit $worst $pin]
-        if {$over > 0 || $checked == 0} {
-            set passed 0
-        }
+foreach {sdc limit corner_name corner} $jobs {
+    set mode [file rootname [file tail $sdc]]
+    set log $scratch/clock_slew_${mode}_${corner}.log
+    set ::env(CLOCK_SLEW_CORNER) $corner
+    set ::env(CLOCK_SLEW_SDC)    $sdc
+    set ::env(CLOCK_SLEW_LIMIT)  $limit
+    set ::env(CLOCK_SLEW_DEF)    $def
+    if {[catch {exec openroad -exit -no_init -threads $threads [info script] > $log 2>@1}]} {
+        puts "  $mode $corner_name: run failed, see $log"
+        set passed 0
+        continue
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {clock_slew_job: (\d+) (\d+) (\S+) (\S*)} $text -> checked over worst pin]} {
+        puts "  $mode $corner_name: no result, see $log"
+        set passed 0
+        continue
+    }
+    puts [format "  %-28s %-5s %6d pins %5d over %s, worst %s at %s" \
+              $mode $corner_name $checked $over $limit $worst $pin]
+    if {$over > 0 || $checked == 0} {
+        set passed 0
     }
 }
-verdict $passed "clock tree pins of $level against set_max_transition -clock_path"
+verdict $passed "clock tree pins of $level within the kit's 60 ps at the typical corner and the SDC's clock path limits"

@@ -178,14 +178,36 @@ if {$mode eq "tiles_off"} {
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
 write_report annotation.rpt $annotation
 
+# An output pin on no net is listed as a driver too. It carries no wire to
+# annotate, so it is reported apart and not counted.
 set counted 0
+set kind ""
+set listed {}
+set found {}
 foreach line [split $annotation \n] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
         incr counted
-        if {$count > 0} { miss "$count $kind drivers" }
+        dict set listed $kind {}
+        dict set found $kind $count
+    } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+        dict lappend listed $kind $name
     }
 }
 if {$counted != 2} { miss "annotation report not understood" }
+dict for {kind names} $listed {
+    if {[llength $names] != [dict get $found $kind]} { miss "annotation report not understood" }
+    set real 0
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { miss "annotation report names $name, which is no pin" ; continue }
+        if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+            puts "flat-timing: $name drives no net"
+            continue
+        }
+        incr real
+    }
+    if {$real > 0} { miss "$real $kind drivers" }
+}
 
 # ----------------------------------------------------------------------------
 # Slack
