@@ -897,6 +897,13 @@ so tile and top registers are clocked together. The SRAM clock pins join the
 register tree in the south band. ``pclk`` feeds only the APB side of the
 register file at the centre of the south band.
 
+The routed top of run 07 does not yet have the balanced trunk. Its tree is
+the tree builder's, from the same root, with the SRAM clock pins joined to
+the register tree after it and each SRAM's leaf buffer sized up. At the slow
+corner the tile clock pins are reached 197 to 209 ps before the mean arrival
+at the top's registers, against the tile's insertion delay of 225 ps, and
+every port register lies within 19 ps of the mean.
+
 11 Timing budgets
 =================
 

@@ -24,5 +24,7 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 05a     top     9314bba    global route     -84.5       -10.4       -50.0     666       n/a    n/a            05-top-route.rst
 05b     top     efdad53    GDS              +1.0        0           +11.1     0         0      66,571         05-top-route.rst
 06a     tile    efdad53    sign-off, PASS   +17.3       0           +7.2      0         0      3,635.5        06-signoff.rst
-06b     top     84f5067    sign-off, FAIL   +3.5        0           +10.5     0         0      66,571                06-signoff.rst
+06b     top     84f5067    sign-off, FAIL   +3.5        0           +10.5     0         0      66,571         06-signoff.rst
+07a     top     666e48f    GDS              +23.0       0           +9.5      0         0      66,965         07-top-grid.rst
+07b     top     036e795    GDS, --only      +19.0       0           +9.4      0         0      66,970         07-top-grid.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
