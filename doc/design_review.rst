@@ -71,10 +71,10 @@ listed among its smaller points.
 |     | least 1.5 us, about 8 runs, so run n + 2     |          | would write it waits to start.             |                              |
 |     | rewrites it after about 14 words.            |          |                                            |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
-| B1  | At an even three-way share of M8 and M9, VSS | medium   | VSS takes every other bump column and the  | sign-off IR of the routed    |
-|     | reaches up to 2.15% at 1.25 times peak       |          | largest strap share, each bump is fed over | top                          |
-|     | against the top's 1.8%.                      |          | its pad, and VSS is judged with both peaks |                              |
-|     |                                              |          | at once.                                   |                              |
+| B1  | At an even three-way share of M8 and M9, VSS | medium   | VSS has the most bumps (29 of 63) and half | sign-off IR of the routed    |
+|     | reaches up to 2.15% at 1.25 times peak       |          | of the M8 and M9 straps, each bump is fed  | top                          |
+|     | against the top's 1.8%.                      |          | over its pad, and VSS is judged with both  |                              |
+|     |                                              |          | peaks at once.                             |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 | B2  | A read from an outer SRAM to a central       | medium   | Read data is registered in each SRAM       | top layout runs, sign-off    |
 |     | allocator takes 240 ps of access and 220 to  |          | wrapper and the scan is local to each      | timing of the top            |

@@ -73,15 +73,28 @@ are named VDD and VSS, and the block connects the tile's VDD to VDD_BT.
 VDD_BT is connected to the package regulator's switched rail only and never
 to VDD. VSS is shared by both domains and joined inside the block.
 
-The bumps lie on a 50 um grid of 21 columns and 2 rows centred on the strip.
-Every other column, starting at the west end, is VSS in both rows. The
-columns between carry VDD in the south row and VDD_BT in the north row,
-which gives 22 VSS bumps and 10 each of VDD and VDD_BT. Every bump must be
-connected, because each rail is fed at its own bumps and the IR figures
-assume all of them. Each bump is taken as a pad 16 um across, fed at four
-points along each of its rail's M9 straps under the pad. The block's IR
-figures run from its bumps to its cells, and the drop in the package and
-bumps comes on top of them.
+The bumps lie on a 50 um grid of 21 columns and 3 rows centred on the strip,
+so the block must be placed with its centre line on a bump row and its
+centre column on a bump column. The pads of the south and north rows
+overhang the block's edges by 1.2 um. The bump of column c (0 at the west
+end) and row r (0 at the south edge) is given below.
+
+=========  ==========================  =========================================
+Row        Centre (um from the die's   Rail
+           south-west corner)
+=========  ==========================  =========================================
+south      (32.98 + 50 c, 6.835)       VDD for even c, VSS for odd c
+middle     (32.98 + 50 c, 56.835)      VSS for c = 0, 2, 5, 7, 10, 13, 15, 18
+                                       and 20, VDD_BT for the others
+north      (32.98 + 50 c, 106.835)     VDD for even c, VSS for odd c
+=========  ==========================  =========================================
+
+That gives 22 VDD, 12 VDD_BT and 29 VSS bumps. Every bump must be connected,
+because each rail is fed at its own bumps and the IR figures assume all of
+them. Each bump is taken as a pad 16 um across, fed at four points along each
+of its rail's M9 straps under the pad. The block's IR figures run from its
+bumps to its cells, and the drop in the package and bumps comes on top of
+them.
 
 No isolation cells are needed at the chip level. Every tile output meets a
 clamp gate in the always-on top, and every output port of the block is driven

@@ -872,19 +872,33 @@ south edge holds 249 pins.
 Tiles route signals on M2 to M6 and the top on M2 to M7. The tile's grid has
 M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6 straps
 (VDD and VSS, 5.4 um pitch). The top connects the tile's VDD to VDD_BT and
-joins the straps with M7. M8 straps 1.4 um wide at a 2.5 um pitch alternate
-VSS with a supply. The supply is VDD over the south and north bands, and
-VDD_BT over the tiles, where every third supply strap is VDD for the cells
-of the channels. The bumps lie on a 50 um grid of 21 columns and 2 rows.
-Every other column is VSS in both rows. The columns between carry VDD in the
-south row, over the band that VDD feeds, and VDD_BT in the north row, over
-the tiles. That gives 22 VSS bumps and 10 each of VDD and VDD_BT, and each
-rail's bumps stand 100 um apart along the strip. Each column has six 1.4 um
-M9 straps spread over the pads, all VSS in a VSS column and VDD and VDD_BT
-in turn in the others. A pad is taken as 16 um across. The SRAMs join the
-grid through M5 and M6 straps that cross their M4 supply bars and M7 straps
-up to M8. The top row of the north band holds no cells, because its north
-rail lies on the die edge, where the grid cannot place a via stack.
+joins the straps with M7. The SRAMs join the grid through M5 and M6 straps
+that cross their M4 supply bars and M7 straps up to M8. The top row of the
+north band holds no cells, because its north rail lies on the die edge,
+where the grid cannot place a via stack.
+
+The bumps lie on a 50 um grid of 21 columns and 3 rows centred on the strip,
+over the south band, over the lower half of the tiles and over the north
+band. The pads of the outer rows overhang the die edges by 1.2 um. The south
+and north rows alternate VDD and VSS, with VDD on the even columns, which
+include both ends of the strip. In the middle row a column within 36 um of a
+tile's centre is VDD_BT and every other column is VSS, so the VSS bumps of
+that row fall on the channels and the strip's ends. That gives 22 VDD, 12
+VDD_BT and 29 VSS bumps. A pad is taken as 16 um across, and each bump feeds
+its rail's M9 straps under the pad at four points along each strap.
+
+M8 and M9 form a mesh over the whole strip, with straps 1.9 um wide at a
+3.0 um pitch on both layers. On M8 every other strap is VSS, and the others
+are VDD over the south and north bands and VDD_BT over the tiles. Cells in
+the channels take VDD through the M7 straps from the bands. On M9 the five
+straps under each bump column carry that column's nets in turn, and the
+straps between the columns take VSS, VDD_BT, VSS and VDD in turn. The mesh
+is drawn on the routed top by the ECO stage, where no cell or signal wire
+moves, because M8 and M9 carry no signal wire. The floorplan's grid has the
+M8 and M9 straps with which the top was placed and its clock tree built and
+timed (1.4 um M8 straps at a 2.5 um pitch, and six 1.4 um M9 straps on each
+bump column). Placements made on the final mesh missed setup by 9 to 75 ps
+on the top's longest paths (run record 08), so the timed placement is kept.
 
 10 Clocking
 ===========

@@ -2,8 +2,6 @@
 # pdn.tcl  Power grid of the top, three rails
 # ============================================================================
 
-source [file join [file dirname [info script]] bumps.tcl]
-
 # ----------------------------------------------------------------------------
 # Supply nets
 # ----------------------------------------------------------------------------
@@ -79,16 +77,17 @@ for {set index 0} {$index < $m8_count} {incr index} {
 }
 add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch [expr {2 * $die_height}] -offset 0.25 -nets $m8_nets
 
-# M9 straps under each bump column, six spread over the pads: all VSS in a
-# VSS column, and VDD and VDD_BT in turn in the others.
-set columns [dict create]
-foreach bump [bump_plan $block] {
-    lassign $bump x y net
-    dict lappend columns $x $net
-}
-set m9_span [expr {6 * 1.4 + 5 * 1.2}]
-dict for {x nets} $columns {
-    set nets [lsort -unique $nets]
+# M9 straps on the 50 um bump columns, six spread over each column's pads:
+# all VSS in every other column from the west end, and VDD and VDD_BT in
+# turn in the others. M8 and M9 here are the layers with which the top was
+# placed and its clock tree built and timed. The routed ECO stage draws them
+# anew for the bump plan (grid_eco.tcl), since they carry no signal wire.
+set columns  [expr {int(($die_width - 16.0) / 50.0) + 1}]
+set first_x  [expr {($die_width - ($columns - 1) * 50.0) / 2}]
+set m9_span  [expr {6 * 1.4 + 5 * 1.2}]
+for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$first_x + $column * 50.0}]
+    set nets [expr {$column % 2 == 0 ? {VSS} : {VDD VDD_BT}}]
     set m9_nets {}
     for {set index 0} {$index < 6} {incr index} {
         lappend m9_nets [lindex $nets [expr {$index % [llength $nets]}]]

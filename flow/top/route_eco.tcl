@@ -121,6 +121,11 @@ global_route -end_incremental
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 
+# ----------------------------------------------------------------------------
+# Grid above M7
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] grid_eco.tcl]
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {

@@ -86,7 +86,7 @@ endef
 # ----------------------------------------------------------------------------
 TOP_PLACE_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_SDC_FILES) $(TOP_TILE_LEF) \
     $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
-    flow/top/config.mk flow/top/floorplan.tcl flow/top/keep_clamps.tcl flow/top/pdn.tcl flow/top/bumps.tcl flow/top/capture_hold.tcl \
+    flow/top/config.mk flow/top/floorplan.tcl flow/top/keep_clamps.tcl flow/top/pdn.tcl flow/top/capture_hold.tcl \
     flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
     flow/common/asap7.mk tools/tools.mk
 
@@ -124,7 +124,7 @@ top-cts: $(TOP_DIR)/cts/btr_top.def
 # Routing
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/cts/btr_top.def FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/cts/inputs.sha flow/top/route_eco.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/cts/inputs.sha flow/top/route_eco.tcl flow/top/grid_eco.tcl flow/top/bumps.tcl
 
 $(TOP_DIR)/route/btr_top.def: $(TOP_DIR)/route/inputs.sha
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/[56]_*
@@ -163,9 +163,9 @@ top-early: $(TOP_DIR)/place/btr_top.def
 # Bump feed points
 # ----------------------------------------------------------------------------
 # Rewrites the committed fragment that the sign-off configuration takes as
-# its power sources, from the grid of the placed top.
+# its power sources, from the grid of the routed top.
 .PHONY: top-sources
-top-sources: $(TOP_DIR)/place/btr_top.def
-	STAGE_ODB=$(TOP_RESULTS)/3_place.odb SOURCES_TOML=$(ROOT)/flow/top/power_sources.toml \
-	$(LAYOUT_EXE) -exit -no_init flow/top/power_sources.tcl > $(TOP_DIR)/place/sources.log 2>&1 \
-	    || { tail -20 $(TOP_DIR)/place/sources.log; exit 1; }
+top-sources: $(TOP_DIR)/route/btr_top.def
+	STAGE_ODB=$(TOP_RESULTS)/5_route.odb SOURCES_TOML=$(ROOT)/flow/top/power_sources.toml \
+	$(LAYOUT_EXE) -exit -no_init flow/top/power_sources.tcl > $(TOP_DIR)/route/sources.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/route/sources.log; exit 1; }
