@@ -9,7 +9,8 @@ Runs
 Every run that decided something is listed below, with its record. Timing
 is at the slow corner (hold at the fast corner), from the flow's reports
 unless the stage says sign-off. Overflow is global-route overflow; DRC is
-the router's count.
+the router's count. A trial was built from the working tree and not
+committed.
 
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
 Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Overflow  DRC    Area (um2)     Record
@@ -27,4 +28,11 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 06b     top     84f5067    sign-off, FAIL   +3.5        0           +10.5     0         0      66,571         06-signoff.rst
 07a     top     666e48f    GDS              +23.0       0           +9.5      0         0      66,965         07-top-grid.rst
 07b     top     036e795    GDS, --only      +19.0       0           +9.4      0         0      66,970         07-top-grid.rst
+08a     top     trial      GDS              -13.7       -0.137      +11.2     0         0      not kept       08-top-mesh.rst
+08b     top     trial      detailed route   n/a         n/a         n/a       n/a       1      not kept       08-top-mesh.rst
+08c     top     trial      GDS              -9.2        -0.032      +10.3     n/a       0      not kept       08-top-mesh.rst
+08e     top     trial      GDS              -38.7       n/a         +10.3     n/a       0      not kept       08-top-mesh.rst
+08g     top     trial      detailed route   -12.1       n/a         +9.3      0         0      not kept       08-top-mesh.rst
+08h     top     trial      detailed route   -74.6       n/a         +10.8     0         0      not kept       08-top-mesh.rst
+08      top     715c0b9    GDS, --only      +17.8       0           +8.6      0         0      66,970         08-top-mesh.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

@@ -10,7 +10,8 @@ the tiles on the switched rail VDD_BT.
 
 ![Groups 1 and 2 of the routed top: tiles above, SRAMs on the south edge](runs/pictures/top_run07_g1_g2_routed.png)
 
-*Groups 1 and 2 of the routed strip, run 07 (commit 036e795).*
+*Groups 1 and 2 of the routed strip, run 07 (commit 036e795). Run 08 kept
+this placement and routing and redrew M8 and M9.*
 
 The design is **not signed off**: the tile passes the whole sign-off, and
 the top is routed to GDS with its open items listed in `signoff/pending`.
@@ -20,13 +21,13 @@ measured it and the commit it ran on.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
-| Sign-off, top | SIGNOFF PASS | whole run FAIL, 18 checks passed (06b); on the layout of run 07 every check judged again with `--only` passes but `ir`, and four timing checks await a whole run (see Status) | 06b, 84f5067; 07, 036e795 |
+| Sign-off, top | SIGNOFF PASS | whole run FAIL, 18 checks passed (06b); on the layouts of runs 07 and 08 every check judged again with `--only` passes but `ir`, and four timing checks await a whole run (see Status) | 06b, 84f5067; 07, 036e795; 08, 715c0b9 |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
-| Core clock, top, slow corner setup | as above | +19.0 ps at sign-off `--only` (+23.0 ps in the flow) | 07, 036e795 |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +9.4 ps, at sign-off | 06a, efdad53; 07, 036e795 |
-| Flat timing across both levels | met in every mode and corner | func setup +14.7 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 07, bab477a |
-| Port registers, top | within 30 ps of the mean clock arrival | 18.8 ps at SS, worst of every mode and corner | `make checks-port-skew` on 07, bab477a |
-| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 46.7 ps | `make checks-clock-slew` on 07, bab477a |
+| Core clock, top, slow corner setup | as above | +17.8 ps at sign-off `--only` (+19.7 ps in the flow) | 08, 715c0b9 |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +8.6 ps, at sign-off | 06a, efdad53; 08, 715c0b9 |
+| Flat timing across both levels | met in every mode and corner | func setup +12.7 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 08, 715c0b9 |
+| Port registers, top | within 30 ps of the mean clock arrival | 18.8 ps at SS, worst of every mode and corner | `make checks-port-skew` on 08, 715c0b9 |
+| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 47.2 ps | `make checks-clock-slew` on 08, 715c0b9 |
 | Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
 | Rows per pass | 16 to 48, nearest 34,000 tile cells | 48 (tile 16,180 cells at first synthesis) | 01, 606375b |
@@ -34,8 +35,8 @@ measured it and the commit it ran on.
 | Channels | at most 12 um | 11.664 um | `make checks-utilization` on 05b, 4ecb7ff |
 | Top cells | at most 60,000 (the sign-off limit) | 55,967 synthesized | 03, 4eeca4c |
 | Static IR, tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 06a, efdad53 |
-| Static IR, top rails | 1.8% at peak | VDD 6.29%, VDD_BT 4.13%, VSS 2.93% (open; 38.5%, 17.1% and 5.1% on run 05b) | sign-off `--only ir`, 07, 036e795 |
-| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off `--only drc`, 07, 036e795 |
+| Static IR, top rails | 1.8% at peak | VDD 1.87%, VDD_BT 2.54%, VSS 2.32% (open; 6.29%, 4.13% and 2.93% on run 07) | sign-off `--only ir`, 08, 715c0b9 |
+| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off `--only drc`, 08, 715c0b9 |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
 | Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | 04e, 5b1f2f4 |
 | Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top 3,220 (open) | 02c, 05b |
@@ -90,18 +91,26 @@ R = 48, both benches (all runs pass), the tile through routing, GDS and a
 passing whole sign-off at 1.5 GHz, and the top through routing and GDS at
 1.5 GHz with flat timing met across both levels.
 
-The sign-off command's whole run of the top cannot finish its timing audit:
-the audit searches from each of the top's 13,877 ports alone, before and
-after the path exceptions, at about 0.94 s a search on this netlist, which
-comes to about 7.4 hours (run records 06 and 07). The top's `clocks`, `sdc`,
-`exceptions` and `constrained` checks therefore stand open in
-`signoff/pending` with reasons that start with `tool:`. Until the command can
-judge them, its early run (`make top-early`, in CI) judges `sdc`,
-`constrained` and `exceptions` on the placed top, and the project's own port
-register skew and clock pin slew checks (`make checks-port-skew`,
-`make checks-clock-slew`, described in [checks/README.rst](checks/README.rst))
-stand in for `clocks`. Every other check of the top was judged again on the
-layout of run 07 with `signoff run --only`.
+The sign-off command's whole run of the top cannot finish its timing audit
+within a working session: the audit searches from each of the top's 13,877
+ports alone, before and after the path exceptions. Run 06 measured 0.94 s a
+search, and version 1.6d of the command, tried again in run 08, about
+0.8 s, which comes to about 6.2 hours for the audit alone (run records 06,
+07 and 08). The top's `clocks`, `sdc`, `exceptions` and `constrained` checks
+therefore stand open in `signoff/pending` with reasons that start with
+`tool:`. Until the command can judge them, its early run (`make top-early`,
+in CI) judges `sdc`, `constrained` and `exceptions` on the placed top, and
+the project's own port register skew and clock pin slew checks (`make
+checks-port-skew`, `make checks-clock-slew`, described in
+[checks/README.rst](checks/README.rst)) stand in for `clocks`. Every other
+check of the top was judged again with `signoff run --only`, on the layout
+of run 07 and, for the checks that read the layout, on that of run 08.
+
+The top's static drop is still over its 1.8% share on every rail. Run 08
+drew M8 and M9 as a mesh over the whole strip and moved the bumps to three
+rows, which took the worst drop from 6.29% to 1.87% on VDD. The mesh is
+drawn on the routed database, because every new placement on it missed
+setup (run record 08).
 
 Open items are listed with their figures in `signoff/pending`. The run
 records in `runs/` give the causes and fixes so far.
