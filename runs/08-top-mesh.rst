@@ -33,9 +33,12 @@ a tile centre that lies between two bumps 100 um apart.
 Each trial removed the supply wires of the routed top of run 07 (from the
 sign-off's own layout export), built the trial grid with the grid builder,
 and solved one rail with the layer and via resistances, instance powers and
-feed-point sizes of the sign-off's IR run. With the run 07 grid the harness
-gave exactly the sign-off's figures (6.29%, 4.13%, 2.93%). The figures below
-are the worst drop of each rail at peak.
+feed-point sizes of the sign-off's IR run. With the routed grid of run 07
+left in place the harness gave exactly the sign-off's figures (6.29%, 4.13%,
+2.93%), and with that grid drawn again by the builder 6.29%, 4.13% and 2.91%.
+A rebuilt grid lost the via stacks of the bottom VSS rail, so the harness
+kept those of the routed top. The figures below are the worst drop of each
+rail at peak.
 
 =====  ===============================================================  ======  ======  ======
 Trial  Change from run 07                                               VDD     VDD_BT  VSS
