@@ -64,10 +64,11 @@ is worth 0.7% of VDD_BT.
 =========
 
 The grid of trial T was first built into the floorplan. Every placement
-made on it missed setup at the routed stage, on the same long paths: from
-the repair map of groups 5 to 7 to the register file at the centre, from
-the sequencer to the seed registers of groups 0 and 1, and the scan input
-of tile 7. The clock tree is about 550 ps deep, so 5% of derate alone costs
+made on it missed setup at the routed stage. The failing endpoints were
+listed for 08a and 08c, and lay on long paths: from the repair map of
+groups 5 to 7 to the register file at the centre and to their rmap ports
+(08a), from the sequencer to the seed registers of groups 0 and 1, and from
+a scan input to tile 7 (08c). The clock tree is about 550 ps deep, so 5% of derate alone costs
 about 55 ps between its far branches. The trials were made in the working
 tree and not committed.
 
