@@ -184,6 +184,11 @@ The run was stopped. The four timing checks stay as ``tool:`` rows.
 * The M7 strap pair at each tile's centre (0.7% of VDD_BT in trial T)
   needs M7 over the tiles, which the routed top uses for signals. It was not
   drawn.
+* Three further trials on the routed mesh changed the nets of the M9 straps
+  between the columns (more VDD, or no VDD_BT). VDD moved between 1.84% and
+  1.90% and VDD_BT between 2.53% and 2.70% in the harness, so the worst VDD
+  cell in the north band is not held by the M9 share. These trials were not
+  built.
 * No rail meets the top's 1.8%. Trial Z puts the floor of VDD_BT near 1.7%
   with this metal stack and the solver's tile model.
 * No whole run of the top was made.
