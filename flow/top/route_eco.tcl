@@ -74,6 +74,63 @@ foreach pin [get_pins -quiet u_group_g*.u_map.u_sram/clk] {
 puts "eco: $leaves SRAM clock leaf buffers sized up"
 
 # ----------------------------------------------------------------------------
+# Clock gate drivers of the designed trunk
+# ----------------------------------------------------------------------------
+# With TOP_CLOCK_TRUNK = branches each clock gate has a BUFx4f of its own at
+# its tap (clock_trunk.tcl). Those whose routed wire is long left up to
+# 75 ps of slew at the gate at the typical corner, so each driver whose gate
+# lies more than 60 um of wire away is sized up.
+set drivers 0
+foreach inst [$block getInsts] {
+    if {![string match clk_gate_* [$inst getName]]} continue
+    set wire [[[$inst findITerm Y] getNet] getWire]
+    if {$wire ne "NULL" && [$wire getLength] > [expr {60 * [$block getDefUnits]}]} {
+        replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_R
+        incr drivers
+    }
+}
+puts "eco: $drivers clock gate drivers sized up"
+
+# ----------------------------------------------------------------------------
+# Fork wires of the designed trunk
+# ----------------------------------------------------------------------------
+# A trunk cell whose split sends one long wire to each half left 70 ps of
+# slew at the far ends at the typical corner. Each such wire gets a repeater
+# at its middle. The forks are symmetric, so every branch gains the same
+# delay and the balance stands.
+set repeaters 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clk_trunk* $name]} continue
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    set fork 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        if {![string match clk_trunk* [[$iterm getInst] getName]]} {
+            set fork 0
+        }
+    }
+    set wire [$net getWire]
+    if {!$fork || [llength $loads] < 2 || $wire eq "NULL"} continue
+    if {[$wire getLength] < 200 * [$block getDefUnits]} continue
+    set from [[$inst findITerm Y] getBBox]
+    foreach load $loads {
+        set to [$load getBBox]
+        set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
+        set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+        set cell [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R \
+            -load_pins [get_pins "[[$load getInst] getName]/A"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_fork -net_name ${name}_fork_net]
+        [[[$block findInst [get_full_name $cell]] findITerm Y] getNet] setSigType CLOCK
+        incr repeaters
+    }
+}
+puts "eco: $repeaters trunk fork wires repeated"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
@@ -120,6 +177,61 @@ puts "eco: $changed cells added, resized or moved"
 global_route -end_incremental
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Setup after the reroute
+# ----------------------------------------------------------------------------
+# The hold cells of the round above can cost setup once their nets are
+# routed. Where setup then lies less than 20 ps above the margin, a second
+# round repairs setup alone to that, with hold held at zero, and reroutes
+# what it changed: the reroute of its own changes and sign-off's extraction
+# took up to 12 ps back.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+set setup_slack [sta::worst_slack -max]
+puts [format "eco: rerouted setup slack %.2f, hold slack %.2f" $setup_slack [sta::worst_slack -min]]
+set second_margin [expr {$setup_margin + 20}]
+if {$setup_slack < $second_margin} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $second_margin -hold_margin 0 -verbose
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst isFixed]} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: second round, $changed cells added, resized or moved"
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco2_drc.rpt -verbose 1
+}
 
 # ----------------------------------------------------------------------------
 # Grid above M7

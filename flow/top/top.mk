@@ -64,7 +64,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     ROOT=$(ROOT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
     TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
     TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' \
-    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_TRUNK_FLOW)
 
 # $(call top_stage_def,ODB,DEF)
 define top_stage_def
@@ -108,8 +108,29 @@ top-place: $(TOP_DIR)/place/btr_top.def
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The top's clk tree is the designed trunk of flow/top/clock_trunk.tcl: a
+# balanced split tree along the south band to a tap under each tile's clock
+# pin, branches from each tap to the tile, its clock gates, the south band
+# and up the channel to the north band, leaf trees from the tree builder on
+# the branches alone, and the delay chains of flow/top/clock_balance.tcl that
+# bring every branch to one latency (run record 09). The flow's hooks are
+# swapped on its command line, so the placement inputs stay as they are.
+# TOP_CLOCK_TRUNK = builder gives the builder the whole clk net below the
+# trunk's cells, and off builds the stock tree of runs 05 to 08. The trunk's
+# routed repair aims 15 ps above zero, since sign-off read the trunk's
+# reconvergent paths up to 12 ps worse than the flow did.
+TOP_CLOCK_TRUNK ?= branches
+ifneq ($(TOP_CLOCK_TRUNK),off)
+TOP_TRUNK_FLOW := TOP_CLOCK_TRUNK=$(TOP_CLOCK_TRUNK) TILE_CLOCK_VIEW=$(TOP_TILE_SLOW_LIB) \
+    PRE_CTS_TCL=$(ROOT)/flow/top/pre_cts_trunk.tcl POST_CTS_TCL=$(ROOT)/flow/top/post_cts_trunk.tcl \
+    ROUTED_SETUP_MARGIN=15
+TOP_TRUNK_INPUTS := flow/top/pre_cts_trunk.tcl flow/top/post_cts_trunk.tcl \
+    flow/top/clock_trunk.tcl flow/top/clock_balance.tcl =$(TOP_CLOCK_TRUNK) =15
+endif
+
 $(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/btr_top.def FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/place/inputs.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/place/inputs.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+	    $(TOP_TRUNK_INPUTS)
 
 $(TOP_DIR)/cts/btr_top.def: $(TOP_DIR)/cts/inputs.sha
 	rm -f $(TOP_RESULTS)/[456]_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/[456]_*
