@@ -173,6 +173,14 @@ $(TOP_DIR)/final/btr_top.def: $(TOP_DIR)/final/inputs.sha
 .PHONY: top-final
 top-final: $(TOP_DIR)/final/btr_top.def
 
+# Picture of the routed top's clock nets, with the trunk highlighted
+.PHONY: top-clock-picture
+top-clock-picture:
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TOP_DIR)/final/btr_top.def STAGE_PNG=$(TOP_DIR)/final/btr_top_clock.png \
+	PICTURE_LEFS='$(KIT_TECH_LEF) $(KIT_LEFS) $(TOP_TILE_LEF) $(KIT_DIR)/lef/fakeram7_256x34.lef' \
+	$(PICTURE_EXE) -gui -no_splash -exit flow/common/picture_clock.tcl > $(TOP_DIR)/final/btr_top_clock.png.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/final/btr_top_clock.png.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
