@@ -125,6 +125,9 @@ sequence and aborts a run in progress.
 
 The bond interface runs on ``clk``, with its clock latency balanced against the
 block's registers, because the port budgets count from the mean clock arrival.
+In layout 09 that mean is 596 ps after the ``clk`` pin at the slow corner and
+330 ps at the fast corner (Weka-BTR Specification, section 10), which the
+chip's clock tree takes into account at this block's ``clk`` pin.
 Its obligations are listed below:
 
 * ``cap_data`` and ``cap_valid`` are driven from flops and arrive within 240 ps

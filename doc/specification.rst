@@ -911,12 +911,30 @@ so tile and top registers are clocked together. The SRAM clock pins join the
 register tree in the south band. ``pclk`` feeds only the APB side of the
 register file at the centre of the south band.
 
-The routed top of run 07 does not yet have the balanced trunk. Its tree is
-the tree builder's, from the same root, with the SRAM clock pins joined to
-the register tree after it and each SRAM's leaf buffer sized up. At the slow
-corner the tile clock pins are reached 197 to 209 ps before the mean arrival
-at the top's registers, against the tile's insertion delay of 225 ps, and
-every port register lies within 19 ps of the mean.
+The trunk is built by script before the tree builder runs
+(``flow/top/clock_trunk.tcl``). It is a binary split tree of buffers on a
+line midway between the SRAM tops and the tiles' south edges, from the clk
+pin to a tap under each tile's clock pin; each split lies at the centre of
+the taps below it, so both halves of every split have the same wire and
+cells. At each tap the tile's clock pin sits on the tap, each nearby clock
+gate has a driver of its own, one branch feeds the south band's registers,
+and one climbs the channel beside the tile to the north band. The loads
+between the two taps on either side of the clk pin, the shared logic, all
+hang on the western one, so that the shared logic's own paths have a common
+clock path below the root. The tree builder builds the leaf trees of these
+branches and of the clock gates' outputs, and delay chains at the taps
+(``flow/top/clock_balance.tcl``) bring every branch, the gated ones and the
+tiles included, to one latency at the slow corner; a tile counts with its
+insertion delay from its slow-corner timing view (217 to 281 ps by input
+slew). The routed ECO puts a repeater in the middle of each long fork wire
+of the trunk and sizes up the long clock gate drivers.
+
+In layout 09 (run record 09) the mean clock arrival at the top's registers
+is 596 ps at the slow corner and 330 ps at the fast corner. The tile clock
+pins are reached 186 to 211 ps before that mean at the slow corner, every
+port register lies within 26 ps of the mean at the slow corner and 29 ps at
+the fast corner, and no clock pin has more than 57 ps of slew at the
+typical corner.
 
 11 Timing budgets
 =================

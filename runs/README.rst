@@ -35,4 +35,21 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 08g     top     trial      detailed route   -12.1       n/a         +9.3      0         0      not kept       08-top-mesh.rst
 08h     top     trial      detailed route   -74.6       n/a         +10.8     0         0      not kept       08-top-mesh.rst
 08      top     715c0b9    GDS, --only      +17.8       0           +8.6      0         0      66,970         08-top-mesh.rst
+09a     top     trial      GDS              -108.3      n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09b     top     trial      GDS              -84.0       n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09c     top     trial      GDS              -65.9       n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09d     top     trial      GDS              -119.9      n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09e     top     trial      GDS              -3.1        n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09f     top     trial      GDS              -16.7       n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09g     top     trial      GDS              -10.6       n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09h     top     trial      GDS              -16.9       n/a         +10.6     n/a       n/a    not kept       09-top-trunk.rst
+09i     top     trial      GDS, --only      -3.6        n/a         +10.3     n/a       n/a    not kept       09-top-trunk.rst
+09j     top     trial      GDS              -128.3      n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09k     top     trial      GDS              -35.4       n/a         n/a       n/a       n/a    not kept       09-top-trunk.rst
+09l     top     trial      GDS, --only      +5.3        0           +9.1      n/a       n/a    not kept       09-top-trunk.rst
+09m     top     trial      GDS              -12.5       n/a         +8.1      n/a       n/a    not kept       09-top-trunk.rst
+09n     top     trial      GDS              -40.5       n/a         +9.1      n/a       n/a    not kept       09-top-trunk.rst
+09o     top     trial      GDS, --only      -9.3        n/a         +5.7      n/a       n/a    not kept       09-top-trunk.rst
+09p     top     trial      GDS              +1.2        0           +10.7     n/a       n/a    not kept       09-top-trunk.rst
+09      top     a5f17ed    GDS, --only      +25.5       0           +10.5     0         0      66,857         09-top-trunk.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

@@ -11,7 +11,8 @@ the tiles on the switched rail VDD_BT.
 ![Groups 1 and 2 of the routed top: tiles above, SRAMs on the south edge](runs/pictures/top_run07_g1_g2_routed.png)
 
 *Groups 1 and 2 of the routed strip, run 07 (commit 036e795). Run 08 kept
-this placement and routing and redrew M8 and M9.*
+this placement and routing and redrew M8 and M9; run 09 kept the placement
+and built the designed clock trunk, and routed again.*
 
 The design is **not signed off**: the tile passes the whole sign-off, and
 the top is routed to GDS with its open items listed in `signoff/pending`.
@@ -21,13 +22,14 @@ measured it and the commit it ran on.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
-| Sign-off, top | SIGNOFF PASS | whole run FAIL, 18 checks passed (06b); on the layouts of runs 07 and 08 every check judged again with `--only` passes but `ir`, and four timing checks await a whole run (see Status) | 06b, 84f5067; 07, 036e795; 08, 715c0b9 |
+| Sign-off, top | SIGNOFF PASS | whole run on layout 08 (run 10): every check passes but `ir` (open), and the timing audit of `clocks`, `sdc`, `constrained` and `exceptions` did not end (stopped after 4.5 h); on layout 09 (designed clock trunk) every check judged with `--only` passes but `ir`, and four timing checks await a whole run (see Status) | 10, 2e0add2; 09, a5f17ed |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
-| Core clock, top, slow corner setup | as above | +17.8 ps at sign-off `--only` (+19.7 ps in the flow) | 08, 715c0b9 |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +8.6 ps, at sign-off | 06a, efdad53; 08, 715c0b9 |
-| Flat timing across both levels | met in every mode and corner | func setup +12.7 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 08, 715c0b9 |
-| Port registers, top | within 30 ps of the mean clock arrival | 18.8 ps at SS, worst of every mode and corner | `make checks-port-skew` on 08, 715c0b9 |
-| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 47.2 ps | `make checks-clock-slew` on 08, 715c0b9 |
+| Core clock, top, slow corner setup | as above | +25.5 ps at sign-off `--only` (+14.9 ps in the flow) | 09, a5f17ed |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +10.5 ps, at sign-off | 06a, efdad53; 09, a5f17ed |
+| Flat timing across both levels | met in every mode and corner | func setup +9.5 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 09, a5f17ed |
+| Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, every branch within 34 ps at the slow corner after balancing | 09, a5f17ed |
+| Port registers, top | within 30 ps of the mean clock arrival | 28.6 ps at TT, worst of every mode and corner | `make checks-port-skew` on 09, a5f17ed |
+| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 56.3 ps | `make checks-clock-slew` on 09, a5f17ed |
 | Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
 | Rows per pass | 16 to 48, nearest 34,000 tile cells | 48 (tile 16,180 cells at first synthesis) | 01, 606375b |
@@ -35,8 +37,8 @@ measured it and the commit it ran on.
 | Channels | at most 12 um | 11.664 um | `make checks-utilization` on 05b, 4ecb7ff |
 | Top cells | at most 60,000 (the sign-off limit) | 55,967 synthesized | 03, 4eeca4c |
 | Static IR, tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 06a, efdad53 |
-| Static IR, top rails | 1.8% at peak | VDD 1.87%, VDD_BT 2.54%, VSS 2.32% (open; 6.29%, 4.13% and 2.93% on run 07) | sign-off `--only ir`, 08, 715c0b9 |
-| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off `--only drc`, 08, 715c0b9 |
+| Static IR, top rails | 1.8% at peak | VDD 2.19%, VDD_BT 2.54%, VSS 2.30% (open; 1.87%, 2.54% and 2.32% on layout 08, 6.29%, 4.13% and 2.93% on run 07) | sign-off `--only ir`, 09, a5f17ed |
+| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off `--only drc`, 09, a5f17ed |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
 | Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | 04e, 5b1f2f4 |
 | Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top 3,220 (open) | 02c, 05b |
@@ -91,26 +93,37 @@ R = 48, both benches (all runs pass), the tile through routing, GDS and a
 passing whole sign-off at 1.5 GHz, and the top through routing and GDS at
 1.5 GHz with flat timing met across both levels.
 
+The top's clk tree is the designed trunk of run 09: a balanced split tree
+along the south band to a tap under each tile's clock pin, branches to the
+tiles, the clock gates and both bands, and delay chains that bring every
+branch to one latency. On the placement of run 08 it met setup by 25.5 ps
+and hold by 10.5 ps at sign-off, where the stock tree met them by 17.8 ps
+and 8.6 ps (run record 09).
+
 The sign-off command's whole run of the top cannot finish its timing audit
 within a working session: the audit searches from each of the top's 13,877
 ports alone, before and after the path exceptions. Run 06 measured 0.94 s a
 search, and version 1.6d of the command, tried again in run 08, about
 0.8 s, which comes to about 6.2 hours for the audit alone (run records 06,
-07 and 08). The top's `clocks`, `sdc`, `exceptions` and `constrained` checks
+07 and 08). In the whole run of run 10, on layout 08, the audit of one mode
+had made about 60% of its searches when the command's 4-hour patience ended
+it (run record 10). The top's `clocks`, `sdc`, `exceptions` and `constrained` checks
 therefore stand open in `signoff/pending` with reasons that start with
 `tool:`. Until the command can judge them, its early run (`make top-early`,
 in CI) judges `sdc`, `constrained` and `exceptions` on the placed top, and
 the project's own port register skew and clock pin slew checks (`make
 checks-port-skew`, `make checks-clock-slew`, described in
 [checks/README.rst](checks/README.rst)) stand in for `clocks`. Every other
-check of the top was judged again with `signoff run --only`, on the layout
-of run 07 and, for the checks that read the layout, on that of run 08.
+check of the top was judged in the whole run of layout 08 (run 10), and
+those that read the layout or the netlist again with `signoff run --only` on
+layout 09.
 
 The top's static drop is still over its 1.8% share on every rail. Run 08
 drew M8 and M9 as a mesh over the whole strip and moved the bumps to three
 rows, which took the worst drop from 6.29% to 1.87% on VDD. The mesh is
 drawn on the routed database, because every new placement on it missed
-setup (run record 08).
+setup (run record 08). With the designed trunk of run 09 the worst VDD cell
+is a clock buffer near a tap, at 2.19%.
 
 Open items are listed with their figures in `signoff/pending`. The run
 records in `runs/` give the causes and fixes so far.
