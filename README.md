@@ -123,7 +123,7 @@ drew M8 and M9 as a mesh over the whole strip and moved the bumps to three
 rows, which took the worst drop from 6.29% to 1.87% on VDD. The mesh is
 drawn on the routed database, because every new placement on it missed
 setup (run record 08). With the designed trunk of run 09 the worst VDD cell
-is a clock buffer near a tap, at 2.19%.
+is a leaf clock buffer beside the east edge of group 2's SRAM, at 2.19%.
 
 Open items are listed with their figures in `signoff/pending`. The run
 records in `runs/` give the causes and fixes so far.
