@@ -4,7 +4,7 @@
 
 include  = ["signoff/btr_top.limits.toml", "flow/top/power_sources.toml"]
 design   = "design.json"
-patience = 4
+patience = 7                 # the timing audit of one mode of the top needs 5 to 7 hours (runs 08, 10)
 
 [files]
 synth = "build/btr_top/synth/btr_top.v"
