@@ -2,7 +2,7 @@
 # btr_top.toml  Sign-off configuration of the engine's top level
 # ============================================================================
 
-include  = ["signoff/btr_top.limits.toml", "flow/top/power_sources.toml"]
+include  = ["signoff/btr_top.limits.toml", "flow/top/power_sources$grid.toml"]
 design   = "design.json"
 patience = 7                 # the timing audit of one mode of the top needs 5 to 7 hours (runs 08, 10)
 
@@ -10,6 +10,11 @@ patience = 7                 # the timing audit of one mode of the top needs 5 t
 synth = "build/btr_top/synth/btr_top.v"
 def   = "build/btr_top/final/btr_top.def"
 gds   = "build/btr_top/final/btr_top.gds"
+
+# The grid's bump feed points: "" for the default grid, "_final" for
+# TOP_GRID = final (flow/top/top.mk)
+[vars]
+grid = ""
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,8 +8,11 @@
 # placed with its centre line on a bump row.
 #
 # The south and north rows alternate VDD and VSS, with VDD on the even
-# columns, which include both ends of the strip. In the middle row a column
-# within 36 um of a tile's centre is VDD_BT and every other column is VSS.
+# columns, which include both ends of the strip. With TOP_GRID = final the
+# column of the south row nearest each SRAM's centre is VDD and the columns
+# beside it are VSS, so that every SRAM has a VDD bump within 25 um. In the
+# middle row a column within 36 um of a tile's centre is VDD_BT and every
+# other column is VSS.
 # The sign-off solver draws a tile's whole current at its centre, so VDD_BT
 # bumps close to the centres carry it, and the VSS bumps of that row fall on
 # the channels and the strip's ends.
@@ -30,10 +33,16 @@ proc bump_plan {block} {
     set first_y [expr {($height - ($rows    - 1) * $::bump_pitch) / 2}]
 
     set centres {}
+    set sram_columns {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "btr_tile"} continue
+        set master [[$inst getMaster] getName]
         set box [$inst getBBox]
-        lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$master eq "btr_tile"} {
+            lappend centres $x
+        } elseif {$master eq "fakeram7_256x34"} {
+            lappend sram_columns [expr {int(round(($x - $first_x) / $::bump_pitch))}]
+        }
     }
 
     set plan {}
@@ -49,6 +58,11 @@ proc bump_plan {block} {
             set y [expr {$first_y + $row * $::bump_pitch}]
             if {$row == 1} {
                 set net [expr {$near_tile ? "VDD_BT" : "VSS"}]
+            } elseif {$::env(TOP_GRID) eq "final" && $row == 0 && $column in $sram_columns} {
+                set net VDD
+            } elseif {$::env(TOP_GRID) eq "final" && $row == 0
+                      && ($column - 1 in $sram_columns || $column + 1 in $sram_columns)} {
+                set net VSS
             } else {
                 set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
             }

@@ -7,6 +7,7 @@
 # draws the M7 straps again at their places too, so that it places the vias
 # from M7 to the new M8 straps, and each copy is then taken out again.
 source [file join [file dirname [info script]] bumps.tcl]
+source [file join [file dirname [info script]] straps.tcl]
 
 set block [ord::get_db_block]
 
@@ -73,13 +74,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_BT
 # ----------------------------------------------------------------------------
 define_pdn_grid -name top -voltage_domains CORE
 
-# M7 straps as drawn at the floorplan
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+# M7 straps as drawn before the tree
+if {$::env(TOP_GRID) eq "final"} {
+    top_m7_stripes top
+} else {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+}
 
 # M8 straps across the strip, 1.9 um wide at a 3.0 um pitch, every other one
 # VSS. The others are VDD over the south and north bands and VDD_BT over the
 # tiles. The last strap, at the north edge, is VDD. Cells in the channels
-# take VDD through the M7 straps from the bands.
+# take VDD through the M7 straps from the bands. With TOP_GRID = final the
+# two highest straps over the tiles are VSS too: the tiles' ground current
+# rises towards the north band there, and VSS carries both levels' current.
 set m8_width 1.9
 set m8_pitch 3.0
 set m8_nets {}
@@ -94,6 +101,12 @@ for {set index 0} {$index < $m8_count} {incr index} {
         lappend m8_nets VDD_BT
     } else {
         lappend m8_nets VDD
+    }
+}
+if {$::env(TOP_GRID) eq "final"} {
+    set tile_straps [lsearch -all $m8_nets VDD_BT]
+    foreach index [lrange $tile_straps end-1 end] {
+        lset m8_nets $index VSS
     }
 }
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch - $m8_width}] \
@@ -143,11 +156,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Tiles and SRAMs from M7 up
 # ----------------------------------------------------------------------------
 define_pdn_grid -name tiles -macro -cells btr_tile -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD_BT VSS}
+if {$::env(TOP_GRID) eq "final"} {
+    tile_m7_stripes tiles
+} else {
+    add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD_BT VSS}
+}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
-define_pdn_grid -name srams -macro -cells fakeram7_256x34 -voltage_domains CORE -halo {0.5 0.27 0.5 0.27}
-add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.6 -nets {VDD VSS}
+define_pdn_grid -name srams -macro -cells fakeram7_256x34 -voltage_domains CORE -halo $::sram_halo
+sram_m7_stripes srams
 add_pdn_connect -grid srams -layers {M7 M8}
 
 set old_m7 {}

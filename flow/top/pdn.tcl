@@ -6,6 +6,8 @@
 # Supply nets
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] straps.tcl]
+
 set block [ord::get_db_block]
 foreach {name type} {VDD POWER VDD_BT POWER VSS GROUND} {
     set net [$block findNet $name]
@@ -53,8 +55,14 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 
-# M7 straps for the rails of the top
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+# M7 straps for the rails of the top. The top is placed on the straps of run
+# 08; with TOP_GRID = final, grid_tree.tcl draws those of straps.tcl before
+# the clock tree.
+if {[info exists ::grid_m7_final]} {
+    top_m7_stripes top
+} else {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+}
 
 # M8 straps across the strip, 1.4 um wide at a 2.5 um pitch, every other one
 # VSS. The others are VDD over the south band, VDD_BT over the tiles with
@@ -109,7 +117,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # The tile's supply pins are its M6 straps. M7 straps over the tile join
 # them to the VDD_BT and VSS straps of M8.
 define_pdn_grid -name tiles -macro -cells btr_tile -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD_BT VSS}
+if {[info exists ::grid_m7_final]} {
+    tile_m7_stripes tiles
+} else {
+    add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD_BT VSS}
+}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
@@ -121,10 +133,10 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 # M6 straps cross the M5, and M7 straps carry them up to the M8 straps. M5
 # and M7 never join directly, since both run upright and a via stack along
 # their overlap breaks the M6 width rule.
-define_pdn_grid -name srams -macro -cells fakeram7_256x34 -voltage_domains CORE -halo {0.5 0.27 0.5 0.27}
+define_pdn_grid -name srams -macro -cells fakeram7_256x34 -voltage_domains CORE -halo $::sram_halo
 add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.72  -pitch 2.16 -offset 0.6   -nets {VDD VSS}
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.6   -nets {VDD VSS}
+sram_m7_stripes srams
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

@@ -2,6 +2,10 @@
 # pre_cts.tcl  Clock wire values and SRAM clock pins before the tree
 # ============================================================================
 
+if {$::env(TOP_GRID) eq "final"} {
+    source [file join [file dirname [info script]] grid_tree.tcl]
+}
+
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed
 # on M5 to M7. M5 values keep the estimate of the long trunk near the routed one.
 set_wire_rc -clock -layer M5

@@ -55,6 +55,17 @@ $(TOP_FLOW_SDC): $(TOP_SDC_FILES)
 	    | sed 's|^source constraints/|source $(ROOT)/constraints/|'; } > $@
 
 # ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+# TOP_GRID = final draws the M7 straps of flow/top/straps.tcl on the placed
+# top before the clock tree, turns the two highest M8 straps over the tiles
+# to VSS and puts a VDD bump next to each SRAM (run record 13). Its sign-off
+# feed points are flow/top/power_sources_final.toml, which signoff run
+# -D grid=_final reads. run08 keeps the grid of runs 08 and 09.
+TOP_GRID ?= run08
+TOP_SOURCES := $(ROOT)/flow/top/power_sources$(if $(filter final,$(TOP_GRID)),_final).toml
+
+# ----------------------------------------------------------------------------
 # Stock flow
 # ----------------------------------------------------------------------------
 TOP_LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -64,7 +75,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     ROOT=$(ROOT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
     TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_SLOW_LIB=$(TOP_TILE_SLOW_LIB) \
     TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' \
-    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_TRUNK_FLOW)
+    TOP_GRID=$(TOP_GRID) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_TRUNK_FLOW)
 
 # $(call top_stage_def,ODB,DEF)
 define top_stage_def
@@ -86,7 +97,8 @@ endef
 # ----------------------------------------------------------------------------
 TOP_PLACE_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_SDC_FILES) $(TOP_TILE_LEF) \
     $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB) \
-    flow/top/config.mk flow/top/floorplan.tcl flow/top/keep_clamps.tcl flow/top/pdn.tcl flow/top/capture_hold.tcl \
+    flow/top/config.mk flow/top/floorplan.tcl flow/top/keep_clamps.tcl flow/top/pdn.tcl flow/top/straps.tcl \
+    flow/top/capture_hold.tcl \
     flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
     flow/common/asap7.mk tools/tools.mk
 
@@ -130,6 +142,7 @@ endif
 
 $(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/btr_top.def FORCE
 	@scripts/stamp.sh $@ $(TOP_DIR)/place/inputs.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+	    flow/top/grid_tree.tcl =$(TOP_GRID) \
 	    $(TOP_TRUNK_INPUTS)
 
 $(TOP_DIR)/cts/btr_top.def: $(TOP_DIR)/cts/inputs.sha
@@ -145,7 +158,8 @@ top-cts: $(TOP_DIR)/cts/btr_top.def
 # Routing
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/cts/btr_top.def FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/cts/inputs.sha flow/top/route_eco.tcl flow/top/grid_eco.tcl flow/top/bumps.tcl
+	@scripts/stamp.sh $@ $(TOP_DIR)/cts/inputs.sha flow/top/route_eco.tcl flow/top/grid_eco.tcl flow/top/bumps.tcl \
+	    flow/top/straps.tcl
 
 $(TOP_DIR)/route/btr_top.def: $(TOP_DIR)/route/inputs.sha
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/[56]_*
@@ -195,6 +209,6 @@ top-early: $(TOP_DIR)/place/btr_top.def
 # its power sources, from the grid of the routed top.
 .PHONY: top-sources
 top-sources: $(TOP_DIR)/route/btr_top.def
-	STAGE_ODB=$(TOP_RESULTS)/5_route.odb SOURCES_TOML=$(ROOT)/flow/top/power_sources.toml \
+	TOP_GRID=$(TOP_GRID) STAGE_ODB=$(TOP_RESULTS)/5_route.odb SOURCES_TOML=$(TOP_SOURCES) \
 	$(LAYOUT_EXE) -exit -no_init flow/top/power_sources.tcl > $(TOP_DIR)/route/sources.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/route/sources.log; exit 1; }
