@@ -11,8 +11,8 @@ synth = "build/btr_top/synth/btr_top.v"
 def   = "build/btr_top/final/btr_top.def"
 gds   = "build/btr_top/final/btr_top.gds"
 
-# The grid's bump feed points: "" for the default grid, "_final" for
-# TOP_GRID = final (flow/top/top.mk)
+# The grid's bump feed points: "" for the default grid, "_run08" for
+# TOP_GRID = run08 (flow/top/top.mk)
 [vars]
 grid = ""
 

@@ -84,9 +84,7 @@ if {$::env(TOP_GRID) eq "final"} {
 # M8 straps across the strip, 1.9 um wide at a 3.0 um pitch, every other one
 # VSS. The others are VDD over the south and north bands and VDD_BT over the
 # tiles. The last strap, at the north edge, is VDD. Cells in the channels
-# take VDD through the M7 straps from the bands. With TOP_GRID = final the
-# two highest straps over the tiles are VSS too: the tiles' ground current
-# rises towards the north band there, and VSS carries both levels' current.
+# take VDD through the M7 straps from the bands.
 set m8_width 1.9
 set m8_pitch 3.0
 set m8_nets {}
@@ -101,12 +99,6 @@ for {set index 0} {$index < $m8_count} {incr index} {
         lappend m8_nets VDD_BT
     } else {
         lappend m8_nets VDD
-    }
-}
-if {$::env(TOP_GRID) eq "final"} {
-    set tile_straps [lsearch -all $m8_nets VDD_BT]
-    foreach index [lrange $tile_straps end-1 end] {
-        lset m8_nets $index VSS
     }
 }
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch - $m8_width}] \

@@ -40,11 +40,12 @@ proc top_m7_stripes {grid} {
         -pitch $pitch -offset $offset -nets {VDD VSS}
 }
 
-# Tile M7: double-width VDD_BT and VSS pairs at the tile's M6 pitch, one pair
-# on the tile's centre line. The sign-off solver draws a tile's whole
-# current on that line, so a pair there takes it up without a run along
-# the tile's M6 straps.
-set ::tile_m7_width 0.8
+# Tile M7: VDD_BT and VSS pairs at the tile's M6 pitch, one pair on the
+# tile's centre line. The sign-off solver draws a tile's whole current on
+# that line, so a pair there takes it up without a run along the tile's M6
+# straps. Vertical M7 may be at most 0.64 um wide (M7.W.2), and wider pairs
+# also took tracks that the top's long paths need (run record 13).
+set ::tile_m7_width 0.544
 proc tile_m7_stripes {grid} {
     lassign [strap_figures] tile_pitch tile_width srams
     set pitch 10.8

@@ -58,12 +58,12 @@ $(TOP_FLOW_SDC): $(TOP_SDC_FILES)
 # Grid
 # ----------------------------------------------------------------------------
 # TOP_GRID = final draws the M7 straps of flow/top/straps.tcl on the placed
-# top before the clock tree, turns the two highest M8 straps over the tiles
-# to VSS and puts a VDD bump next to each SRAM (run record 13). Its sign-off
-# feed points are flow/top/power_sources_final.toml, which signoff run
-# -D grid=_final reads. run08 keeps the grid of runs 08 and 09.
-TOP_GRID ?= run08
-TOP_SOURCES := $(ROOT)/flow/top/power_sources$(if $(filter final,$(TOP_GRID)),_final).toml
+# top before the clock tree and puts a VDD bump next to each SRAM (run
+# record 13). run08 keeps the grid of runs 08 and 09; its sign-off feed
+# points are flow/top/power_sources_run08.toml, which signoff run
+# -D grid=_run08 reads.
+TOP_GRID ?= final
+TOP_SOURCES := $(ROOT)/flow/top/power_sources$(if $(filter run08,$(TOP_GRID)),_run08).toml
 
 # ----------------------------------------------------------------------------
 # Stock flow
