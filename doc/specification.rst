@@ -877,28 +877,61 @@ that cross their M4 supply bars and M7 straps up to M8. The top row of the
 north band holds no cells, because its north rail lies on the die edge,
 where the grid cannot place a via stack.
 
+The top's M7 straps are listed below. They are drawn by
+``flow/top/straps.tcl``, and every strap is 0.544 um wide (the kit allows
+0.64 um for upright M7).
+
+==============  ================================================  ==============
+Where           Straps                                            Pitch
+==============  ================================================  ==============
+bands and       a VDD and a VSS strap side by side, 0.256 um      11.978 um, 11
+channels        apart, one pair just outside each SRAM's west     pairs to a tile
+                halo and the next just outside its east halo      pitch
+over the tiles  a VDD_BT and a VSS strap side by side, 0.256 um   10.8 um
+                apart, one pair on the tile's centre line
+over the SRAMs  VDD and VSS in turn                               4.32 um
+==============  ================================================  ==============
+
+The pairs beside the SRAMs give the rows that end at an SRAM's edge both
+rails within 1.5 um. The sign-off solver draws a tile's whole current on
+the tile's centre line, at each of the tile's M6 straps, and the pair on
+that line takes it up to M8 without a run along the M6 straps.
+
+The top is placed on the floorplan's grid, whose M7 straps are those of run
+08 (single straps, VDD and VSS in turn at 5.4 um). The whole grid is drawn
+again with the straps above on the placed top, before the clock tree and
+routing (``flow/top/grid_tree.tcl``), so that the placement of runs 08 and
+09 is kept. A placement made on the final straps missed setup by 38 ps on
+the seed and map read paths, and the routed timing also swings with the
+width of the tile pairs, from -68 ps at 1.088 um to +19 ps at 0.8 um and
+-16 ps at 0.64 um (run record 13). ``TOP_GRID = run08`` builds the grid of
+runs 08 and 09 instead.
+
 The bumps lie on a 50 um grid of 21 columns and 3 rows centred on the strip,
 over the south band, over the lower half of the tiles and over the north
-band. The pads of the outer rows overhang the die edges by 1.2 um. The south
-and north rows alternate VDD and VSS, with VDD on the even columns, which
-include both ends of the strip. In the middle row a column within 36 um of a
-tile's centre is VDD_BT and every other column is VSS, so the VSS bumps of
-that row fall on the channels and the strip's ends. That gives 22 VDD, 12
-VDD_BT and 29 VSS bumps. A pad is taken as 16 um across, and each bump feeds
-its rail's M9 straps under the pad at four points along each strap.
+band. The pads of the outer rows overhang the die edges by 1.2 um. The north
+row alternates VDD and VSS, with VDD on the even columns, which include both
+ends of the strip. The south row does the same, except that the column
+nearest each SRAM's centre is VDD and the columns beside it are VSS, so that
+every SRAM has a VDD bump within 25 um. In the middle row a column within
+36 um of a tile's centre is VDD_BT and every other column is VSS, so the VSS
+bumps of that row fall on the channels and the strip's ends. That gives 20
+VDD, 12 VDD_BT and 31 VSS bumps. A pad is taken as 16 um across, and each
+bump feeds its rail's M9 straps under the pad at four points along each
+strap.
 
 M8 and M9 form a mesh over the whole strip, with straps 1.9 um wide at a
-3.0 um pitch on both layers. On M8 every other strap is VSS, and the others
-are VDD over the south and north bands and VDD_BT over the tiles. Cells in
-the channels take VDD through the M7 straps from the bands. On M9 the five
-straps under each bump column carry that column's nets in turn, and the
-straps between the columns take VSS, VDD_BT, VSS and VDD in turn. The mesh
-is drawn on the routed top by the ECO stage, where no cell or signal wire
-moves, because M8 and M9 carry no signal wire. The floorplan's grid has the
-M8 and M9 straps with which the top was placed and its clock tree built and
-timed (1.4 um M8 straps at a 2.5 um pitch, and six 1.4 um M9 straps on each
-bump column). Placements made on the final mesh missed setup by 9 to 75 ps
-on the top's longest paths (run record 08), so the timed placement is kept.
+3.0 um pitch on both layers (the kit allows 2.0 um). On M8 every other strap
+is VSS, and the others are VDD over the south and north bands and VDD_BT
+over the tiles. Cells in the channels take VDD through the M7 straps from
+the bands. On M9 the five straps under each bump column carry that column's
+nets in turn, and the straps between the columns take VSS, VDD_BT, VSS and
+VDD in turn. The mesh is drawn on the routed top by the ECO stage, where no
+cell or signal wire moves, because M8 and M9 carry no signal wire. The
+floorplan's grid has the M8 and M9 straps with which the top was placed
+(1.4 um M8 straps at a 2.5 um pitch, and six 1.4 um M9 straps on each bump
+column). Placements made on the final mesh missed setup by 9 to 75 ps on the
+top's longest paths (run record 08), so the timed placement is kept.
 
 10 Clocking
 ===========
@@ -910,6 +943,13 @@ reached earlier than the top's registers by the tile's own insertion delay,
 so tile and top registers are clocked together. The SRAM clock pins join the
 register tree in the south band. ``pclk`` feeds only the APB side of the
 register file at the centre of the south band.
+
+Inside the tile the tree builder builds the clk tree on the whole net. Its
+root stands between the clk pin and the core's centre, and the four clock
+gates sit at the centres of their registers and hang on the root, so the
+gated and free registers are reached together (6.9 ps of skew at the tree
+stage). Hand-built trees were later by about 50 ps and lost setup and hold
+at the tile's sign-off (run record 12).
 
 The trunk is built by script before the tree builder runs
 (``flow/top/clock_trunk.tcl``). It is a binary split tree of buffers on a
@@ -1060,6 +1100,9 @@ engine cycles                      6          none                        6 to t
 largest bond interface delay D_b   6          none                        16 cycles
 allocation time A                  6          about 194 + search          217 derived and measured
 tile scan flops a chain            13         at most 1,600               1,419
+tile clock insertion delay         10         none                        216.6 to 280.9 ps by input
+                                                                          slew (slow view), builder's
+                                                                          tree (run record 12)
 =================================  =========  ==========================  ==================================
 
 The figures that are still open are listed below with the step that sets
@@ -1070,7 +1113,6 @@ Figure                             Section    Set at
 =================================  =========  ==================================================
 top cell count and area            1.3        top placement record
 top scan chains and port list      13         next top synthesis, with more top chains
-tile clock insertion delay         10         tile clock tree
 hold delay cells on the capture    11         hold repair on the routed top
 inputs
 IR figure per rail                 12         sign-off of the routed tile and top

@@ -22,14 +22,14 @@ measured it and the commit it ran on.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
-| Sign-off, top | SIGNOFF PASS | whole run on layout 08 (run 10): every check passes but `ir` (open), and the timing audit of `clocks`, `sdc`, `constrained` and `exceptions` did not end (stopped after 4.5 h); on layout 09 (designed clock trunk) every check judged with `--only` passes but `ir`, and four timing checks await a whole run (see Status) | 10, 2e0add2; 09, a5f17ed |
+| Sign-off, top | SIGNOFF PASS | whole run on layout 08 (run 10): every check passes but `ir` (open), and the timing audit of `clocks`, `sdc`, `constrained` and `exceptions` did not end (stopped after 4.5 h); on layout 13 every check judged with `--only` passes but `ir` (VSS), and four timing checks await a whole run (see Status) | 10, 2e0add2; 13, 6d39e67 |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
-| Core clock, top, slow corner setup | as above | +25.5 ps at sign-off `--only` (+14.9 ps in the flow) | 09, a5f17ed |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +10.5 ps, at sign-off | 06a, efdad53; 09, a5f17ed |
-| Flat timing across both levels | met in every mode and corner | func setup +9.5 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 09, a5f17ed |
+| Core clock, top, slow corner setup | as above | +24.5 ps at sign-off `--only` (+17.5 ps in the flow) | 13, 6d39e67 |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +9.3 ps, at sign-off | 06a, efdad53; 13, 6d39e67 |
+| Flat timing across both levels | met in every mode and corner | func setup +11.4 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 13, 6d39e67 |
 | Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, every branch within 34 ps at the slow corner after balancing | 09, a5f17ed |
-| Port registers, top | within 30 ps of the mean clock arrival | 28.6 ps at TT, worst of every mode and corner | `make checks-port-skew` on 09, a5f17ed |
-| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 56.3 ps | `make checks-clock-slew` on 09, a5f17ed |
+| Port registers, top | within 30 ps of the mean clock arrival | 27.3 ps at SS, worst of every mode and corner | `make checks-port-skew` on 13, 6d39e67 |
+| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 56.3 ps | `make checks-clock-slew` on 13, 6d39e67 |
 | Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
 | Rows per pass | 16 to 48, nearest 34,000 tile cells | 48 (tile 16,180 cells at first synthesis) | 01, 606375b |
@@ -37,8 +37,8 @@ measured it and the commit it ran on.
 | Channels | at most 12 um | 11.664 um | `make checks-utilization` on 05b, 4ecb7ff |
 | Top cells | at most 60,000 (the sign-off limit) | 55,967 synthesized | 03, 4eeca4c |
 | Static IR, tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 06a, efdad53 |
-| Static IR, top rails | 1.8% at peak | VDD 2.19%, VDD_BT 2.54%, VSS 2.30% (open; 1.87%, 2.54% and 2.32% on layout 08, 6.29%, 4.13% and 2.93% on run 07) | sign-off `--only ir`, 09, a5f17ed |
-| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off `--only drc`, 09, a5f17ed |
+| Static IR, top rails | 1.8% at peak | VDD 1.78%, VDD_BT 1.69%, VSS 2.12% (VSS open; 2.19%, 2.54% and 2.30% on layout 09) | sign-off `--only ir`, 13, 6d39e67 |
+| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off `--only drc`, 13, 6d39e67 |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
 | Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | 04e, 5b1f2f4 |
 | Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top 3,220 (open) | 02c, 05b |
@@ -116,14 +116,23 @@ checks-port-skew`, `make checks-clock-slew`, described in
 [checks/README.rst](checks/README.rst)) stand in for `clocks`. Every other
 check of the top was judged in the whole run of layout 08 (run 10), and
 those that read the layout or the netlist again with `signoff run --only` on
-layout 09.
+layouts 09 and 13.
 
-The top's static drop is still over its 1.8% share on every rail. Run 08
-drew M8 and M9 as a mesh over the whole strip and moved the bumps to three
-rows, which took the worst drop from 6.29% to 1.87% on VDD. The mesh is
-drawn on the routed database, because every new placement on it missed
-setup (run record 08). With the designed trunk of run 09 the worst VDD cell
-is a leaf clock buffer beside the east edge of group 2's SRAM, at 2.19%.
+The top's static drop meets its 1.8% share on VDD and VDD_BT and is over it
+on VSS. Run 08 drew M8 and M9 as a mesh over the whole strip and moved the
+bumps to three rows, which took the worst drop from 6.29% to 1.87% on VDD.
+Run 13 traced the rest to rows that end at an SRAM 9.6 um from the nearest
+M7 strap, to the tiles' current, which the sign-off solver draws on each
+tile's centre line, and to the north band. Its grid (M7 pairs beside the
+SRAMs and on the tile centre lines, drawn on the placed top before the
+clock tree, and a VDD bump beside each SRAM) gives VDD 1.78%, VDD_BT 1.69%
+and VSS 2.12% on layout 13. VSS stays over its share in the north band,
+where VDD and VSS share three M8 straps and bumps of one rail stand 100 um
+apart. `TOP_GRID=run08` builds the grid of layout 09 instead.
+
+The tile keeps the tree builder's own clock tree. Hand-built trees (an
+H-tree and a T trunk with delay-chain balancing) ended 4.8 ps worse in
+setup and 3.7 ps worse in hold at the tile's sign-off (run record 12).
 
 Open items are listed with their figures in `signoff/pending`. The run
 records in `runs/` give the causes and fixes so far.
