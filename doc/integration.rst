@@ -83,13 +83,15 @@ end) and row r (0 at the south edge) is given below.
 Row        Centre (um from the die's   Rail
            south-west corner)
 =========  ==========================  =========================================
-south      (32.98 + 50 c, 6.835)       VDD for even c, VSS for odd c
+south      (32.98 + 50 c, 6.835)       VDD for c = 0, 2, 4, 7, 10, 12, 15, 17
+                                       and 20, VSS for the others
 middle     (32.98 + 50 c, 56.835)      VSS for c = 0, 2, 5, 7, 10, 13, 15, 18
                                        and 20, VDD_BT for the others
 north      (32.98 + 50 c, 106.835)     VDD for even c, VSS for odd c
 =========  ==========================  =========================================
 
-That gives 22 VDD, 12 VDD_BT and 29 VSS bumps. Every bump must be connected,
+In the south row the column nearest each SRAM's centre is VDD. That gives
+20 VDD, 12 VDD_BT and 31 VSS bumps. Every bump must be connected,
 because each rail is fed at its own bumps and the IR figures assume all of
 them. Each bump is taken as a pad 16 um across, fed at four points along each
 of its rail's M9 straps under the pad. The block's IR figures run from its
