@@ -52,6 +52,7 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 09o     top     trial      GDS, --only      -9.3        n/a         +5.7      n/a       n/a    not kept       09-top-trunk.rst
 09p     top     trial      GDS              +1.2        0           +10.7     n/a       n/a    not kept       09-top-trunk.rst
 09      top     a5f17ed    GDS, --only      +25.5       0           +10.5     0         0      66,857         09-top-trunk.rst
+11      top     d87fa9c    sign-off, cut    +25.5       0           +10.5     0         0      66,857         11-top-whole.rst
 12      tile    trial      GDS, --only      +12.5       0           +3.5      0         0      not kept       12-tile-clock.rst
 13a     top     trial      GDS              -37.6       -2.30       +10.3     n/a       0      not kept       13-top-grid.rst
 13b     top     trial      GDS              -68.1       n/a         +10.9     n/a       0      not kept       13-top-grid.rst

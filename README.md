@@ -107,7 +107,11 @@ search, and version 1.6d of the command, tried again in run 08, about
 0.8 s, which comes to about 6.2 hours for the audit alone (run records 06,
 07 and 08). In the whole run of run 10, on layout 08, the audit of one mode
 had made about 60% of its searches when the command's 4-hour patience ended
-it (run record 10). The top's `clocks`, `sdc`, `exceptions` and `constrained` checks
+it (run record 10). In run 11, on layout 09 with a patience of 7 hours, the
+three modes' audits ran side by side to their end in 6.4 to 6.9 hours, but
+the command's own process was stopped when the machine ran out of memory,
+so they were not judged (run record 11). The top's `clocks`, `sdc`,
+`exceptions` and `constrained` checks
 therefore stand open in `signoff/pending` with reasons that start with
 `tool:`. Until the command can judge them, its early run (`make top-early`,
 in CI) judges `sdc`, `constrained` and `exceptions` on the placed top, and
