@@ -52,11 +52,12 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 09o     top     trial      GDS, --only      -9.3        n/a         +5.7      n/a       n/a    not kept       09-top-trunk.rst
 09p     top     trial      GDS              +1.2        0           +10.7     n/a       n/a    not kept       09-top-trunk.rst
 09      top     a5f17ed    GDS, --only      +25.5       0           +10.5     0         0      66,857         09-top-trunk.rst
+10      top     2e0add2    sign-off, cut    n/a         n/a         n/a       0         0      66,970         10-top-whole.rst
 11      top     d87fa9c    sign-off, cut    +25.5       0           +10.5     0         0      66,857         11-top-whole.rst
 12      tile    trial      GDS, --only      +12.5       0           +3.5      0         0      not kept       12-tile-clock.rst
 13a     top     trial      GDS              -37.6       -2.30       +10.3     n/a       0      not kept       13-top-grid.rst
 13b     top     trial      GDS              -68.1       n/a         +10.9     n/a       0      not kept       13-top-grid.rst
 13c     top     trial      GDS, --only      +20.8       0           +9.6      0         0      not kept       13-top-grid.rst
 13d     top     trial      GDS              -15.5       n/a         +8.6      n/a       0      not kept       13-top-grid.rst
-13      top     6d39e67   GDS, --only      +24.5       0           +9.3      0         0      66,707         13-top-grid.rst
+13      top     6d39e67    GDS, --only      +24.5       0           +9.3      0         0      66,707         13-top-grid.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
