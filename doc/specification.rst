@@ -1072,6 +1072,13 @@ in chain 3. At least seven ``clk`` chains are needed, so the remedy is more
 top chains, which widens ``scan_in`` and ``scan_out`` from 36 to at least 40
 bits and changes the scan port list. This is an open item (section 14).
 
+The tile chains leave at least 181 places each below the bound, 5,792 in all,
+so the port list could hold the top's flops if about 4,900 of them were
+stitched in front of the tile chains. That is not done, because a top register
+on a tile chain shifts through the tile and its clamp, and with VDD_BT off it
+can be neither loaded nor unloaded. The top's own chains must shift with the
+tiles off (Weka-BTR Design Review, finding L3).
+
 Clock gates are kit ICG cells behind ``btr_clock_gate``, with the test enable
 driven by ``scan_en`` or ``test_mode``. In the tile they gate the sticky flags,
 the pattern generator, the flush buffer and its pipeline and the column
