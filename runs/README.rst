@@ -60,4 +60,9 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 13c     top     trial      GDS, --only      +20.8       0           +9.6      0         0      not kept       13-top-grid.rst
 13d     top     trial      GDS              -15.5       n/a         +8.6      n/a       0      not kept       13-top-grid.rst
 13      top     6d39e67    GDS, --only      +24.5       0           +9.3      0         0      66,707         13-top-grid.rst
+14a     top     trial      GDS              -41.1       n/a         +6.9      n/a       n/a    not kept       14-top-whole.rst
+14b     top     trial      GDS              +6.1        n/a         +9.4      n/a       n/a    not kept       14-top-whole.rst
+14c     top     trial      GDS              -126.8      n/a         +9.6      n/a       n/a    not kept       14-top-whole.rst
+14d     top     trial      GDS              -84.7       n/a         +10.8     n/a       n/a    not kept       14-top-whole.rst
+14      top     4435c4d    sign-off, OPEN   +24.5       0           +9.3      0         0      66,707         14-top-whole.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

@@ -18,13 +18,17 @@ btr_top,bench_flush_alloc_start_ns,634.7
 btr_top,bench_rows_per_pass,48
 btr_top,bench_run_cycles,223
 btr_top,bench_sof_latency_cycles,7
-btr_top,cell_area_um2,11938.1
-btr_top,core_area_um2,121168
+btr_top,cell_area_um2,12075.1
+btr_top,core_area_um2,120880
 btr_top,die_area_um2,121168
-btr_top,hold_slack_ns,0.010502
+btr_top,excepted_endpoints,600
+btr_top,exceptions,15
+btr_top,hold_slack_ns,0.009253
+btr_top,max_delays_ns,1.666
 btr_top,period_ns,0.666667
-btr_top,power_mw,255.17
+btr_top,power_mw,256.851
 btr_top,run_cycles_over_target,-1
-btr_top,setup_slack_ns,0.003508
+btr_top,setup_slack_ns,0.024517
 btr_top,synth_cells,55688
-btr_top,wire_length_um,741355
+btr_top,timed_endpoints,101616
+btr_top,wire_length_um,736936

@@ -4,7 +4,7 @@
 
 include  = ["signoff/btr_top.limits.toml", "flow/top/power_sources$grid.toml"]
 design   = "design.json"
-patience = 7                 # the timing audit of one mode of the top needs 5 to 7 hours (runs 08, 10)
+patience = 7                 # the timing audit of one mode of the top takes 6.2 to 6.8 hours (run 14)
 
 [files]
 synth = "build/btr_top/synth/btr_top.v"

@@ -22,10 +22,10 @@ measured it and the commit it ran on.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
-| Sign-off, top | SIGNOFF PASS | whole run on layout 08 (run 10): every check passes but `ir` (open), and the timing audit of `clocks`, `sdc`, `constrained` and `exceptions` did not end (stopped after 4.5 h); on layout 13 every check judged with `--only` passes but `ir` (VSS), and four timing checks await a whole run (see Status) | 10, 2e0add2; 13, 6d39e67 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on layout 13 in a whole run of every mode: every check passes but `ir` (VSS 2.12%, open in `signoff/pending`) | 14, 4435c4d |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
-| Core clock, top, slow corner setup | as above | +24.5 ps at sign-off `--only` (+17.5 ps in the flow) | 13, 6d39e67 |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +9.3 ps, at sign-off | 06a, efdad53; 13, 6d39e67 |
+| Core clock, top, slow corner setup | as above | +24.5 ps at sign-off (+17.5 ps in the flow) | 14, 4435c4d |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +9.3 ps, at sign-off | 06a, efdad53; 14, 4435c4d |
 | Flat timing across both levels | met in every mode and corner | func setup +11.4 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 13, 6d39e67 |
 | Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, every branch within 34 ps at the slow corner after balancing | 09, a5f17ed |
 | Port registers, top | within 30 ps of the mean clock arrival | 27.3 ps at SS, worst of every mode and corner | `make checks-port-skew` on 13, 6d39e67 |
@@ -37,8 +37,8 @@ measured it and the commit it ran on.
 | Channels | at most 12 um | 11.664 um | `make checks-utilization` on 05b, 4ecb7ff |
 | Top cells | at most 60,000 (the sign-off limit) | 55,967 synthesized | 03, 4eeca4c |
 | Static IR, tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 06a, efdad53 |
-| Static IR, top rails | 1.8% at peak | VDD 1.78%, VDD_BT 1.69%, VSS 2.12% (VSS open; 2.19%, 2.54% and 2.30% on layout 09) | sign-off `--only ir`, 13, 6d39e67 |
-| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off `--only drc`, 13, 6d39e67 |
+| Static IR, top rails | 1.8% at peak | VDD 1.78%, VDD_BT 1.69%, VSS 2.12% (VSS open; 2.19%, 2.54% and 2.30% on layout 09) | sign-off, 14, 4435c4d |
+| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off, 14, 4435c4d |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
 | Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | 04e, 5b1f2f4 |
 | Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top 3,220 (open) | 02c, 05b |
@@ -100,27 +100,20 @@ branch to one latency. On the placement of run 08 it met setup by 25.5 ps
 and hold by 10.5 ps at sign-off, where the stock tree met them by 17.8 ps
 and 8.6 ps (run record 09).
 
-The sign-off command's whole run of the top cannot finish its timing audit
-within a working session: the audit searches from each of the top's 13,877
-ports alone, before and after the path exceptions. Run 06 measured 0.94 s a
-search, and version 1.6d of the command, tried again in run 08, about
-0.8 s, which comes to about 6.2 hours for the audit alone (run records 06,
-07 and 08). In the whole run of run 10, on layout 08, the audit of one mode
-had made about 60% of its searches when the command's 4-hour patience ended
-it (run record 10). In run 11, on layout 09 with a patience of 7 hours, the
-three modes' audits ran side by side to their end in 6.4 to 6.9 hours, but
-the command's own process was stopped when the machine ran out of memory,
-so they were not judged (run record 11). The top's `clocks`, `sdc`,
-`exceptions` and `constrained` checks
-therefore stand open in `signoff/pending` with reasons that start with
-`tool:`. Until the command can judge them, its early run (`make top-early`,
-in CI) judges `sdc`, `constrained` and `exceptions` on the placed top, and
+The sign-off command's timing audit of the top searches from each of its
+13,877 ports alone, before and after the path exceptions, which takes 6.2 to
+6.8 hours for each mode; the three modes run side by side on one core each.
+Earlier whole runs were cut by the command's patience (run 10) or by the
+machine running out of memory (run 11). Run 14, a whole run of layout 13
+with a patience of 7 hours, started alone at the beginning of a working
+session, judged every check: `clocks`, `sdc`, `constrained` and
+`exceptions` pass, and the verdict is SIGNOFF OPEN with `ir` open (run
+record 14). The early run (`make top-early`, in CI) judges `sdc`,
+`constrained` and `exceptions` on the placed top in about 11 minutes, and
 the project's own port register skew and clock pin slew checks (`make
 checks-port-skew`, `make checks-clock-slew`, described in
-[checks/README.rst](checks/README.rst)) stand in for `clocks`. Every other
-check of the top was judged in the whole run of layout 08 (run 10), and
-those that read the layout or the netlist again with `signoff run --only` on
-layouts 09 and 13.
+[checks/README.rst](checks/README.rst)) time the port registers and clock
+pins at every corner.
 
 The top's static drop meets its 1.8% share on VDD and VDD_BT and is over it
 on VSS. Run 08 drew M8 and M9 as a mesh over the whole strip and moved the
@@ -132,7 +125,11 @@ SRAMs and on the tile centre lines, drawn on the placed top before the
 clock tree, and a VDD bump beside each SRAM) gives VDD 1.78%, VDD_BT 1.69%
 and VSS 2.12% on layout 13. VSS stays over its share in the north band,
 where VDD and VSS share three M8 straps and bumps of one rail stand 100 um
-apart. `TOP_GRID=run08` builds the grid of layout 09 instead.
+apart. Run 14 placed that drop in the band's M1 and M2 rails between M7
+pairs 12 um apart: a second pair halfway between took VSS to 1.86 to 1.88%
+in trials, but each build with added pairs moved the top's long south band
+paths by up to 100 ps, so the pairs wait until those paths hold margin.
+`TOP_GRID=run08` builds the grid of layout 09 instead.
 
 The tile keeps the tree builder's own clock tree. Hand-built trees (an
 H-tree and a T trunk with delay-chain balancing) ended 4.8 ps worse in
