@@ -18,11 +18,10 @@ set core_bottom   [[$block getCoreArea] yMin]
 
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
-    # Only the chains stitched here; a top's other scan outputs come from its tiles
-    if {$index >= $::env(SCAN_CHAINS)} continue
+    # Only chains that end on a flop stitched here
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-    if {[[$net getFirstOutput] getInst] eq [$block findInst "scan_out_buffer_$index"]} continue
+    if {![string match SDFH* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
 
     set gate       [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
     set buffer     [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]

@@ -37,6 +37,47 @@ foreach inst [$block getInsts] {
     lappend by_clock([clock_source [$inst findITerm CLK]]) [list $inst $x $y]
 }
 set clocks [lsort [array names by_clock]]
+
+# Up and down columns of about 10 um, an even number of them
+proc serpentine {members dbu} {
+    set width   [expr {double([lindex $members end 1] - [lindex $members 0 1]) / $dbu}]
+    set columns [expr {2 * max(1, int(round($width / 20.0)))}]
+    set height  [expr {int(ceil(double([llength $members]) / $columns))}]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set part [lrange $members [expr {$column * $height}] [expr {($column + 1) * $height - 1}]]
+        if {$column % 2} {
+            lappend order {*}[lsort -integer -decreasing -index 2 $part]
+        } else {
+            lappend order {*}[lsort -integer -increasing -index 2 $part]
+        }
+    }
+    return $order
+}
+
+# ----------------------------------------------------------------------------
+# Tile chain ports
+# ----------------------------------------------------------------------------
+# At the top each tile chain continues through a segment of top clk flops
+# before its port, and a select passes the tile by while its clamps are
+# closed, so the segment still shifts with VDD_BT off. The segments are cut
+# from the ends of the top's own clk chains, once these are ordered, so that
+# both kinds come out at about one length, never past the bound.
+set clamps {}
+if {[info exists ::env(SCAN_TILE_CHAIN_FLOPS)]} {
+    set tile_chain $::env(SCAN_TILE_CHAIN_FLOPS)
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+        if {$index < $chains} continue
+        set driver [[$bterm getNet] getFirstOutput]
+        set name   [string map {\\ {}} [[$driver getInst] getName]]
+        if {![regexp {^u_clamp_g(\d+)\.} $name -> group]} {
+            error "scan: scan_out\[$index\] is driven by $name, not by a clamp"
+        }
+        dict set clamps $index [$driver getInst]
+    }
+}
+
 set total  0
 foreach clock $clocks {
     incr total [llength $by_clock($clock)]
@@ -76,22 +117,6 @@ if {[info exists ::env(SCAN_BY_BRANCH)]} {
     set by_branch $::env(SCAN_BY_BRANCH)
 }
 
-proc serpentine {members dbu} {
-    set width   [expr {double([lindex $members end 1] - [lindex $members 0 1]) / $dbu}]
-    set columns [expr {2 * max(1, int(round($width / 20.0)))}]
-    set height  [expr {int(ceil(double([llength $members]) / $columns))}]
-    set order {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set part [lrange $members [expr {$column * $height}] [expr {($column + 1) * $height - 1}]]
-        if {$column % 2} {
-            lappend order {*}[lsort -integer -decreasing -index 2 $part]
-        } else {
-            lappend order {*}[lsort -integer -increasing -index 2 $part]
-        }
-    }
-    return $order
-}
-
 set orders {}
 foreach clock $clocks {
     set flops  [lsort -integer -index 1 $by_clock($clock)]
@@ -112,6 +137,82 @@ foreach clock $clocks {
             set order [serpentine $members $dbu]
         }
         lappend orders [list $clock [lmap flop $order { lindex $flop 0 }]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Segments
+# ----------------------------------------------------------------------------
+# The own clk chains keep their heads, about as long as a tile chain with
+# its segment, and give up their tails in runs of consecutive flops. The
+# runs go to the tile chains in order along the strip.
+set segments {}
+if {[dict size $clamps]} {
+    set count   [dict size $clamps]
+    set own     {}
+    set surplus 0
+    foreach chain $orders {
+        if {[lindex $chain 0] eq "clk"} {
+            lappend own $chain
+            incr surplus [llength [lindex $chain 1]]
+        }
+    }
+    set length [expr {($surplus + $count * $tile_chain) / ($count + [llength $own])}]
+    set size   [expr {$length - $tile_chain}]
+
+    # Runs from each own chain, by largest remainder
+    set shares {}
+    set given  0
+    foreach chain $own {
+        set exact [expr {double([llength [lindex $chain 1]] - $length) / $size}]
+        lappend shares [list [llength $shares] [expr {int($exact)}] [expr {$exact - int($exact)}]]
+        incr given [expr {int($exact)}]
+    }
+    foreach share [lsort -real -decreasing -index 2 $shares] {
+        if {$given >= $count} break
+        lset shares [lindex $share 0] 1 [expr {[lindex $shares [lindex $share 0] 1] + 1}]
+        incr given
+    }
+
+    set runs  {}
+    set index 0
+    set kept  {}
+    foreach chain $orders {
+        lassign $chain clock flops
+        if {$clock ne "clk"} {
+            lappend kept $chain
+            continue
+        }
+        set pieces [lindex $shares $index 1]
+        incr index
+        set tail [expr {int(ceil(double([llength $flops] - $length) / $pieces))}]
+        set head [expr {[llength $flops] - $pieces * $tail}]
+        if {$head > $limit || $tile_chain + $tail > $limit} {
+            error "scan: own chain of [llength $flops] cut into $head and $pieces runs of $tail"
+        }
+        lappend kept [list $clock [lrange $flops 0 [expr {$head - 1}]]]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            set run [lrange $flops [expr {$head + $piece * $tail}] [expr {$head + ($piece + 1) * $tail - 1}]]
+            set x 0
+            foreach flop $run {
+                incr x [lindex [$flop getLocation] 0]
+            }
+            lappend runs [list [expr {$x / [llength $run]}] $run]
+        }
+    }
+    set orders $kept
+
+    set ports {}
+    dict for {port clamp} $clamps {
+        lappend ports [list $port [lindex [$clamp getLocation] 0]]
+    }
+    foreach port [lsort -integer -index 1 $ports] run [lsort -integer -index 0 $runs] {
+        lassign $port index
+        set flops [lindex $run 1]
+        set clamp [dict get $clamps $index]
+
+        # Runs keep the order of their own chain, so their links stay as placed
+        lappend segments [list $index [regsub {^u_clamp_g(\d+)\..*} [string map {\\ {}} [$clamp getName]] {\1}] $clamp $flops]
     }
 }
 
@@ -212,4 +313,52 @@ foreach chain $orders {
 
     puts "scan: chain $index on $clock, [llength $flops] flops"
     incr index
+}
+
+# Segment chains: tile chain, then its select, then the segment to the port.
+# The select is an AO21 whose tile input is already clamped, and one
+# inverter a tile turns its clamp enable into the select's bypass term.
+# Both keep their cells and names through repair, so that the chains can be
+# traced in the final netlist.
+set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
+set select_master   [[ord::get_db] findMaster AO21x1_ASAP7_75t_R]
+set closed_nets     {}
+foreach segment [lsort -integer -index 0 $segments] {
+    lassign $segment index group clamp flops
+    set length [expr {$tile_chain + [llength $flops]}]
+    if {$length > $limit} {
+        error "scan: chain $index has $length flops with its tile's, over $limit"
+    }
+    lassign [$clamp getLocation] clamp_x clamp_y
+
+    if {![dict exists $closed_nets $group]} {
+        set inverter [odb::dbInst_create $block $inverter_master "scan_bypass_closed_g$group"]
+        set closed   [odb::dbNet_create $block "scan_bypass_closed_net_g$group"]
+        [$inverter findITerm A] connect [[$clamp findITerm B] getNet]
+        [$inverter findITerm Y] connect $closed
+        $inverter setLocation $clamp_x $clamp_y
+        $inverter setPlacementStatus PLACED
+        $inverter setDoNotTouch 1
+        dict set closed_nets $group $closed
+    }
+
+    set port     [$block findBTerm "scan_out\[$index\]"]
+    set clamped  [$port getNet]
+    set select   [odb::dbInst_create $block $select_master "scan_bypass_select_$index"]
+    set net      [odb::dbNet_create $block "scan_bypass_$index"]
+    $port disconnect
+    [$select findITerm A1] connect [[$block findBTerm "scan_in\[$index\]"] getNet]
+    [$select findITerm A2] connect [dict get $closed_nets $group]
+    [$select findITerm B]  connect $clamped
+    [$select findITerm Y]  connect $net
+    $select setLocation $clamp_x $clamp_y
+    $select setPlacementStatus PLACED
+    $select setDoNotTouch 1
+
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    $port connect $net
+    puts "scan: chain $index on clk, [llength $flops] top flops behind $tile_chain of its tile"
 }

@@ -58,11 +58,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/capture_hold.tcl
 export SCAN_CHAINS           = 4
 export SCAN_CHAIN_LIMIT      = 1600
 
-# About 9,700 scan flops in three clk chains exceed the bound, so the
-# chains are stitched and reported rather than stopped. Each chain sweeps
-# its strip once, because sweeps per clock gate branch left hops of a
-# third of the die on the scan inputs, and its ports move to its ends.
-export SCAN_OVER_LIMIT       = warn
+# About 9,700 clk scan flops do not fit three chains, so runs cut from the
+# tails of the own chains follow the 32 tile chains, whose longest holds
+# 1,419 flops (tile scan stitch). Each own chain sweeps its strip once,
+# because sweeps per clock gate branch left hops of a third of the die on
+# the scan inputs, and its ports move to its ends.
+export SCAN_TILE_CHAIN_FLOPS = 1419
 export SCAN_BY_BRANCH        = 0
 export SCAN_PORTS_AT_ENDS    = 1
 export CAPTURE_HOLD_MARGIN   = 10

@@ -19,6 +19,23 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
+# Detailed routing of the changed nets. A reroute of run 15 ended its rounds
+# with one short left, so the router goes on from where it stopped while
+# its report still lists violations.
+proc route_clean {report} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        file delete -force $report
+        detailed_route -output_drc $report -verbose 1
+        set file [open $report]
+        set left [regexp -all -line {^violation type:} [read $file]]
+        close $file
+        puts "eco: reroute $attempt leaves $left violations"
+        if {$left == 0} {
+            return
+        }
+    }
+}
+
 set setup_margin $::env(ROUTED_SETUP_MARGIN)
 set hold_margin  $::env(ROUTED_HOLD_MARGIN)
 set setup_slack  [sta::worst_slack -max]
@@ -30,30 +47,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Port buffers behind the clamps
-# ----------------------------------------------------------------------------
-# The tile scan outputs leave the top straight from their clamp gates, which
-# the flow keeps untouched, so port buffering passed them by. Each gets a
-# buffer of its own between the clamp and the port here, where the placement
-# no longer moves, with the clamp released from its hold only while the
-# buffer goes in.
-set port_buffers 0
-foreach port [get_ports -quiet scan_out*] {
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq ""} continue
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        if {[string match u_clamp_g* [get_full_name $pin]]} {
-            set clamp [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            $clamp setDoNotTouch 0
-            insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer
-            $clamp setDoNotTouch 1
-            incr port_buffers
-        }
-    }
-}
-puts "eco: $port_buffers port buffers after the clamps"
 
 # ----------------------------------------------------------------------------
 # SRAM clock leaves
@@ -176,7 +169,7 @@ puts "eco: $changed cells added, resized or moved"
 
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+route_clean $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 
 # ----------------------------------------------------------------------------
 # Setup after the reroute
@@ -230,7 +223,7 @@ if {$setup_slack < $second_margin} {
     puts "eco: second round, $changed cells added, resized or moved"
     global_route -end_incremental
     global_connect
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco2_drc.rpt -verbose 1
+    route_clean $::env(REPORTS_DIR)/5_route_eco2_drc.rpt
 }
 
 # ----------------------------------------------------------------------------
