@@ -50,7 +50,7 @@ step top-equivalence    make top-equiv
 # Own checks on the routed levels that need no sign-off report
 step flat-timing        make check-flat-timing
 step layout-checks      make -k checks-clamps checks-slvt checks-utilization
-step netlist-checks     make -k sim-power-off sim-four-state
+step netlist-checks     make -k sim-power-off sim-four-state sim-scan-shift
 
 echo "${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then

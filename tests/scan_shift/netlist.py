@@ -108,7 +108,7 @@ def read(paths):
             elif keyword == "endmodule":
                 module = None
             elif module is None:
-                continue
+                raise ValueError(f"{path}: statement outside a module: {' '.join(statement[:8])}")
             elif keyword in ("input", "output", "inout", "wire"):
                 bit_range, index = parse_range(statement, 1)
                 for token in statement[index:]:
@@ -127,6 +127,10 @@ def read(paths):
                 module.assigns.extend(zip(left, right))
             elif len(statement) > 2 and statement[2] == "(" or statement[1] == "#":
                 parse_instance(module, statement)
+            else:
+                raise ValueError(f"{path}: cannot parse in {module.name}: {' '.join(statement[:8])}")
+        if module is not None:
+            raise ValueError(f"{path}: module {module.name} has no endmodule")
     return modules
 
 

@@ -19,10 +19,12 @@ module scan_shift_tb;
     localparam integer CHAINS = 4;
 `endif
     localparam integer LIMIT  = `SCAN_SHIFT_LIMIT;
+    localparam integer BOUND  = 1600;
     localparam integer WINDOW = 64;
     localparam integer SHIFTS = LIMIT + 2 * WINDOW;
 
     string table_file = "";
+    string clamps     = "";
     int    traced_length [CHAINS];
     logic  traced_invert [CHAINS];
     logic [19:0] table_line [0:CHAINS-1];
@@ -56,12 +58,21 @@ module scan_shift_tb;
     always #2.5 clk = ~clk;
 
 `ifdef SCAN_TOP
+    // Power-good low keeps the clamps closed, so every tile is passed by and
+    // the tile chains hold their top segments only
+    logic power_good;
+
+    initial begin
+        power_good = !$test$plusargs("clamps_closed");
+        clamps     = power_good ? "open" : "closed";
+    end
+
     btr_top dut (
         .clk           (clk),
         .rst_n         (!reset),
         .pclk          (clk),
         .presetn       (!reset),
-        .bt_power_good (1'b1),
+        .bt_power_good (power_good),
         .scan_en       (scan_en),
         .test_mode     (1'b1),
         .scan_in       (scan_in),
@@ -122,7 +133,8 @@ module scan_shift_tb;
             end
         end
 
-        // Reset, then the power sequence, which test mode shortens
+        // Reset, then the power sequence, which test mode shortens and a
+        // low power-good never starts
         repeat (8) @(negedge clk);
         reset = 1'b0;
         repeat (40) @(negedge clk);
@@ -186,15 +198,20 @@ module scan_shift_tb;
                 $display("chain %2d  %4d flops %s, the netlist gives %0d", c, found,
                          invert ? "inverting" : "true     ", traced_length[c]);
                 broken++;
+            end else if (found > BOUND) begin
+                $display("chain %2d  %4d flops %s  over %0d", c, found,
+                         invert ? "inverting" : "true     ", BOUND);
+                broken++;
             end else begin
                 $display("chain %2d  %4d flops %s  ok", c, found, invert ? "inverting" : "true     ");
             end
         end
 
         if (broken == 0) begin
-            $display("SCAN-SHIFT PASS  %0d chains", CHAINS);
+            $display("SCAN-SHIFT PASS  %0d chains%s", CHAINS, clamps == "" ? "" : {", clamps ", clamps});
         end else begin
-            $display("SCAN-SHIFT FAIL  %0d of %0d chains broken", broken, CHAINS);
+            $display("SCAN-SHIFT FAIL  %0d of %0d chains failed%s", broken, CHAINS,
+                     clamps == "" ? "" : {", clamps ", clamps});
             $error("scan shift check failed");
         end
     endtask

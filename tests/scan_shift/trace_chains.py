@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 import netlist
@@ -16,12 +17,23 @@ INVERT_CELLS = ("INV", "CKINV")
 # only when they are its scan output gates.
 OUTPUT_GATE = "scan_out_gate_"
 
+# The bypass select is an AO21 with the port and the closed clamp on its AND
+# inputs and the clamped tile chain on B. A select is known by its group's
+# clamp inverter on one AND input, and its name is checked apart.
+CLOSED = re.compile(r"scan_bypass_closed_g(\d+)")
+AND_PINS = ("A1", "A2")
+TILE_CHAINS = 4
+
 
 class Tracer:
-    def __init__(self, modules, top):
+    def __init__(self, modules, top, clamps, own_chains):
         self.modules = modules
         self.top = top
+        self.clamps = clamps
+        self.own_chains = own_chains
         self.tables = {}
+        self.notes = []
+        self.closed = self.closed_nets()
 
     def table(self, name):
         if name not in self.tables:
@@ -40,13 +52,41 @@ class Tracer:
         port_bits = netlist.bits_of(self.modules[cell], base)
         return dict(zip(port_bits, pins.get(base, []))).get(port_bit)
 
+    def closed_nets(self):
+        """Group of every top net that carries a clamp inverter output."""
+        _, loads = self.table(self.top)
+        found = {}
+        stack = []
+        for name, (cell, pins) in self.modules[self.top].instances.items():
+            match = CLOSED.fullmatch(name)
+            if match:
+                stack.append((pins["Y"][0], int(match.group(1))))
+        while stack:
+            net, group = stack.pop()
+            if net is None or net in found:
+                continue
+            found[net] = group
+            for instance, pin in loads.get(net, []):
+                if instance == "=":
+                    stack.append((pin, group))
+                    continue
+                cell, pins = self.modules[self.top].instances[instance]
+                if pin == "A" and cell.startswith(PASS_CELLS):
+                    stack.append((pins["Y"][0], group))
+        return found
+
+    def select_group(self, pins):
+        """Group of a bypass select, None for any other AO21."""
+        groups = {self.closed.get(pins.get(pin, [None])[0]) for pin in AND_PINS} - {None}
+        return groups.pop() if len(groups) == 1 else None
+
     def ends(self, path, net, inverted):
         """Scan inputs and top output ports reached from a net through buffers."""
         found = []
-        stack = [(path, net, inverted)]
+        stack = [(path, net, inverted, ())]
         seen = set()
         while stack:
-            path, net, inverted = stack.pop()
+            path, net, inverted, selects = stack.pop()
             if net is None or (path, net) in seen:
                 continue
             seen.add((path, net))
@@ -58,25 +98,36 @@ class Tracer:
             if module.directions.get(base) == "output":
                 if path:
                     parent = self.module_at(path[:-1])
-                    stack.append((path[:-1], self.port_net(parent, path[-1], net), inverted))
+                    stack.append((path[:-1], self.port_net(parent, path[-1], net), inverted, selects))
                 elif base == "scan_out":
-                    found.append(("port", path, net, inverted))
+                    found.append(("port", path, net, inverted, selects))
 
             for instance, pin in loads.get(net, []):
                 if instance == "=":
-                    stack.append((path, pin, inverted))
+                    stack.append((path, pin, inverted, selects))
                     continue
                 cell, pins = module.instances[instance]
                 if cell in self.modules:
-                    stack.append((path + (instance,), pin, inverted))
+                    # Closed clamps leave the tiles unpowered
+                    if self.clamps == "open":
+                        stack.append((path + (instance,), pin, inverted, selects))
                 elif cell.startswith("SDFH") and pin == "SI":
-                    found.append(("flop", path + (instance,), pins["QN"][0], inverted))
+                    found.append(("flop", path + (instance,), pins["QN"][0], inverted, selects))
                 elif pin == "A" and cell.startswith(PASS_CELLS):
-                    stack.append((path, pins["Y"][0], inverted))
+                    stack.append((path, pins["Y"][0], inverted, selects))
                 elif pin == "A" and cell.startswith(INVERT_CELLS):
-                    stack.append((path, pins["Y"][0], not inverted))
+                    stack.append((path, pins["Y"][0], not inverted, selects))
                 elif cell.startswith("AND2") and (not path or instance.startswith(OUTPUT_GATE)):
-                    stack.append((path, pins["Y"][0], inverted))
+                    stack.append((path, pins["Y"][0], inverted, selects))
+                elif not path and cell.startswith("AO21"):
+                    # Only B is live with the clamps open, only the port with them closed
+                    group = self.select_group(pins)
+                    if self.clamps == "open":
+                        live = pin == "B"
+                    else:
+                        live = pin in AND_PINS and net not in self.closed
+                    if group is not None and live:
+                        stack.append((path, pins["Y"][0], inverted, selects + ((instance, group),)))
         return found
 
     def chain(self, index):
@@ -84,22 +135,38 @@ class Tracer:
         net = f"scan_in[{index}]"
         inverted = False
         flops = []
+        passed = []
         while len(flops) < 100000:
             found = self.ends(path, net, inverted)
             if len(found) != 1:
-                kinds = ", ".join(f"{kind} {'.'.join(where)} {end}" for kind, where, end, _ in found[:4])
+                kinds = ", ".join(f"{kind} {'.'.join(where)} {end}" for kind, where, end, _, _ in found[:4])
                 return flops, inverted, f"{len(found)} successors after {len(flops)} flops ({kinds})"
-            kind, where, end, inverted = found[0]
+            kind, where, end, inverted, selects = found[0]
+            passed.extend(selects)
             if kind == "port":
                 if end != f"scan_out[{index}]":
                     return flops, inverted, f"ends at {end}"
-                return flops, inverted, None
+                problem = self.check_selects(index, passed)
+                return flops, inverted, problem
             # The flop's own output is the inverse of what it took in
-            flops.append(".".join(where))
+            flops.append(where)
             path = where[:-1]
             net = end
             inverted = not inverted
         return flops, inverted, "does not end"
+
+    def check_selects(self, index, passed):
+        """Every tile chain of the top passes the select of its own group, once."""
+        names = ", ".join(f"{instance} of group {group}" for instance, group in passed)
+        if self.own_chains is None or index < self.own_chains:
+            return f"passes bypass select {names}" if passed else None
+        group = (index - self.own_chains) // TILE_CHAINS
+        if [found for _, found in passed] != [group]:
+            return f"passes {names or 'no bypass select'}, not that of group {group}"
+        name = f"scan_bypass_select_{index}"
+        if passed[0][0] != name:
+            return f"passes {passed[0][0]} as its select, not {name}"
+        return None
 
 
 def port_drivers(modules, top, port_bit):
@@ -119,17 +186,24 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--limit", type=int, default=1600)
+    parser.add_argument("--clamps", choices=("open", "closed"), default="open",
+                        help="state of the tile clamps, closed passes every tile by")
+    parser.add_argument("--own-chains", type=int,
+                        help="chains of the top itself, each later one passes its tile's bypass select")
     parser.add_argument("--table", help="chain table for the testbench")
+    parser.add_argument("--flops", help="list of the flops of every chain, in shift order")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
     modules = netlist.read(arguments.netlists)
-    tracer = Tracer(modules, arguments.top)
+    tracer = Tracer(modules, arguments.top, arguments.clamps, arguments.own_chains)
     broken = 0
     over = 0
     lines = []
+    members = []
     for index in range(arguments.chains):
         flops, inverted, problem = tracer.chain(index)
+        members += [f"{index} {'/'.join(where[:-1]) or '-'} {where[-1]}" for where in flops]
         # A net left behind under the port's name merges with the port in a
         # written netlist, so the port gains a second driver.
         drivers = port_drivers(modules, arguments.top, f"scan_out[{index}]")
@@ -151,7 +225,13 @@ def main():
         with open(arguments.table, "w") as handle:
             handle.write("// generated by tests/scan_shift/trace_chains.py\n")
             handle.write("\n".join(lines) + "\n")
-    print(f"traced {arguments.chains} chains, {broken} broken, {over} over {arguments.limit} flops")
+    if arguments.flops:
+        with open(arguments.flops, "w") as handle:
+            handle.write("\n".join(members) + "\n")
+    for note in tracer.notes:
+        print(note)
+    clamps = f" with the clamps {arguments.clamps}" if arguments.own_chains is not None else ""
+    print(f"traced {arguments.chains} chains{clamps}, {broken} broken, {over} over {arguments.limit} flops")
     return 1 if broken or over else 0
 
 
