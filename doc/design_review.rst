@@ -128,7 +128,7 @@ the design handles the case.
 ============================
 
 The design differs from the plan in the changes below, each made for the
-failing case given. C8 is a miss that is still open.
+failing case given.
 
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 | ID  | Failing case                                 | Severity | Fix                                        | Test or run                  |
@@ -167,10 +167,13 @@ failing case given. C8 is a miss that is still open.
 |     | does not fit the 150 ps output budget of the |          |                                            |                              |
 |     | tile at SS.                                  |          |                                            |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
-| C8  | The first top placement has 9,740 scan       | medium   | Open. The remedy is at least seven clk     | top layout runs, scan shift  |
-|     | flops, 3,220 a chain in the three clk        |          | chains in the top, which widens            | check                        |
-|     | chains, against the bound of 1,600.          |          | ``scan_in`` and ``scan_out`` and changes   |                              |
-|     |                                              |          | the scan port list.                        |                              |
+| C8  | The first top placement has 9,740 scan       | medium   | Each tile chain continues through a        | top layout run 15, scan      |
+|     | flops, 3,220 a chain in the three clk        |          | segment of top clk registers cut from the  | shift check in both clamp    |
+|     | chains, against the bound of 1,600.          |          | own chains' tails, and a select passes the | states                       |
+|     |                                              |          | tile by while its clamps are closed. The   |                              |
+|     |                                              |          | own clk chains hold 1,569 to 1,570 flops   |                              |
+|     |                                              |          | and the tile chains with their segments    |                              |
+|     |                                              |          | 1,567 to 1,584, reviewed in section 4.     |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 | C9  | Each SRAM is 42 um high in a 45.09 um south  | high     | The south band is 52.11 um (193 rows) and  | top layout run 05, global    |
 |     | band and blocks M1 to M4, so wires along the |          | each SRAM stands 1.344 um above the south  | routing report               |
@@ -178,6 +181,53 @@ failing case given. C8 is a miss that is still open.
 |     | gaps. The buses between the groups and the   |          | The strip grows to 113.67 um.              |                              |
 |     | centre overflowed global routing at every    |          |                                            |                              |
 |     | SRAM.                                        |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+
+
+4 Review of the scan segments
+=============================
+
+The scan segments of C8 were reviewed in the same way, with the
+requirements, the plan and the change as input. The reviewed form held the
+select, its inverter and the output gate in the RTL and took each segment
+from the flops nearest its tile. The stitch now inserts the same cells and
+cuts the segments from the own chains, which changes none of the cases
+below. The findings are listed with what was done. R1 to R3 were found not
+to hold in the design.
+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                        | Test or run                  |
++=====+==============================================+==========+============================================+==============================+
+| R1  | The clamp registers are clocked on every     | high     | None needed. With test_mode at 1 the clamp | scan shift check, which      |
+|     | shift edge. If their next state followed the |          | register's next state follows only the     | shifts random data through   |
+|     | pipelined core reset, which passes through   |          | power-good and core reset synchronizers,   | every chain with the clamps  |
+|     | scan flops, a shifted 1 would close the      |          | which are not scan flops, so the chain     | open                         |
+|     | clamps and cut the tile out of its chain in  |          | length holds through shift and capture.    |                              |
+|     | mid-shift.                                   |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| R2  | Chains 0 to 3 would end on their ports       | medium   | None needed. The stitch ends every chain,  | top equivalence check, scan  |
+|     | without a gate, so with scan_en at 0 a scan  |          | own or tile, in an AND with scan_en, and   | shift check                  |
+|     | output would differ from the RTL's 0.        |          | the equivalence checks take the scan       |                              |
+|     |                                              |          | outputs off both sides.                    |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| R3  | At R = 48 the plan's units give 6,528 flops  | medium   | None needed. The tile has no mismatch      | tile layout run 06, scan     |
+|     | of capture, mismatch, flag and flush         |          | register (C1) and holds 5,674 scan flops   | shift check                  |
+|     | registers a tile, more than four chains of   |          | at R = 48, at most 1,419 a chain, so       |                              |
+|     | 1,600.                                       |          | segments of up to 165 flops keep every     |                              |
+|     |                                              |          | chain within the bound.                    |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| R4  | With the clamps open the select's bypass     | low      | The integration notes ask for chain tests  | scan shift check in both     |
+|     | input is masked, so its faults and those of  |          | in both clamp states, also with VDD_BT on  | clamp states                 |
+|     | the inverter are seen only with the clamps   |          | and bt_power_good low.                     |                              |
+|     | closed.                                      |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| R5  | A tile chain of 1,417 or 1,419 flops flips   | low      | The integration notes give the chain       | scan shift check traces each |
+|     | the inversion of its chain, so one set of    |          | lengths of both states and ask for         | state apart                  |
+|     | expected values fails the other clamp state. |          | expected values for each.                  |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| R6  | Powered up in test mode with scan_en at 1,   | low      | The integration notes ask for the chains   | power-off check, scan shift  |
+|     | the tile's unknown state shifts into the top |          | to be loaded in full after VDD_BT comes    | check                        |
+|     | registers of the segment.                    |          | up, before any comparison.                 |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 
 The runs named above are the top testbench runs (workload, maps, random,

@@ -163,28 +163,32 @@ clamps open 22 cycles after ``rst_n`` rises. ``irq`` is a level driven from a
 ``clk`` flop, so an interrupt controller on another clock synchronizes it.
 
 The block has 36 scan chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, as listed below.
+``scan_out[i]``, as listed below with the flop counts of layout 15. Each
+tile chain continues through a segment of top registers, and while the
+tile's clamps are closed a select passes the tile by, so the chain holds the
+segment alone.
 
-=======================  ==========  =======================================
-Chain                    Clock       Content
-=======================  ==========  =======================================
-0, 1, 2                  ``clk``     top registers of the west, middle and
-                                     east thirds of the strip
-3                        ``pclk``    top registers of the APB side
-4 + 4g + j               ``clk``     chain j (0 to 3) of tile g (0 to 7)
-=======================  ==========  =======================================
+=======================  ==========  ===============================  ===============  ===============
+Chain                    Clock       Content                          Clamps open      Clamps closed
+=======================  ==========  ===============================  ===============  ===============
+0, 1, 2                  ``clk``     top registers, west, middle and  1,569 to 1,570   1,569 to 1,570
+                                     east parts of the strip
+3                        ``pclk``    top registers of the APB side    81               81
+4 + 4g + j               ``clk``     chain j (0 to 3) of tile g       1,567 to 1,584   150 to 165
+                                     (0 to 7), then top flops
+=======================  ==========  ===============================  ===============  ===============
 
 Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1. ``test_mode``
 is held at 1 during scan test, which opens every clock gate and skips the
 16-cycle power wait, but a low ``bt_power_good`` still keeps the clamps closed.
-With VDD_BT off, the tile chains read 0 at their outputs. The kit's scan flop
-has an inverted output only, so a chain inverts at every stage, and the test
-patterns must allow for it.
-
-The tile chains hold at most 1,419 flops. The top chains 0 to 2 hold about
-3,220 flops each against the bound of 1,600. The remedy adds top chains, so
-the width of ``scan_in`` and ``scan_out`` and the chain numbering above will
-change before hand-off.
+``bt_power_good`` and ``rst_n`` must be held steady through a pattern, since
+the clamp state sets the length of chains 4 to 35. With VDD_BT off,
+``bt_power_good`` is held low and the patterns use the short chains. The
+kit's scan flop has an inverted output only, so a chain inverts at every
+stage. A tile chain of 1,417 flops with its segment inverts the opposite way
+from the segment alone, so each clamp state needs its own expected values.
+The first unload after VDD_BT comes up holds unknown tile state, so the
+chains are loaded in full before any comparison.
 
 6 Sign-off status
 =================

@@ -438,18 +438,22 @@ minimum reset lengths are given in Weka-BTR Specification, section 7.2.
 ============
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and is shifted at 200 MHz
-with ``scan_en`` = 1. The chains are listed below.
+with ``scan_en`` = 1 and ``test_mode`` = 1. The chains are listed below.
 
 =======================  ==========  ==============================================
 Chain                    Clock       Content
 =======================  ==========  ==============================================
 0, 1, 2                  ``clk``     top registers of the west, middle and east
-                                     thirds of the strip
+                                     parts of the strip
 3                        ``pclk``    top registers of the APB side
-4 + 4g + j               ``clk``     chain j (0 to 3) of tile g (0 to 7), through
-                                     the clamps
+4 + 4g + j               ``clk``     chain j (0 to 3) of tile g (0 to 7) through
+                                     its clamp, then a segment of top registers
 =======================  ==========  ==============================================
 
-Tile chains read 0 at ``scan_out`` while the clamps are closed. The top chains
-0 to 2 exceed the bound of 1,600 flops, and the remedy adds top chains, which
-widens ``scan_in`` and ``scan_out`` (Weka-BTR Specification, section 13).
+While the clamps of tile g are open, chain 4 + 4g + j holds the tile's chain
+and its segment. While they are closed, the tile is passed by and the chain
+holds the segment alone, so the top's registers shift with VDD_BT off. The
+chain lengths of both states are given in the integration notes. The clamp
+state sets the chain length, so it must stay the same through a shift and
+its capture. With ``test_mode`` = 1 the clamp registers follow only
+``bt_power_good`` and ``rst_n``, which the tester holds steady.

@@ -1039,13 +1039,14 @@ stays within one clock.
 Scan ports                   Chain
 ===========================  ===========================================
 ``scan_in[0]`` to ``[2]``    top ``clk`` registers of the west, middle and
-                             east thirds of the strip
+                             east parts of the strip
 ``scan_in[3]``               top ``pclk`` registers
-``scan_in[4 + 4g + j]``      chain j (0 to 3) of ``u_tile_g<g>``
+``scan_in[4 + 4g + j]``      chain j (0 to 3) of ``u_tile_g<g>``, then a
+                             segment of top ``clk`` registers
 ===========================  ===========================================
 
-``scan_out[i]`` ends the chain that ``scan_in[i]`` starts. Tile chain outputs
-pass through the clamps, so they read 0 while the clamps are closed.
+``scan_out[i]`` ends the chain that ``scan_in[i]`` starts. Each chain leaves
+through an AND with ``scan_en``, so every scan output is low outside shift.
 
 A chain holds at most 1,600 flops. The tile holds 5,674 scan flops at R = 48,
 which are listed by unit below. Its four chains are stitched in four vertical
@@ -1066,18 +1067,30 @@ total                                  5,674
 The separate mismatch register of the plan would add 34R = 1,632 flops and give
 about 1,827 a chain, which is why the tile has none.
 
-The top does not meet the bound. Its first placement holds 9,740 scan flops,
-with 9,659 on ``clk`` in chains 0 to 2 (about 3,220 each) and 81 on ``pclk``
-in chain 3. At least seven ``clk`` chains are needed, so the remedy is more
-top chains, which widens ``scan_in`` and ``scan_out`` from 36 to at least 40
-bits and changes the scan port list. This is an open item (section 14).
+The top holds 9,740 scan flops, 9,659 on ``clk`` and 81 on ``pclk``, which
+three ``clk`` chains cannot hold. Each tile chain therefore continues in the
+top, after its clamp, through a segment of top ``clk`` registers. The three
+own ``clk`` chains are first ordered across the west, middle and east parts
+of the strip as before. Each then keeps its head and gives up its tail in
+runs of consecutive flops, which become the segments, assigned to the tile
+chains in their order along the strip. The common length L balances the two
+kinds of chain, L = (9,659 + 32 x 1,419) / 35 = 1,573 (rounded down), which
+gives 10 or 11 runs an own chain. Layout 15 has own chains of 1,569 and 1,570
+flops and segments of 150 and 165 flops, so a tile chain with its segment
+holds 1,567 to 1,584. Cutting the ordered chains keeps every link of the
+segments as placed, so the stitch changes only the ends of the runs.
 
-The tile chains leave at least 181 places each below the bound, 5,792 in all,
-so the port list could hold the top's flops if about 4,900 of them were
-stitched in front of the tile chains. That is not done, because a top register
-on a tile chain shifts through the tile and its clamp, and with VDD_BT off it
-can be neither loaded nor unloaded. The top's own chains must shift with the
-tiles off (Weka-BTR Design Review, finding L3).
+A top register behind a tile chain must still shift with VDD_BT off (Weka-BTR
+Design Review, finding L3). Each such chain therefore has a select in front
+of its segment, an AO21 whose inputs are the clamped tile output and the
+chain's scan input ANDed with the inverted clamp enable. While the clamps
+are open the chain runs through the tile, and while they are closed it
+starts at the segment. The clamp enable is a non-scan register. With
+``test_mode`` = 1 it follows only the power-good and core reset synchronizers,
+so it holds still through shift and capture, and the tester chooses the
+chain length with ``bt_power_good``. The selects, the inverters and the
+output gates are inserted by the scan stitch after global placement, like
+the chains themselves, so the RTL holds none of them.
 
 Clock gates are kit ICG cells behind ``btr_clock_gate``, with the test enable
 driven by ``scan_en`` or ``test_mode``. In the tile they gate the sticky flags,
@@ -1107,6 +1120,8 @@ engine cycles                      6          none                        6 to t
 largest bond interface delay D_b   6          none                        16 cycles
 allocation time A                  6          about 194 + search          217 derived and measured
 tile scan flops a chain            13         at most 1,600               1,419
+top scan flops a chain             13         at most 1,600               1,570 own chains, 1,584 with a
+                                                                          tile chain (layout 15)
 tile clock insertion delay         10         none                        216.6 to 280.9 ps by input
                                                                           slew (slow view), builder's
                                                                           tree (run record 12)
@@ -1119,7 +1134,6 @@ them.
 Figure                             Section    Set at
 =================================  =========  ==================================================
 top cell count and area            1.3        top placement record
-top scan chains and port list      13         next top synthesis, with more top chains
 hold delay cells on the capture    11         hold repair on the routed top
 inputs
 IR figure per rail                 12         sign-off of the routed tile and top
