@@ -56,8 +56,8 @@ endef
 # both clocks only with the control rule off, so glitches and the clk to
 # pclk crossings go unchecked here. Scan is held off (scan_en and test_mode
 # at 0). The scan outputs come off the reference and a copy of the netlist,
-# because the four top chains end on them in the layout and the RTL drives
-# those bits low.
+# because every chain ends on them through gates that layout inserts, which
+# the RTL does not hold.
 TOP_EQUIV_DIR     ?= $(BUILD)/btr_top/equiv_final
 TOP_EQUIV_NETLIST ?= $(BUILD)/btr_top/final/btr_top.v
 TOP_EQUIV_STAGES  ?= $(BUILD)/btr_top/synth/stages
