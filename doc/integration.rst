@@ -32,7 +32,9 @@ south      161          clocks, resets, ``bt_power_good``, APB (81 pins), ``irq`
 
 Each group's capture and seed pins sit straight above the tile pins that they
 feed, in the bond interface's order from west to east, with the group's
-``seed_valid``, ``rmap`` and ``rmap_valid`` east of them on M7. ``sof`` and
+``seed_valid``, ``rmap`` and ``rmap_valid`` on M7 over the east end of the
+tile, ending at its east edge, so every port of a group lies above its own
+tile. ``sof`` and
 ``seed_pass`` leave at the centre of the strip. On the south edge ``clk`` sits
 at the centre, with APB, ``irq`` and ``bt_power_good`` to its west and
 ``pclk``, the resets and the test pins to its east.

@@ -830,7 +830,8 @@ which the sites and the M3 and M5 tracks of tile and top agree) within 120 +
 
 The SRAM is 42.0 um high and stands upright (R0) in the 52.11 um south band,
 1.344 um above the south edge (its pins on the M4 grid), with its east edge
-14.04 um inside the east edge of its tile. Over an SRAM only M6 and the gaps
+14.04 um inside the east edge of its tile, moved west onto the 0.054 um site
+grid, which gives 14.086 um. Over an SRAM only M6 and the gaps
 beside it carry wires along the strip, so the band leaves 8.77 um between the
 SRAM and the tile row. At 45.09 um, with 3 um of gaps, global routing
 overflowed at every SRAM. The gap keeps the column count clamps of the next channel clear of
@@ -851,8 +852,9 @@ Level    Edge         Pins
 =======  ===========  =========================================================
 top      north        per group ``cap_data``, ``cap_valid`` and ``seed`` above
                       the tile pins they meet, then ``seed_valid``, ``rmap``
-                      and ``rmap_valid`` on M7. ``sof`` and ``seed_pass`` at the
-                      centre
+                      and ``rmap_valid`` on M7 over the east end of the tile,
+                      ending at its east edge. ``sof`` and ``seed_pass`` at
+                      the centre
 top      south        ``clk`` at the centre, APB, ``irq`` and
                       ``bt_power_good`` to its west, ``pclk``, resets and test
                       pins to its east, each tile's scan ports under its scan

@@ -63,7 +63,8 @@ proc serpentine {members dbu} {
 # closed, so the segment still shifts with VDD_BT off. The segments are cut
 # from the ends of the top's own clk chains, once these are ordered, so that
 # both kinds come out at about one length, never past the bound.
-set clamps {}
+set clamps      {}
+set scan_inputs {}
 if {[info exists ::env(SCAN_TILE_CHAIN_FLOPS)]} {
     set tile_chain $::env(SCAN_TILE_CHAIN_FLOPS)
     foreach bterm [$block getBTerms] {
@@ -75,6 +76,16 @@ if {[info exists ::env(SCAN_TILE_CHAIN_FLOPS)]} {
             error "scan: scan_out\[$index\] is driven by $name, not by a clamp"
         }
         dict set clamps $index [$driver getInst]
+
+        # The select takes the scan input behind its port buffer, on the
+        # tile pin's net, so that the port meets a buffer alone
+        set bit     [expr {($index - $chains) % 4}]
+        set tile_in [[$block findInst "u_tile_g$group"] findITerm "scan_in\[$bit\]"]
+        set port_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+        if {[$tile_in getNet] eq $port_in} {
+            error "scan: scan_in\[$index\] reaches its tile with no port buffer"
+        }
+        dict set scan_inputs $index [$tile_in getNet]
     }
 }
 
@@ -347,7 +358,7 @@ foreach segment [lsort -integer -index 0 $segments] {
     set select   [odb::dbInst_create $block $select_master "scan_bypass_select_$index"]
     set net      [odb::dbNet_create $block "scan_bypass_$index"]
     $port disconnect
-    [$select findITerm A1] connect [[$block findBTerm "scan_in\[$index\]"] getNet]
+    [$select findITerm A1] connect [dict get $scan_inputs $index]
     [$select findITerm A2] connect [dict get $closed_nets $group]
     [$select findITerm B]  connect $clamped
     [$select findITerm Y]  connect $net

@@ -166,23 +166,24 @@ proc tile_pin_site {inst pin_name} {
 
 # Capture bits and seeds sit straight above the tile pins that they feed, so
 # each net runs down one track. seed_valid and the repair map follow in order
-# on M7, east of the last seed bit.
+# on M7, over the east end of the tile, so that they end at its east edge
+# and every port of the group stays above its own tile.
 set bits_per_group [llength [lsearch -all [lmap iterm [[dict get $tiles 0] getITerms] {[$iterm getMTerm] getName}] {cap_data*}]]
 
 dict for {group inst} $tiles {
-    set east_edge 0
     for {set bit 0} {$bit < $bits_per_group} {incr bit} {
         lassign [tile_pin_site $inst "cap_data\[$bit\]"] layer x
-        set east_edge [claim_pin "cap_data\[[expr {$group * $bits_per_group + $bit}]\]" $layer north $x 2]
+        claim_pin "cap_data\[[expr {$group * $bits_per_group + $bit}]\]" $layer north $x 2
     }
     lassign [tile_pin_site $inst cap_valid] layer x
-    set east_edge [claim_pin "cap_valid\[$group\]" $layer north $x 2]
+    claim_pin "cap_valid\[$group\]" $layer north $x 2
     for {set bit 0} {$bit < 32} {incr bit} {
         lassign [tile_pin_site $inst "seed\[$bit\]"] layer x
-        set east_edge [claim_pin "seed\[[expr {$group * 32 + $bit}]\]" $layer north $x 2]
+        claim_pin "seed\[[expr {$group * 32 + $bit}]\]" $layer north $x 2
     }
 
-    set x [expr {$east_edge + 0.128}]
+    set tile_east [ord::dbu_to_microns [[$inst getBBox] xMax]]
+    set x [expr {$tile_east - 50 * 0.128}]
     set x [claim_pin "seed_valid\[$group\]" M7 north $x 2]
     for {set bit 0} {$bit < 47} {incr bit} {
         set x [claim_pin "rmap\[[expr {$group * 47 + $bit}]\]" M7 north [expr {$x + 0.128}] 2]
