@@ -26,7 +26,7 @@ step() {
         echo "FAIL  ${name} ($((SECONDS - start)) s), last lines of ${log_dir}/${name}.log:"
         tail -n 25 "${log_dir}/${name}.log" | sed 's/^/      /'
     fi
-    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|ci-gate|floorplan)' "${log_dir}/${name}.log" | sed 's/^/      /' | tail -n 12
+    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|ci-gate|floorplan|FLOORPLAN|TOP FLOORPLAN)' "${log_dir}/${name}.log" | sed 's/^/      /' | tail -n 12
 }
 
 # Model and benches
@@ -44,6 +44,7 @@ step tile-equivalence   make tile-equiv
 # Top at full size through detailed routing and GDS
 step top-flow           make top-final
 step top-gate           python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
+step top-floorplan      make top-check top-check-final
 step top-early          make top-early
 step top-equivalence    make top-equiv
 

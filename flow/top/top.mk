@@ -198,9 +198,20 @@ top-clock-picture:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: top-early
+.PHONY: top-early top-check top-check-final
 top-early: $(TOP_DIR)/place/btr_top.def
 	signoff run signoff/btr_top.toml --early $<
+
+top_check = CHECK_DEF=$(1) \
+    CHECK_LEFS='$(KIT_TECH_LEF) $(KIT_LEFS) $(TOP_TILE_LEF) $(KIT_DIR)/lef/fakeram7_256x34.lef' \
+    CHECK_CONFIG=flow/top/config.mk CHECK_CHAINS=36 CHECK_CHAIN_LIMIT=1600 \
+    $(PICTURE_EXE) -exit -no_init scripts/check_top_floorplan.tcl
+
+top-check: $(TOP_DIR)/place/btr_top.def
+	$(call top_check,$<)
+
+top-check-final: $(TOP_DIR)/final/btr_top.def
+	$(call top_check,$<)
 
 # ----------------------------------------------------------------------------
 # Bump feed points
