@@ -588,9 +588,10 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Port behind a net, through buffers and inverters
+# Port behind a net, through buffers and inverters. The routed repair
+# leaves scan_en behind chains of 25 and more buffers, so the walk is long.
 proc source_port {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
@@ -603,7 +604,7 @@ proc source_port {net} {
 
 # Cell output behind a net, through non-inverting buffers
 proc source_iterm {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
