@@ -124,6 +124,73 @@ foreach inst [$block getInsts] {
 puts "eco: $repeaters trunk fork wires repeated"
 
 # ----------------------------------------------------------------------------
+# Early port register leaves
+# ----------------------------------------------------------------------------
+# Port registers must be clocked within 30 ps of the mean arrival. On the
+# routed layout 15 the leaf of group 6's repair map registers came 36 ps
+# early at the slow corner, its clock gate lightly loaded. A leaf whose port
+# registers lie more than 25 ps before the mean of the late arrivals gets a
+# buffer in front of its driver. The inputs and outputs of the flow's
+# constraints name the port registers, as the sign-off's budgets do.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_registers {}
+set inputs [lmap port [all_inputs] { if {[get_full_name $port] in $clock_ports} continue; set port }]
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $end]] 1
+    }
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 4] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
+    }
+}
+
+set total 0.0
+set sinks 0
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e20} continue
+    set total [expr {$total + $late}]
+    incr sinks
+}
+set mean [expr {$total / max(1, $sinks)}]
+
+set early_leaves {}
+foreach name [dict keys $port_registers] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} continue
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e20 || $late > $mean - 25.0} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set early_leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set delayed 0
+foreach leaf [dict keys $early_leaves] {
+    set input [get_pins -quiet $leaf/A]
+    if {$input eq ""} {
+        puts "eco: early port register leaf $leaf is no buffer, left as it is"
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $input \
+        -buffer_name port_leaf_delay -net_name port_leaf_delay_net
+    [[[$block findInst $leaf] findITerm A] getNet] setSigType CLOCK
+    incr delayed
+}
+puts [format "eco: %d port registers, mean late arrival %.1f ps, %d early leaves delayed" \
+          [dict size $port_registers] $mean $delayed]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
