@@ -969,10 +969,14 @@ branches and of the clock gates' outputs, and delay chains at the taps
 tiles included, to one latency at the slow corner; a tile counts with its
 insertion delay from its slow-corner timing view (217 to 281 ps by input
 slew). The routed ECO puts a repeater in the middle of each long fork wire
-of the trunk and sizes up the long clock gate drivers.
+of the trunk, sizes up the long clock gate drivers and puts a buffer in
+front of each leaf whose port registers arrive more than 25 ps before the
+mean late arrival at the slow corner.
 
-In layout 09 (run record 09) the mean clock arrival at the top's registers
-is 596 ps at the slow corner and 330 ps at the fast corner. The tile clock
+In layout 15 (run record 15) every port register lies within 29.8 ps of the
+mean arrival at the slow corner, where seven leaves were delayed. In layout
+09 (run record 09) the mean clock arrival at the top's registers is 596 ps
+at the slow corner and 330 ps at the fast corner. The tile clock
 pins are reached 186 to 211 ps before that mean at the slow corner, every
 port register lies within 26 ps of the mean at the slow corner and 29 ps at
 the fast corner, and no clock pin has more than 57 ps of slew at the

@@ -65,4 +65,13 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 14c     top     trial      GDS              -126.8      n/a         +9.6      n/a       n/a    not kept       14-top-whole.rst
 14d     top     trial      GDS              -84.7       n/a         +10.8     n/a       n/a    not kept       14-top-whole.rst
 14      top     4435c4d    sign-off, OPEN   +24.5       0           +9.3      0         0      66,707         14-top-whole.rst
+15a     top     trial      GDS              -51.5       -1.355      +10.4     n/a       0      not kept       15-top-scan.rst
+15b     top     trial      GDS              -30.8       -0.257      +9.3      n/a       0      not kept       15-top-scan.rst
+15c     top     trial      GDS              -30.8       -0.257      +9.3      n/a       0      not kept       15-top-scan.rst
+15d     top     trial      GDS              -35.4       -0.937      +10.8     n/a       0      not kept       15-top-scan.rst
+15e     top     trial      GDS              +7.7        0           +9.4      0         0      not kept       15-top-scan.rst
+15f     top     trial      GDS              -65.1       n/a         +9.5      n/a       829    not kept       15-top-scan.rst
+15h     top     trial      GDS              +0.7        0           +10.4     n/a       0      not kept       15-top-scan.rst
+15g     top     trial      GDS              +18.1       0           +10.4     0         0      not kept       15-top-scan.rst
+15      top     afe3d76    GDS, --only      +8.1        0           +5.7      0         0      66,764         15-top-scan.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

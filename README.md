@@ -22,14 +22,14 @@ measured it and the commit it ran on.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on layout 13 in a whole run of every mode: every check passes but `ir` (VSS 2.12%, open in `signoff/pending`) | 14, 4435c4d |
+| Sign-off, top | SIGNOFF PASS | layout 15 (`--only` runs of every check but the timing audit): all pass but `ir` (VDD 1.84%, VSS 2.18%, open in `signoff/pending`); layout 13 in a whole run of every mode: all pass but `ir` (VSS 2.12%) | 15, afe3d76; 14, 4435c4d |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
-| Core clock, top, slow corner setup | as above | +24.5 ps at sign-off (+17.5 ps in the flow) | 14, 4435c4d |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +9.3 ps, at sign-off | 06a, efdad53; 14, 4435c4d |
-| Flat timing across both levels | met in every mode and corner | func setup +11.4 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 13, 6d39e67 |
+| Core clock, top, slow corner setup | as above | +8.1 ps at sign-off (+19.8 ps in the flow) | 15, afe3d76 |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +5.7 ps, at sign-off | 06a, efdad53; 15, afe3d76 |
+| Flat timing across both levels | met in every mode and corner | func setup +14.7 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 15, afe3d76 |
 | Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, every branch within 34 ps at the slow corner after balancing | 09, a5f17ed |
-| Port registers, top | within 30 ps of the mean clock arrival | 27.3 ps at SS, worst of every mode and corner | `make checks-port-skew` on 13, 6d39e67 |
-| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 56.3 ps | `make checks-clock-slew` on 13, 6d39e67 |
+| Port registers, top | within 30 ps of the mean clock arrival | 29.8 ps at SS, worst of every mode and corner | `make checks-port-skew` on 15, afe3d76 |
+| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 57.6 ps | `make checks-clock-slew` on 15, afe3d76 |
 | Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
 | Rows per pass | 16 to 48, nearest 34,000 tile cells | 48 (tile 16,180 cells at first synthesis) | 01, 606375b |
@@ -37,11 +37,11 @@ measured it and the commit it ran on.
 | Channels | at most 12 um | 11.664 um | `make checks-utilization` on 05b, 4ecb7ff |
 | Top cells | at most 60,000 (the sign-off limit) | 55,967 synthesized | 03, 4eeca4c |
 | Static IR, tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 06a, efdad53 |
-| Static IR, top rails | 1.8% at peak | VDD 1.78%, VDD_BT 1.69%, VSS 2.12% (VSS open; 2.19%, 2.54% and 2.30% on layout 09) | sign-off, 14, 4435c4d |
-| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off, 14, 4435c4d |
+| Static IR, top rails | 1.8% at peak | VDD 1.84%, VDD_BT 1.69%, VSS 2.18% (VDD and VSS open; 1.78%, 1.69% and 2.12% on layout 13) | sign-off, 15, afe3d76 |
+| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off, 15, afe3d76 |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
 | Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | 04e, 5b1f2f4 |
-| Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top 3,220 (open) | 02c, 05b |
+| Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top own chains 1,569 to 1,570, tile chains with their top segments 1,567 to 1,584 | 02c; 15, afe3d76 |
 
 The RTL is frozen at commit 05cd9d3 (run record 06). A change to it now
 needs a reason from a report, a review finding or a failing test.
@@ -115,8 +115,17 @@ checks-port-skew`, `make checks-clock-slew`, described in
 [checks/README.rst](checks/README.rst)) time the port registers and clock
 pins at every corner.
 
-The top's static drop meets its 1.8% share on VDD and VDD_BT and is over it
-on VSS. Run 08 drew M8 and M9 as a mesh over the whole strip and moved the
+The top's scan chains meet the bound of 1,600 flops within the planned 36
+scan ports (run record 15). Each tile chain continues through a segment of
+top flops cut from the tails of the top's own chains, and a select inserted
+by the scan stitch passes the tile by while its clamps are closed, so the
+segments shift with VDD_BT off. Layout 15 also keeps every group's north
+ports above its own tile, and the routed repair delays clock leaves whose
+port registers arrive early. It has had `--only` sign-off runs of every
+check but the timing audit, which a whole run makes in about 7 hours.
+
+The top's static drop meets its 1.8% share on VDD_BT and is over it on VSS,
+and on layout 15 also on VDD (1.84%), both in the north band. Run 08 drew M8 and M9 as a mesh over the whole strip and moved the
 bumps to three rows, which took the worst drop from 6.29% to 1.87% on VDD.
 Run 13 traced the rest to rows that end at an SRAM 9.6 um from the nearest
 M7 strap, to the tiles' current, which the sign-off solver draws on each
