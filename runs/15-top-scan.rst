@@ -205,7 +205,11 @@ Check                       Result on layout 15
 ==========================  ==========================================================
 
 A further run of ``size`` and ``levels`` passed. The tile's DEF and netlist
-equal those of run 06a, so its whole run (PASS) stands for it.
+equal those of run 06a, so its whole run (PASS) stands for it. A clean clone
+of commit ``3e2bb27`` passed ``.ci/run`` with an empty home folder, 16 of 16
+steps in 40 minutes, and its build of the top gave layout 15's DEF byte for
+byte. An earlier clone, before the top floorplan check walked far enough to
+``scan_en``, failed that step on the routed top (chains 0, 2, 29 and 30).
 
 4 Not done
 ==========
