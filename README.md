@@ -125,7 +125,8 @@ port registers arrive early. It has had `--only` sign-off runs of every
 check but the timing audit, which a whole run makes in about 7 hours.
 
 The top's static drop meets its 1.8% share on VDD_BT and is over it on VSS,
-and on layout 15 also on VDD (1.84%), both in the north band. Run 08 drew M8 and M9 as a mesh over the whole strip and moved the
+and on layout 15 also on VDD (1.84%), both in the north band. Run 08 drew
+M8 and M9 as a mesh over the whole strip and moved the
 bumps to three rows, which took the worst drop from 6.29% to 1.87% on VDD.
 Run 13 traced the rest to rows that end at an SRAM 9.6 um from the nearest
 M7 strap, to the tiles' current, which the sign-off solver draws on each
@@ -137,7 +138,9 @@ where VDD and VSS share three M8 straps and bumps of one rail stand 100 um
 apart. Run 14 placed that drop in the band's M1 and M2 rails between M7
 pairs 12 um apart: a second pair halfway between took VSS to 1.86 to 1.88%
 in trials, but each build with added pairs moved the top's long south band
-paths by up to 100 ps, so the pairs wait until those paths hold margin.
+paths by up to 100 ps, and on layout 15 they left 829 router violations
+(run 15), so the pairs wait until those paths hold margin and the band has
+room for their vias.
 `TOP_GRID=run08` builds the grid of layout 09 instead.
 
 The tile keeps the tree builder's own clock tree. Hand-built trees (an
