@@ -218,7 +218,11 @@ The seed broadcast and the reads into the register file keep their long
 wires, and each change of placement moves them by tens of picoseconds
 (builds 15a to 15h). The north band pairs that the VSS drop needs could not
 be routed on layout 15 (build 15f), and layout 15 also puts VDD over its
-share in the north band. Sign-off reads layout 15's setup 11.7 ps below the
+share in the north band. A trial with a north band of 40 rows (10.8 um
+instead of 8.1 um, build 15i) spread the band's cells over more rails but
+read VDD 2.039% (in a channel) and VSS 2.337% (in the north band) at
+``signoff --only ir``, with setup -4.8 ps in the flow, so the band keeps its
+30 rows. Sign-off reads layout 15's setup 11.7 ps below the
 flow's figure, where it read layout 13's 7 ps above it. Its worst path is
 the seed broadcast from ``u_sequencer.run_seed_q[27]`` to
 ``u_port_g6.seed_q[27]`` (+8.1 ps), one of the long paths above; the

@@ -73,5 +73,6 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 15f     top     trial      GDS              -65.1       n/a         +9.5      n/a       829    not kept       15-top-scan.rst
 15h     top     trial      GDS              +0.7        0           +10.4     n/a       0      not kept       15-top-scan.rst
 15g     top     trial      GDS              +18.1       0           +10.4     0         0      not kept       15-top-scan.rst
+15i     top     trial      GDS, --only ir   -4.8        n/a         +9.5      n/a       0      not kept       15-top-scan.rst
 15      top     afe3d76    GDS, --only      +8.1        0           +5.7      0         0      66,764         15-top-scan.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
