@@ -38,6 +38,7 @@ module btr_top_tb;
     localparam logic [46:0] UNREPAIRABLE_WORD = 47'h4000_0000_0000;
     localparam logic [46:0] COLUMN_26_WORD    = 47'h00_698c_a0a0af;
     localparam int          COLUMN_26_ROWS [5] = '{5, 29, 61, 83, 95};
+    localparam int          SPARE_FLAG_ROWS [5] = '{3, 17, 30, 52, 66};
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -1008,11 +1009,14 @@ module btr_top_tb;
     // Search length seen at the pins. Six two-fail slots on ten columns fail
     // every set of the search. A seventh slot on an eleventh column exceeds
     // the candidate bound, so that map is unrepairable without a search. With
-    // column 26 below the must-column limit the search reaches it after the
-    // singles below it, and as a must column the empty set fits.
+    // flags 32 and 33 on five of the six slot rows neither spare column is
+    // usable, so only the empty set is tried. With column 26 below the
+    // must-column limit the search reaches it after the singles below it, and
+    // as a must column the empty set fits.
     task automatic test_search_length();
         longint full_search;
         longint over_bound;
+        longint no_spare_column;
         longint column_cycles [4];
         longint clean_cycles;
 
@@ -1028,20 +1032,38 @@ module btr_top_tb;
             case_map[5][i] = case_map[4][i];
         end
         fail_row(5, 88, 34'h400);
+        clear_map(6, "no usable spare column", UNREPAIRABLE_WORD);
+        for (int i = 0; i < 768; i++) begin
+            case_map[6][i] = case_map[4][i];
+        end
+        foreach (SPARE_FLAG_ROWS[i]) begin
+            fail_row(6, SPARE_FLAG_ROWS[i], case_map[4][SPARE_FLAG_ROWS[i]] | 34'h3_0000_0000);
+        end
         clear_map(8, "clean", 47'h0);
 
         // A clean run between equal repair maps, so every update shows
         allocation_cycles(4, full_search);
         allocation_cycles(8, clean_cycles);
         allocation_cycles(5, over_bound);
-        $display("repair map after the last word: full search %0d, over the bound %0d, clean %0d cycles",
-                 full_search, over_bound, clean_cycles);
+        allocation_cycles(8, clean_cycles);
+        allocation_cycles(6, no_spare_column);
+        $display("repair map after the last word: full search %0d, over the bound %0d, no usable spare column %0d, clean %0d cycles",
+                 full_search, over_bound, no_spare_column, clean_cycles);
 
         // The full search tries 56 sets, one a cycle, and the map over the
         // bound reads one row more
         if (full_search - over_bound < 40) begin
             fail($sformatf("map over the candidate bound done %0d cycles before a full search, expected 40 or more",
                            full_search - over_bound));
+        end
+
+        // Without a usable spare column no single or pair has a spare column
+        // set, so only the empty set is tried. A search without a fit takes
+        // 11 + N + S cycles and a scan that ends unrepairable 7 + N, so with
+        // one row less than the map over the bound this map is 4 cycles later.
+        if (no_spare_column - over_bound > 5) begin
+            fail($sformatf("map without a usable spare column done %0d cycles after the map over the candidate bound, expected 4",
+                           no_spare_column - over_bound));
         end
 
         // One group at a time, because the update waits for the slowest group.
