@@ -190,8 +190,8 @@ Mutant 106 (d) is now caught. The top bench's ``maps`` run adds the map of
 the full search with flags in columns 32 and 33 on five of its slot rows, so
 that neither spare column is usable and only the empty set is tried
 (Weka-BTR Specification, section 4.2). A search without a fitting set takes
-11 + N + W + S cycles and a scan that ends unrepairable 7 + N + W (section 6), so
-the map must be done 4 cycles after the map over the candidate bound, and
-the run fails at more than 5. The correct RTL gives 4 (79 against 75
-cycles) and the mutant 13. Mutants 1, 30, 33 and 99 stay as argued in (a)
-to (c).
+11 + N + W + S cycles and a scan that ends unrepairable 7 + N + W
+(section 6), so the map must be done 4 cycles after the map over the
+candidate bound, and the run fails at more than 5. The RTL gives 4 cycles
+(79 against 75) and a copy with the mutation 13. Mutants 1, 30, 33 and 99
+stay as argued in (a) to (c).
