@@ -40,7 +40,7 @@ measured it and the commit it ran on.
 | Static IR, top rails | 1.8% at peak | VDD 1.84%, VDD_BT 1.69%, VSS 2.18% (VDD and VSS open; 1.78%, 1.69% and 2.12% on layout 13) | sign-off, 15, afe3d76 |
 | DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off, 15, afe3d76 |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
-| Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 18 of 20 | 04e, 5b1f2f4 |
+| Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 19 of 20, the rest argued equivalent | CI `top-function` on 78a74ba (record 04) |
 | Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top own chains 1,569 to 1,570, tile chains with their top segments 1,567 to 1,584 | 02c; 15, afe3d76 |
 
 The RTL is frozen at commit 05cd9d3 (run record 06). A change to it now
