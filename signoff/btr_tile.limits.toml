@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0                    # scan shift at 200 MHz
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 120 x 53.46 um, from 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6420

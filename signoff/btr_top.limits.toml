@@ -135,3 +135,8 @@ max = 0
 [[goal]]
 figure = "bench_sof_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: 1,065.96 x 113.67 um strip, tiles at 62% utilization and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 121200
