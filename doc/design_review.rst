@@ -29,7 +29,7 @@ listed among its smaller points.
 |     | against 192 compare cycles at R = 32, so run |          | list in cycles without a flush write. Run  | dense                        |
 |     | n + 1 overwrites maps before they are        |          | n + 2 waits until the allocation of run n  |                              |
 |     | allocated and the last run of a sequence     |          | is written. A dense map back to back gives |                              |
-|     | gets no reads.                               |          | a run period of 223 cycles against 224     |                              |
+|     | gets no reads.                               |          | a run period of 224 cycles against 224     |                              |
 |     |                                              |          | (Weka-BTR Specification, section 6).       |                              |
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 | O3  | The column counts have no path to the top.   | medium   | A registered column count bus on the       | tile bench run compare, top  |

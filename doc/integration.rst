@@ -164,6 +164,14 @@ block, and the two may be applied in either order. After a core reset the
 clamps open 22 cycles after ``rst_n`` rises. ``irq`` is a level driven from a
 ``clk`` flop, so an interrupt controller on another clock synchronizes it.
 
+Every APB transfer is stretched by wait states while it crosses to ``clk``
+and back. At 1.5 GHz and 250 MHz each transfer has 5 wait states, and a bus
+timeout in the core cluster must allow for them (Weka-BTR Interface, section
+5.1). A run that starts less than three ``clk`` cycles after a ``SEED``
+write has executed still takes the old value. A driver that writes ``SEED``
+before ``CMD.start`` needs no wait, since the start follows a whole transfer
+later.
+
 The block has 36 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, as listed below with the flop counts of layout 15. Each
 tile chain continues through a segment of top registers, and while the
@@ -179,6 +187,10 @@ Chain                    Clock       Content                          Clamps ope
 4 + 4g + j               ``clk``     chain j (0 to 3) of tile g       1,567 to 1,584   150 to 165
                                      (0 to 7), then top flops
 =======================  ==========  ===============================  ===============  ===============
+
+The register stages on the strip's long paths came after layout 15 and add
+543 top ``clk`` flops, so the next layout lengthens chains 0 to 2 and the
+top segments by about 15 flops each (Weka-BTR Specification, section 13).
 
 Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1. ``test_mode``
 is held at 1 during scan test, which opens every clock gate and skips the

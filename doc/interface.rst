@@ -169,11 +169,27 @@ The register file is an APB3 slave in ``pclk``. Its registers live in the
 ``clk`` domain, and each access is carried there by a four-phase request and
 acknowledge through two-flop synchronizers in both directions. The ``clk``
 side executes an access on the rising edge of its synchronized request. The
-register file decodes in one cycle and returns data in the next, and a write
-takes effect before the acknowledge is raised, so a read that follows a write
-sees the new value. ``pready`` is low until the acknowledge has returned, then
-high for one ``pclk`` cycle with ``prdata`` and ``pslverr``. The rules below
-apply to every access:
+register file takes three ``clk`` cycles for every access. A write takes
+effect at the end of the second, so a read that follows a write sees the new
+value. A read selects its data in the second cycle, after the repair map read
+relays of both halves have taken the addressed word in the first, and
+registers it in the third. ``pready`` is low until the acknowledge has
+returned, then high for one ``pclk`` cycle with ``prdata`` and ``pslverr``.
+
+The request is raised on the ``pclk`` edge that samples ``penable`` high.
+The acknowledge rises on the seventh ``clk`` edge after it, more than 6 and
+at most 7 ``clk`` periods later, and ``pready`` rises on the third ``pclk``
+edge after the acknowledge. The wait states that follow are listed below.
+
+=================================  ==========================================
+Clocks                             Wait states
+=================================  ==========================================
+``clk`` 1.5 GHz, ``pclk`` 250 MHz  5
+``clk`` slightly faster than six   4 or 5, by the phase of the clocks
+times ``pclk``
+=================================  ==========================================
+
+The rules below apply to every access:
 
 * ``paddr[1:0]`` is ignored.
 * The mapped word addresses are 0 to 12 and 16 to 31 (byte addresses 0x000
@@ -237,7 +253,8 @@ another value in the Reset column.
 +------------+--------------------+--------+-------------+--------+----------+------------------------------------------------+
 | 0x014      | ``IRQ_ENABLE``     | [2:0]  | enable      | RW     |          | one bit per ``IRQ_STATUS`` bit                 |
 +------------+--------------------+--------+-------------+--------+----------+------------------------------------------------+
-| 0x018      | ``SEED``           | [31:0] | base_seed   | RW     |          | B, sampled at each run start                   |
+| 0x018      | ``SEED``           | [31:0] | base_seed   | RW     |          | B, the value held in the cycle before a run    |
+|            |                    |        |             |        |          | starts                                         |
 +------------+--------------------+--------+-------------+--------+----------+------------------------------------------------+
 | 0x01C      | ``TIMEOUT``        | [15:0] | cycles      | RW     | 0x0400   | pass timeout, 0 is taken as 65,536, sampled at |
 |            |                    |        |             |        |          | each pass issue                                |
@@ -279,6 +296,11 @@ A write to ``MAP_READ`` requests a read of one word and clears
 is outstanding, and waits in the group's SRAM queue at the lowest priority
 (Weka-BTR Specification, section 2.5). When it completes, ``MAP_DATA_LO`` and
 ``MAP_DATA_HI`` are updated and ``valid`` is set. Software polls ``valid``.
+
+The answer returns through the map read relay of the group's half. With no
+flush write or scan in the group, ``valid`` is set and the data are updated
+8 ``clk`` cycles after the write to ``MAP_READ`` has executed, which is
+before that write's transfer completes.
 
 6 Concurrent requests and resets
 ================================
@@ -368,7 +390,7 @@ effect on a run is listed below.
 |                      | at its start.                                                        |
 +----------------------+----------------------------------------------------------------------+
 | ``SEED``             | At the next run start. A run that starts in the cycle of the write   |
-|                      | captures the old value.                                              |
+|                      | or in the cycle after it captures the old value.                     |
 +----------------------+----------------------------------------------------------------------+
 | ``TIMEOUT``          | At the next pass issue. The pass in progress keeps its limit.        |
 +----------------------+----------------------------------------------------------------------+

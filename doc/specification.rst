@@ -89,6 +89,9 @@ top    north band                  capture buffers and hold delay cells, seed
 top    tile ports                  per tile (``u_port_g<g>``): tile input
                                    registers, clamp register copy, group
                                    control registers
+top    half relays                 per half of the strip (``u_relay_west``,
+                                   ``u_relay_east``): seed relay, map read
+                                   relay and repair map read relay
 top    clamps and power control    one clamp gate per tile output, power-good
                                    synchronizer, tile reset and clamp registers
 top    sequencer                   runs, passes, pass timeout, results,
@@ -134,8 +137,14 @@ A run that is due is checked in every cycle and starts as follows:
 2. Otherwise it waits while ``MAP_HOLD`` holds map m, while the allocation of
    a completed run is queued and not yet started, or while the allocation of
    map m is running.
-3. Otherwise the run starts. The ``SEED`` register is captured as the base seed
-   B of the run, ``sof`` is cleared and pass 0 is issued.
+3. Otherwise the run starts. ``sof`` is cleared and pass 0 is issued.
+
+The base seed B of a run is the value that the ``SEED`` register holds in the
+cycle before the run starts. The sequencer's seed register follows ``SEED``
+in every cycle in which no run is in progress and holds from the run start
+until the run ends. The seed relay of each half repeats it a cycle later to
+the tile ports of that half, so the relays already hold B when pass 0 is
+issued.
 
 A pass is issued in one cycle. ``seed_valid`` is 8'hFF, ``seed[32g +: 32]``
 carries the seed of group g for pass k (section 3) and ``seed_pass`` is k. In
@@ -288,8 +297,11 @@ the project's simulations use a model that writes plainly.
 
 The SRAM has one port. In each cycle a flush write goes first, then an
 allocator read, then a software read. The SRAM pins are driven from flops
-through a three-way multiplexer, and read data is registered in the wrapper,
-so a read has 2 cycles of latency. The flushes of run n write map m while the
+through a three-way multiplexer, and read data is registered in the wrapper
+2 cycles after the read is granted. An allocator read passes one more
+register in the map store and reaches the allocator 3 cycles after its grant.
+A software read reaches the register file through the map read relay of its
+half, also 3 cycles after its grant. The flushes of run n write map m while the
 allocator reads the map of run n - 1, so the two share the port but never a
 map. A software read waits behind the flush writes and the allocator scan,
 for up to about 200 cycles.
@@ -585,8 +597,8 @@ Step                                                     Cycles
 load of the row bitmap and the first row address         2
 row reads, one a cycle, each flush write taking the      N + W
 port for one cycle
-return of the last read through the map store            3
-register, then the end of the scan
+return of the last read through the two map store       4
+registers, then the end of the scan
 search, one column set a cycle through a two-stage       4 + k
 test, up to the first set that fits
 transfer of the result, placement of one row a cycle     p + 2
@@ -594,11 +606,14 @@ and the cycle that finds no row left
 finish, which clears ``alloc_busy``                      1
 =======================================================  ============
 
-A group therefore takes 12 + N + W + k + p cycles. A group without a fitting
-set skips the placement and takes 11 + N + W + S cycles when S sets are
+A group therefore takes 13 + N + W + k + p cycles. A group without a fitting
+set skips the placement and takes 12 + N + W + S cycles when S sets are
 tried. A group found unrepairable at the end of its scan (too many must rows,
-must columns, slots or candidates) takes 7 + N + W cycles, and a group with
-no row to read takes 9 cycles.
+must columns, slots or candidates) takes 8 + N + W cycles. These formulas
+hold for N of at least 1, and N counts every row read. A scan stopped by a
+13th slot has requested up to 4 rows behind the row that needs it, and those
+rows count in N. A group with no row to read takes 9 cycles, since no read
+returns.
 
 A scan that reads many rows cannot also try pairs. Pairs need Mc = 0 and both
 spare columns usable, and then every regular row read takes a slot, so the
@@ -616,13 +631,13 @@ The allocator's longest cases are listed below.
 =======================================================  ============
 Case                                                     Cycles
 =======================================================  ============
-longest scan: 96 rows read, ninth single column fits,    121 + W
+longest scan: 96 rows read, ninth single column fits,    122 + W
 4 spare rows placed
-longest scan without a fitting set: 96 rows read, 10     118 + W
+longest scan without a fitting set: 96 rows read, 10     119 + W
 single candidates
-longest search: 16 rows read, 10 candidates, the last    87
+longest search: 16 rows read, 10 candidates, the last    88
 of 56 sets fits, 4 spare rows placed
-worst case with W = 96                                   217
+worst case with W = 96                                   218
 =======================================================  ============
 
 The longest search ends its scan long before the next run flushes, so no
@@ -635,24 +650,27 @@ counted as above.
 Case                                           A      Run period
 =============================================  =====  ==============
 clean map                                      9      193
-sparse maps (cases single and last_row)        14     193
-dense case, last run of a sequence             121    none follows
-dense case, runs back to back (W = 96)         217    223
+sparse map, case single                        15     193
+sparse map, case last_row                      16     193
+dense case, last run of a sequence             122    none follows
+dense case, runs back to back (W = 96)         218    224
 =============================================  =====  ==============
 
 The dense case meets the derived worst case exactly. Its group 2 reads all 96
 rows while the next run flushes both of its passes, and column 31 fits as the
 ninth single column with 4 spare rows. Run alone, the same case has W = 0 and
-takes 121 cycles.
+takes 122 cycles.
 
 The run after next starts 6 cycles after the first cycle in which every
 ``alloc_busy`` is low, so when the allocation holds it the run period is A + 6
 cycles. At R = 48 with D_b = 1, T is 193 cycles and the window is shorter than
 a dense allocation. The run after next then waits with ``STATUS.waiting`` set,
-and the run period rises to 223 cycles, one cycle inside the limit of 224.
-Because A is at most 217 at any D_b, a dense map never holds the period above
-223 cycles. Sparse maps never hold a run. A single run, or the last run of a
-sequence, is allocated as well, since its allocation waits for no later run.
+and the run period rises to 218 + 6 = 224 cycles, which meets the limit with
+no cycle to spare. Because A is at most 218 at any D_b, a dense map never
+holds the period above 224 cycles, and any further cycle in the allocation
+or in its hand-off would exceed the limit. Sparse maps never hold a run. A
+single run, or the last run of a sequence, is allocated as well, since its
+allocation waits for no later run.
 
 7 Clocks, resets and modes
 ==========================
@@ -798,7 +816,8 @@ north band  8.10 um      capture buffers and hold delay cells, seed and repair m
 tile row    53.46 um     eight tiles 120 um wide, channels of at most 12 um between
                          them and at both ends
 south band  52.11 um     eight SRAMs upright, one under each tile with pins facing
-                         west, tile ports, group stores, shared logic
+                         west, tile ports, group stores, relays of each half,
+                         shared logic
 ==========  ===========  ==============================================================
 
 The top's cells stay in the bands and the channels and never over a tile. The
@@ -806,6 +825,18 @@ shared logic (sequencer, register file, power control) sits at the centre of
 the south band, under ``clk``, ``pclk`` and the APB pins. Each group store sits
 under its tile, near its SRAM. Placement is not fenced, so the stores of the
 outer groups are drawn some way towards the centre.
+
+Four kinds of path would otherwise run 300 to 440 um in one cycle: the seed
+broadcast, the SRAM read data into the allocator, the same data into
+``MAP_DATA``, and the repair map into the register file. Each has one
+register stage. The relays of a half (103 flops) sit in the south band at
+its centre. A relay there lies at most 1.5 pitches (198 um) along the strip
+from the farthest tile of its half and 2 pitches (264 um) from the shared
+logic, so a stage that also climbs to the north band runs about 280 um at
+most. The extra register on the allocator's scan data is part of each group
+store and lies between the SRAM and the allocator. Placement is not fenced,
+so the placer can draw a relay away from the centre of its half, as it does
+with the group stores.
 
 9.2 Main sizes
 --------------
@@ -1073,18 +1104,25 @@ total                                  5,674
 The separate mismatch register of the plan would add 34R = 1,632 flops and give
 about 1,827 a chain, which is why the tile has none.
 
-The top holds 9,740 scan flops, 9,659 on ``clk`` and 81 on ``pclk``, which
+The top holds 10,283 scan flops, 10,202 on ``clk`` and 81 on ``pclk``, which
 three ``clk`` chains cannot hold. Each tile chain therefore continues in the
 top, after its clamp, through a segment of top ``clk`` registers. The three
 own ``clk`` chains are first ordered across the west, middle and east parts
 of the strip as before. Each then keeps its head and gives up its tail in
 runs of consecutive flops, which become the segments, assigned to the tile
 chains in their order along the strip. The common length L balances the two
-kinds of chain, L = (9,659 + 32 x 1,419) / 35 = 1,573 (rounded down), which
-gives 10 or 11 runs an own chain. Layout 15 has own chains of 1,569 and 1,570
-flops and segments of 150 and 165 flops, so a tile chain with its segment
-holds 1,567 to 1,584. Cutting the ordered chains keeps every link of the
-segments as placed, so the stitch changes only the ends of the runs.
+kinds of chain, L = (10,202 + 32 x 1,419) / 35 = 1,588 (rounded down), which
+gives 10 or 11 runs an own chain. Every chain must then end within 12 flops
+above L to stay within the bound. Cutting the ordered chains keeps every
+link of the segments as placed, so the stitch changes only the ends of the
+runs.
+
+Layout 15 was built before the register stages of section 9.1 and holds
+9,659 ``clk`` flops, which give L = 1,573. It has own chains of 1,569 and
+1,570 flops and segments of 150 and 165 flops, so a tile chain with its
+segment holds 1,567 to 1,584. The stages add 543 ``clk`` flops: 206 in the
+two half relays, 336 in the scan return registers of the eight map stores
+and 1 in the register file.
 
 A top register behind a tile chain must still shift with VDD_BT off (Weka-BTR
 Design Review, finding L3). Each such chain therefore has a select in front
@@ -1124,7 +1162,7 @@ flush offset F                     2.3        none                        2 cycl
 engine cycles                      6          none                        6 to the next pass, R + 11 to the
                                                                           next run
 largest bond interface delay D_b   6          none                        16 cycles
-allocation time A                  6          about 194 + search          217 derived and measured
+allocation time A                  6          about 194 + search          218 derived and measured
 tile scan flops a chain            13         at most 1,600               1,419
 top scan flops a chain             13         at most 1,600               1,570 own chains, 1,584 with a
                                                                           tile chain (layout 15)
