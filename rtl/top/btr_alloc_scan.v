@@ -97,6 +97,8 @@ module btr_alloc_scan (
         end
     end
 
+    // A read returns 3 cycles after its grant, so up to three are in
+    // flight, which the 2-bit count just holds.
     always @(posedge clk) begin
         if (srst | start) begin
             outstanding <= 2'd0;
@@ -114,9 +116,9 @@ module btr_alloc_scan (
     // Row classification
     // ------------------------------------------------------------------------
 
-    // Read data is classified as it leaves the map store register. A regular
-    // row that is not a must row has at most two regular fails, so its
-    // lowest and highest fail columns describe it completely.
+    // Read data is classified as it leaves the map store. A regular row that
+    // is not a must row has at most two regular fails, so its lowest and
+    // highest fail columns describe it completely.
     wire        read_spare   = (scan_row >= 7'd92);
     wire [31:0] read_regular = scan_data[31:0] & ~must_columns;
     wire [1:0]  read_usable  = scan_data[33:32] & spare_column_usable;

@@ -111,9 +111,30 @@ module btr_map_store (
         end
     end
 
-    assign scan_valid   = read_scan_2;
-    assign scan_row     = read_row_2;
-    assign scan_data    = read_data_2;
+    // Scan return register
+    // The allocator can be placed some way towards the centre of the strip,
+    // so scan data cross to it in a cycle of their own.
+    reg        read_scan_3;
+    reg [6:0]  read_row_3;
+    reg [33:0] read_data_3;
+
+    always @(posedge clk) begin
+        if (srst) begin
+            read_scan_3 <= 1'b0;
+            read_row_3  <= 7'd0;
+            read_data_3 <= 34'd0;
+        end else begin
+            read_scan_3 <= read_scan_2;
+            if (read_scan_2) begin
+                read_row_3  <= read_row_2;
+                read_data_3 <= read_data_2;
+            end
+        end
+    end
+
+    assign scan_valid   = read_scan_3;
+    assign scan_row     = read_row_3;
+    assign scan_data    = read_data_3;
     assign sw_read_done = read_sw_2;
     assign sw_read_data = read_data_2;
 

@@ -40,16 +40,16 @@ module btr_regfile #(
     input  wire            clamps_open,
     input  wire            power_good,
 
-    // repair map registers
-    input  wire [8*47-1:0] rmap,
-    input  wire [7:0]      rmap_valid,
+    // repair map read relays, west half at the low end
+    input  wire [2*32-1:0] rmap_data,
+    input  wire [7:0]      unrepairable,
 
-    // software map read
+    // software map read, answers through the relay of each half
     output wire [7:0]      sw_read_req,
     output wire            sw_read_map,
     output wire [6:0]      sw_read_row,
-    input  wire [7:0]      sw_read_done,
-    input  wire [8*34-1:0] sw_read_data,
+    input  wire [1:0]      sw_read_done,
+    input  wire [2*34-1:0] sw_read_data,
 
     output wire            irq
 );
@@ -275,18 +275,8 @@ module btr_regfile #(
         end
     end
 
-    // Answer of the one group asked
-    reg [33:0] answer;
-    integer    group;
-
-    always @(*) begin
-        answer = 34'd0;
-        for (group = 0; group < 8; group = group + 1) begin
-            if (sw_read_done[group]) begin
-                answer = answer | sw_read_data[34*group +: 34];
-            end
-        end
-    end
+    // Answer of the one group asked, gated by the relays
+    wire [33:0] answer = sw_read_data[33:0] | sw_read_data[67:34];
 
     wire map_data_clk;
 
@@ -319,17 +309,8 @@ module btr_regfile #(
     end
 
     // ------------------------------------------------------------------------
-    // Read data, two cycles
+    // Read data, three cycles
     // ------------------------------------------------------------------------
-
-    wire [7:0] unrepairable;
-
-    genvar word;
-    generate
-        for (word = 0; word < 8; word = word + 1) begin : g_unrepairable
-            assign unrepairable[word] = rmap[47*word + 46];
-        end
-    endgenerate
 
     wire [31:0] status = {21'd0, waiting, last_map, alloc_pending, 1'b0, last_result, 1'b0, power_good, clamps_open, busy};
 
@@ -353,9 +334,12 @@ module btr_regfile #(
         endcase
     end
 
-    wire [46:0] rmap_word = rmap[47*addr[3:1] +: 47];
-    wire [31:0] rmap_data = addr[0] ? {rmap_valid[addr[3:1]], 16'd0, rmap_word[46:32]} : rmap_word[31:0];
+    wire [31:0] rmap_read = addr[3] ? rmap_data[63:32] : rmap_data[31:0];
 
+    // The relays take the addressed repair map word in the first cycle of an
+    // access. Every register is sampled in the second, so that all accesses
+    // take the same time.
+    reg        relay_wait_q;
     reg        stage_valid_q;
     reg        stage_rmap_q;
     reg        stage_error_q;
@@ -367,6 +351,7 @@ module btr_regfile #(
 
     always @(posedge clk) begin
         if (srst) begin
+            relay_wait_q      <= 1'b0;
             stage_valid_q     <= 1'b0;
             stage_rmap_q      <= 1'b0;
             stage_error_q     <= 1'b0;
@@ -376,13 +361,14 @@ module btr_regfile #(
             error_q           <= 1'b0;
             rdata_q           <= 32'd0;
         end else begin
-            stage_valid_q <= access;
+            relay_wait_q  <= access;
+            stage_valid_q <= relay_wait_q;
             done_q        <= stage_valid_q;
-            if (access) begin
+            if (relay_wait_q) begin
                 stage_rmap_q      <= rmap_hit;
                 stage_error_q     <= !(local_hit | rmap_hit);
                 stage_local_q     <= local_data;
-                stage_rmap_data_q <= rmap_data;
+                stage_rmap_data_q <= rmap_read;
             end
             if (stage_valid_q) begin
                 error_q <= stage_error_q;

@@ -256,7 +256,8 @@ module btr_sequencer #(
         end
     end
 
-    wire issue_next = launch | advance;
+    wire issue_next           = launch | advance;
+    wire run_in_progress_next = (state_next == SEQ_PASS) | (state_next == SEQ_FLUSH);
 
     always @(posedge clk) begin
         if (srst) begin
@@ -288,9 +289,15 @@ module btr_sequencer #(
             issue_q       <= issue_next;
             run_start_q   <= launch;
 
+            // Base seed, held from the run start until the run ends. It is
+            // taken a cycle before the start, because the seed relays of the
+            // halves add a cycle and the first issue must find B there.
+            if (!run_in_progress_next) begin
+                run_seed_q <= seed_base;
+            end
+
             // run start
             if (launch) begin
-                run_seed_q <= seed_base;
                 run_map_q  <= map_next_q;
                 map_next_q <= !map_next_q;
             end

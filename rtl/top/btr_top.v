@@ -127,6 +127,13 @@ module btr_top #(
     wire [7:0]      sw_read_done;
     wire [8*34-1:0] sw_read_data;
 
+    // Relay outputs, west half at the low end
+    wire [2*32-1:0] half_seed;
+    wire [1:0]      half_read_done;
+    wire [2*34-1:0] half_read_data;
+    wire [2*32-1:0] half_rmap_data;
+    wire [7:0]      half_unrepairable;
+
     // ------------------------------------------------------------------------
     // Sequencer and stop-on-fail
     // ------------------------------------------------------------------------
@@ -300,14 +307,51 @@ module btr_top #(
         .alloc_done_event (alloc_done_event),
         .clamps_open      (clamp_open_central),
         .power_good       (power_good),
-        .rmap             (rmap),
-        .rmap_valid       (rmap_valid),
+        .rmap_data        (half_rmap_data),
+        .unrepairable     (half_unrepairable),
         .sw_read_req      (sw_read_req),
         .sw_read_map      (sw_read_map),
         .sw_read_row      (sw_read_row),
-        .sw_read_done     (sw_read_done),
-        .sw_read_data     (sw_read_data),
+        .sw_read_done     (half_read_done),
+        .sw_read_data     (half_read_data),
         .irq              (irq)
+    );
+
+    // ------------------------------------------------------------------------
+    // Relays at the centre of each half
+    // ------------------------------------------------------------------------
+
+    // Each takes the reset copy of a group beside the centre of its half.
+    btr_half_relay u_relay_west (
+        .clk          (clk),
+        .srst         (srst_group[1]),
+        .run_seed     (run_seed),
+        .seed         (half_seed[31:0]),
+        .sw_read_done (sw_read_done[3:0]),
+        .sw_read_data (sw_read_data[34*4-1:0]),
+        .read_done    (half_read_done[0]),
+        .read_data    (half_read_data[33:0]),
+        .rmap_select  (reg_addr[2:0]),
+        .rmap         (rmap[47*4-1:0]),
+        .rmap_valid   (rmap_valid[3:0]),
+        .rmap_data    (half_rmap_data[31:0]),
+        .unrepairable (half_unrepairable[3:0])
+    );
+
+    btr_half_relay u_relay_east (
+        .clk          (clk),
+        .srst         (srst_group[6]),
+        .run_seed     (run_seed),
+        .seed         (half_seed[63:32]),
+        .sw_read_done (sw_read_done[7:4]),
+        .sw_read_data (sw_read_data[34*8-1:34*4]),
+        .read_done    (half_read_done[1]),
+        .read_data    (half_read_data[67:34]),
+        .rmap_select  (reg_addr[2:0]),
+        .rmap         (rmap[47*8-1:47*4]),
+        .rmap_valid   (rmap_valid[7:4]),
+        .rmap_data    (half_rmap_data[63:32]),
+        .unrepairable (half_unrepairable[7:4])
     );
 
     // ------------------------------------------------------------------------
@@ -366,7 +410,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[31:0]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
@@ -469,7 +513,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[31:0]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
@@ -572,7 +616,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[31:0]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
@@ -675,7 +719,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[31:0]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
@@ -778,7 +822,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[63:32]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
@@ -881,7 +925,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[63:32]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
@@ -984,7 +1028,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[63:32]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
@@ -1087,7 +1131,7 @@ module btr_top #(
         .issue              (issue),
         .issue_pass         (issue_pass),
         .issue_last         (issue_last),
-        .run_seed           (run_seed),
+        .run_seed           (half_seed[63:32]),
         .tile_rst_request   (tile_rst_request),
         .clamp_open_request (clamp_open_central),
         .run_start          (run_start),
