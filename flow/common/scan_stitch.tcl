@@ -196,7 +196,10 @@ if {[dict size $clamps]} {
         }
         set pieces [lindex $shares $index 1]
         incr index
+        # Rounding up may take a tile chain one flop past the limit, so a
+        # run is cut shorter then and the head keeps the rest.
         set tail [expr {int(ceil(double([llength $flops] - $length) / $pieces))}]
+        set tail [expr {min($tail, $limit - $tile_chain)}]
         set head [expr {[llength $flops] - $pieces * $tail}]
         if {$head > $limit || $tile_chain + $tail > $limit} {
             error "scan: own chain of [llength $flops] cut into $head and $pieces runs of $tail"
