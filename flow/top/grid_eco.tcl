@@ -225,3 +225,8 @@ foreach name {VDD VDD_BT VSS} {
     }
 }
 utl::info FLW 951 "$taken new M7 straps and vias outside the floorplan's straps taken out"
+
+# Vias from the added M7 pairs of the north band to the new M8 straps
+if {$::env(TOP_GRID) eq "final"} {
+    north_band_pairs {M7} {}
+}

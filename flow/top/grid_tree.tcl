@@ -26,3 +26,4 @@ utl::info FLW 952 "$removed supply wires of the floorplan's grid taken out"
 set ::grid_m7_final 1
 source [file join [file dirname [info script]] pdn.tcl]
 pdngen
+north_band_pairs {M2 M3 M4 M5 M6 M7} {M3 M4 M5 M6 M7}

@@ -38,6 +38,119 @@ proc top_m7_stripes {grid} {
     set offset [expr {$first - $pitch * floor($first / $pitch)}]
     add_pdn_stripe -grid $grid -layer M7 -width $::m7_width -spacing $::m7_pair_gap \
         -pitch $pitch -offset $offset -nets {VDD VSS}
+    set ::top_pair_pitch  $pitch
+    set ::top_pair_offset $offset
+}
+
+# North band: a second pair halfway between the pairs of top_m7_stripes.
+# Its capture buffers and hold delay cells draw the densest current of the
+# top, and at eleven pairs a tile pitch most of the band's drop lay along
+# the M1 and M2 rails between the pairs (run record 14). Added pairs in the
+# south band took M7 tracks and via room from its long paths, and in the
+# channels they replaced the builder's own channel straps, so each pair of
+# the band is copied half a pitch east once the grid is built, with the vias
+# whose bottom layer is listed and the wires on the listed layers.
+proc north_band_pairs {bottoms layers} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set pitch [expr {$::top_pair_pitch * $dbu}]
+    set shift [expr {round($pitch / 2)}]
+    set north 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "btr_tile"} {
+            set north [expr {max($north, [[$inst getBBox] yMax])}]
+        }
+    }
+    set east  [[$block getDieArea] xMax]
+    set width [expr {round($::m7_width * $dbu)}]
+    set gap   [expr {round($::m7_pair_gap * $dbu)}]
+    set clear [expr {round(0.3 * $dbu)}]
+
+    # Pairs that would land on a strap running down into the tile row (a
+    # channel's own strap or a tile's), or on an M7 pin, are not copied,
+    # because their via stacks would sit on that strap's.
+    set blocked {}
+    foreach name {VDD VDD_BT VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                if {[$box yMin] < $north && [$box yMax] > $north} {
+                    lappend blocked [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    foreach port [$block getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M7"} {
+                    lappend blocked [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+
+    set added 0
+    set skipped 0
+    foreach name {VDD VSS} place [list 0 [expr {($::m7_width + $::m7_pair_gap) * $dbu}]] {
+        set shapes {}
+        set straps {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box yMin] < $north} continue
+                lappend shapes [list $swire $box]
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                if {[$box xMax] - [$box xMin] != $width || [$box xMax] + $shift >= $east} continue
+                set phase [expr {fmod(([$box xMin] + [$box xMax]) / 2.0 - $::top_pair_offset * $dbu - $place, $pitch)}]
+                if {$phase < 0} {
+                    set phase [expr {$phase + $pitch}]
+                }
+                if {$phase < 0.04 * $dbu || $phase > $pitch - 0.04 * $dbu} {
+                    set low  [expr {[$box xMin] + $shift - $place - $clear}]
+                    set high [expr {$low + 2 * $width + $gap + 2 * $clear}]
+                    set free 1
+                    foreach range $blocked {
+                        lassign $range x0 x1
+                        if {$x1 > $low && $x0 < $high} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        lappend straps [list [$box xMin] [$box xMax]]
+                    } else {
+                        incr skipped
+                    }
+                }
+            }
+        }
+        foreach item $shapes {
+            lassign $item swire box
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ni $bottoms} continue
+            } elseif {[[$box getTechLayer] getName] ni $layers} {
+                continue
+            }
+            foreach strap $straps {
+                lassign $strap x0 x1
+                if {[$box xMin] < $x0 || [$box xMax] > $x1} continue
+                if {[$box isVia]} {
+                    lassign [$box getViaXY] x y
+                    odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+                } else {
+                    odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+                        [expr {[$box xMax] + $shift}] [$box yMax] STRIPE
+                }
+                incr added
+                break
+            }
+        }
+    }
+    utl::info FLW 953 "$added shapes copied to the added pairs of the north band, $skipped straps left out"
 }
 
 # Tile M7: VDD_BT and VSS pairs at the tile's M6 pitch, one pair on the
