@@ -189,7 +189,7 @@ Chain                    Clock       Content                          Clamps ope
 =======================  ==========  ===============================  ===============  ===============
 
 The register stages on the strip's long paths came after layout 15 and add
-543 top ``clk`` flops, so the next layout lengthens chains 0 to 2 and the
+550 top ``clk`` flops, so the next layout lengthens chains 0 to 2 and the
 top segments by about 15 flops each (Weka-BTR Specification, section 13).
 
 Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1. ``test_mode``

@@ -169,24 +169,28 @@ The register file is an APB3 slave in ``pclk``. Its registers live in the
 ``clk`` domain, and each access is carried there by a four-phase request and
 acknowledge through two-flop synchronizers in both directions. The ``clk``
 side executes an access on the rising edge of its synchronized request. The
-register file takes three ``clk`` cycles for every access. A write takes
+register file takes four ``clk`` cycles for every access. A write takes
 effect at the end of the second, so a read that follows a write sees the new
-value. A read selects its data in the second cycle, after the repair map read
-relays of both halves have taken the addressed word in the first, and
-registers it in the third. ``pready`` is low until the acknowledge has
-returned, then high for one ``pclk`` cycle with ``prdata`` and ``pslverr``.
+value. The repair map read relays of both halves register the address in the
+first cycle and take the addressed word in the second, and a read selects its
+data in the third and registers it in the fourth. ``pready`` is low until the
+acknowledge has returned, then high for one ``pclk`` cycle with ``prdata`` and
+``pslverr``.
 
 The request is raised on the ``pclk`` edge that samples ``penable`` high.
-The acknowledge rises on the seventh ``clk`` edge after it, more than 6 and
-at most 7 ``clk`` periods later, and ``pready`` rises on the third ``pclk``
-edge after the acknowledge. The wait states that follow are listed below.
+The acknowledge rises on the eighth ``clk`` edge after it, more than 7 and
+at most 8 ``clk`` periods later, and ``pready`` rises on the third ``pclk``
+edge after the acknowledge. While the ``pclk`` period lies between 4 and 7
+``clk`` periods, the acknowledge therefore rises within the second ``pclk``
+period after the request, and every transfer has 5 wait states, as listed
+below.
 
 =================================  ==========================================
 Clocks                             Wait states
 =================================  ==========================================
 ``clk`` 1.5 GHz, ``pclk`` 250 MHz  5
-``clk`` slightly faster than six   4 or 5, by the phase of the clocks
-times ``pclk``
+``pclk`` period 4 to 7 ``clk``     5
+periods
 =================================  ==========================================
 
 The rules below apply to every access:

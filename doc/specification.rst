@@ -829,7 +829,9 @@ outer groups are drawn some way towards the centre.
 Four kinds of path would otherwise run 300 to 440 um in one cycle: the seed
 broadcast, the SRAM read data into the allocator, the same data into
 ``MAP_DATA``, and the repair map into the register file. Each has one
-register stage. The relays of a half (103 flops) sit in the south band at
+register stage, and the repair map read also registers the register address
+in each relay, because the address comes from the centre of the strip. The
+relays of a half (106 flops) sit in the south band at
 its centre. A relay there lies at most 1.5 pitches (198 um) along the strip
 from the farthest tile of its half and 2 pitches (264 um) from the shared
 logic, so a stage that also climbs to the north band runs about 280 um at
@@ -1120,9 +1122,9 @@ runs.
 Layout 15 was built before the register stages of section 9.1 and holds
 9,659 ``clk`` flops, which give L = 1,573. It has own chains of 1,569 and
 1,570 flops and segments of 150 and 165 flops, so a tile chain with its
-segment holds 1,567 to 1,584. The stages add 543 ``clk`` flops: 206 in the
+segment holds 1,567 to 1,584. The stages add 550 ``clk`` flops: 212 in the
 two half relays, 336 in the scan return registers of the eight map stores
-and 1 in the register file.
+and 2 in the register file.
 
 A top register behind a tile chain must still shift with VDD_BT off (Weka-BTR
 Design Review, finding L3). Each such chain therefore has a select in front

@@ -41,9 +41,21 @@ module btr_half_relay (
         end
     end
 
-    wire [46:0] rmap_word = rmap[47*rmap_select[2:1] +: 47];
-    wire [31:0] rmap_half = rmap_select[0] ? {rmap_valid[rmap_select[2:1]], 16'd0, rmap_word[46:32]}
-                                           : rmap_word[31:0];
+    // The register address comes from the centre of the strip, so it is
+    // registered here before it selects the word.
+    reg [2:0] rmap_select_q;
+
+    always @(posedge clk) begin
+        if (srst) begin
+            rmap_select_q <= 3'd0;
+        end else begin
+            rmap_select_q <= rmap_select;
+        end
+    end
+
+    wire [46:0] rmap_word = rmap[47*rmap_select_q[2:1] +: 47];
+    wire [31:0] rmap_half = rmap_select_q[0] ? {rmap_valid[rmap_select_q[2:1]], 16'd0, rmap_word[46:32]}
+                                             : rmap_word[31:0];
 
     wire [3:0] unrepairable_next;
 

@@ -336,10 +336,11 @@ module btr_regfile #(
 
     wire [31:0] rmap_read = addr[3] ? rmap_data[63:32] : rmap_data[31:0];
 
-    // The relays take the addressed repair map word in the first cycle of an
-    // access. Every register is sampled in the second, so that all accesses
-    // take the same time.
+    // The relays register the address in the first cycle of an access and
+    // take the addressed repair map word in the second. Every register is
+    // sampled in the third, so that all accesses take the same time.
     reg        relay_wait_q;
+    reg        relay_word_q;
     reg        stage_valid_q;
     reg        stage_rmap_q;
     reg        stage_error_q;
@@ -352,6 +353,7 @@ module btr_regfile #(
     always @(posedge clk) begin
         if (srst) begin
             relay_wait_q      <= 1'b0;
+            relay_word_q      <= 1'b0;
             stage_valid_q     <= 1'b0;
             stage_rmap_q      <= 1'b0;
             stage_error_q     <= 1'b0;
@@ -362,9 +364,10 @@ module btr_regfile #(
             rdata_q           <= 32'd0;
         end else begin
             relay_wait_q  <= access;
-            stage_valid_q <= relay_wait_q;
+            relay_word_q  <= relay_wait_q;
+            stage_valid_q <= relay_word_q;
             done_q        <= stage_valid_q;
-            if (relay_wait_q) begin
+            if (relay_word_q) begin
                 stage_rmap_q      <= rmap_hit;
                 stage_error_q     <= !(local_hit | rmap_hit);
                 stage_local_q     <= local_data;
