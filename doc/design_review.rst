@@ -237,3 +237,155 @@ testbench runs (workload, compare and edges), the reference model's self-test
 shift and four-state checks, and the tile and top layout runs recorded in
 runs/. The check that every tile output reaches a clamp before any other load
 on the routed top is ``checks/clamps_domains.py``.
+
+5 Review of the register stages
+===============================
+
+The specification as changed for the register stages of Weka-BTR
+Specification, section 9.1, was reviewed with only the requirements and the
+specification at hand, and each case was worked through, cycle by cycle
+where timing matters. The findings are listed below with what was done, and
+S1, S2, S5, S9, S11, S13 and S17 were found to hold. The IDs of this section
+are not those of section 2.
+
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| ID  | Finding                                      | Severity | Resolution                                 | Test                         |
++=====+==============================================+==========+============================================+==============================+
+| S1  | Three runs back to back at D_b = 1 with one  | holds    | None needed. One idle cycle between runs   | top bench run review, case   |
+|     | SEED value. The sequencer's seed register    |          | is enough, and the relays hold B from      | seed_window                  |
+|     | follows SEED in the idle cycle between runs, |          | cycle S + 1 (Weka-BTR Specification,       |                              |
+|     | and every group receives seed(g, k) of       |          | section 2.1).                              |                              |
+|     | section 3 for B = SEED(S - 1) in both        |          |                                            |                              |
+|     | passes.                                      |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S2  | SEED written while a run waits on            | holds    | None needed. B is the value that SEED      | top bench run review, case   |
+|     | ``MAP_HOLD``, in the cycles around a start,  |          | holds in cycle S - 1, and the sequencer's  | seed_window                  |
+|     | after an abort and across a core reset. B    |          | register loads at every edge outside a     |                              |
+|     | takes one value for each run in every case.  |          | run.                                       |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S3  | The descriptions of the sequencer's seed     | low      | Section 2.1 gives the loads by clock edge, | top bench run review, case   |
+|     | register, of the relay timing and of the     |          | the relay holding B from cycle S + 1, and  | seed_window (write first     |
+|     | seed's destination each admitted a reading   |          | the seed registers of the tile ports in    | held in S)                   |
+|     | one cycle off, and the run that a SEED write |          | the north band loading directly from the   |                              |
+|     | during a sequence reaches was not stated.    |          | relay. A write applies to every run that   |                              |
+|     |                                              |          | starts at least one cycle after SEED holds |                              |
+|     |                                              |          | it.                                        |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S4  | Regular rows 0 to 4 fail at columns {0, 1}   | high     | The allocator issues only the sets whose   | top bench run review, case   |
+|     | to {8, 9} and every row fails at column 33,  |          | size has a usable spare column set and     | alloc_pairs_unusable, and    |
+|     | so column 33 is unusable and cand holds 10   |          | passes the others without a cycle, so this | top bench run maps (search   |
+|     | columns. Sections 4.2 and 4.3 gave 56 sets   |          | map tries 11 sets and takes 119 + W        | length without a usable      |
+|     | and 164 + W cycles, a run period of 266.     |          | cycles. Section 4.2 states which sets are  | spare column)                |
+|     | Only section 6 implied that pairs without a  |          | tried, section 4.3 gives the number of     |                              |
+|     | usable spare column set cost no cycle.       |          | sets for each case, and section 6 derives  |                              |
+|     |                                              |          | its worst case from them. A stays at most  |                              |
+|     |                                              |          | 218 and the period at most 224.            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S5  | The step table, the formulas and the longest | holds    | None needed. The figures agree with the    | top bench run review, case   |
+|     | cases of section 6 were recomputed, with the |          | RTL once the rule of S4 is stated.         | alloc_times                  |
+|     | bound k + p <= 13 for a 96-row scan.         |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S6  | The formulas left out groups with no row to  | low      | Section 6 gives 9 + p cycles for a group   | top bench run review, case   |
+|     | read. A dead row was given 9 cycles though   |          | with no row to read and 4 cycles when more | alloc_times                  |
+|     | it places a spare row, five dead rows gave 8 |          | than 4 must rows make it unrepairable, 13  |                              |
+|     | or 9 cycles, the measured sparse maps were   |          | + N + W when no set can be tried, the      |                              |
+|     | not given, and W was not tied to the read    |          | content of cases single and last_row, and  |                              |
+|     | phase of the scan.                           |          | W as the flush writes that hold off a      |                              |
+|     |                                              |          | waiting row read.                          |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S7  | The run period A + 6 was stated and not      | medium   | Section 2.6 lists the hand-off from cycle  | top bench runs workload and  |
+|     | derived, and it holds only if the groups see |          | Z. The groups see ``alloc_start`` in cycle | dense (224 cycles with A =   |
+|     | ``alloc_start`` one cycle after the start of |          | S + 1 of the released run, the repair      | 218)                         |
+|     | the run it releases. Sections 2.1 and 2.6    |          | words change in Z + 4 and the run after    |                              |
+|     | gave different conditions for the start of   |          | next starts in Z + 5, which gives A + 6 in |                              |
+|     | the run after next.                          |          | section 6. Sections 2.1 and 2.6 and the    |                              |
+|     |                                              |          | interface use one condition, the           |                              |
+|     |                                              |          | allocation of map m being active until its |                              |
+|     |                                              |          | repair words are loaded.                   |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S8  | T meets the limit P(64 + R) for D_b up to 7, | low      | Section 6 lists the largest D_b for each   | None. The testbench runs at  |
+|     | 11, 14 and 16 at R = 16, 24, 32 and 48,      |          | R. The build uses R = 48, where 16 stands. | R = 48 only.                 |
+|     | while the text gave 16 for every R.          |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S9  | At R = 48 the period is the larger of T and  | holds    | None needed, given the resolutions of S4   | top bench runs workload and  |
+|     | A + 6 and stays at or below 224 cycles for   |          | and S7.                                    | dense at D_b = 1. No run     |
+|     | D_b from 1 to 16.                            |          |                                            | covers D_b = 8 or 16.        |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S10 | A read of group 1 waits behind a 96-row scan | medium   | The register file keeps one read           | top bench run review, case   |
+|     | while a read of group 6 is written. If both  |          | outstanding. A later ``MAP_READ`` waits    | map_read_second              |
+|     | were outstanding, ``MAP_DATA`` would end     |          | for the outstanding answer, which is       |                              |
+|     | with group 1's word after group 6's was      |          | dropped, so ``MAP_DATA`` and its valid bit |                              |
+|     | reported ready.                              |          | belong to the last ``MAP_READ`` written.   |                              |
+|     |                                              |          | Section 2.5 states this and that a read of |                              |
+|     |                                              |          | the map being written returns the word at  |                              |
+|     |                                              |          | its grant.                                 |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S11 | A software read granted in the cycle after   | holds    | None needed. The wrapper register holds    | top bench run review, case   |
+|     | the last allocator read reaches ``MAP_DATA`` |          | the allocator's row and then the software  | map_read_second (the waiting |
+|     | 3 cycles after its grant through one wrapper |          | word, and the relay passes the word on a   | read is granted right after  |
+|     | register, as the allocator's reads do.       |          | cycle later.                               | the scan)                    |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S12 | A half relay cannot hold a whole repair word | medium   | Sections 2.6 and 9.1 give the relay's 32   | top bench run review, case   |
+|     | beside the seed and the map read word. The   |          | bits, the select registered from address   | rmap_read_groups             |
+|     | text gave neither the bits that it carries,  |          | bits 2 to 0 in every cycle, address bit 3  |                              |
+|     | nor what drives its select, nor when it      |          | choosing the half, and the read returning  |                              |
+|     | holds a new group's bits.                    |          | the registers of the access's second       |                              |
+|     |                                              |          | cycle. The bridge changes the address only |                              |
+|     |                                              |          | at the start of an access, so back-to-back |                              |
+|     |                                              |          | reads of different groups return their own |                              |
+|     |                                              |          | words.                                     |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S13 | After an update pulse in cycle U the repair  | holds    | None needed. The hand-off table of section | top bench run review, case   |
+|     | words hold from U + 2, and a read made after |          | 2.6 now names the cycle, and               | rmap_read_groups (read right |
+|     | ``alloc_done`` is seen returns them. The     |          | ``rmap_valid`` changes with the words.     | after an update)             |
+|     | text left open whether ``rmap_valid``        |          |                                            |                              |
+|     | follows the words by a cycle.                |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S14 | The ``UNREPAIRABLE`` register was not        | low      | Section 2.6 describes it. Each relay       | top bench run maps (case     |
+|     | described, so its source, its path and its   |          | registers bit 46 of its four repair words  | c4b, then case unrepairable, |
+|     | timing against the repair words could not be |          | in every cycle, and ``UNREPAIRABLE``       | each read through RMAP and   |
+|     | checked.                                     |          | returns the repair map registers of the    | UNREPAIRABLE)                |
+|     |                                              |          | same cycle as ``RMAP_LO_g`` and            |                              |
+|     |                                              |          | ``RMAP_HI_g``, so one access sees one      |                              |
+|     |                                              |          | allocation.                                |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S15 | The relay distances of 198 and 264 um were   | low      | Section 9.1 gives the pin positions and    | timing report of the next    |
+|     | taken to tile centres, while the seed,       |          | the stage lengths that the floorplan       | top layout run, with the     |
+|     | repair map and SRAM pins lie at the east     |          | gives, up to 266.5 um along the strip and  | length of each relay stage   |
+|     | ends of the tiles. In the east half no relay |          | a climb of at least 53.46 um, and section  | (not yet run)                |
+|     | position meets both, and a stage that climbs |          | 5 does the same for the stop-on-fail       |                              |
+|     | to the north band runs over 310 um.          |          | stages. The relays are not fenced, and no  |                              |
+|     |                                              |          | placed length is claimed.                  |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S16 | Other paths still cross the strip in one     | low      | Section 9.1 lists them with the lengths    | timing report of the next    |
+|     | cycle without comment, among them            |          | that the floorplan gives, 465 to 521 um    | top layout run at the slow   |
+|     | ``seed_valid``, ``seed_load``,               |          | along the strip, and the reset paths of    | corner (not yet run)         |
+|     | ``pass_last``, the pass number, the update   |          | section 7.2 among them. All met setup in   |                              |
+|     | pulse, ``alloc_start``, ``alloc_busy``,      |          | layout 15.                                 |                              |
+|     | ``pass_done``, the clamp copies and          |          |                                            |                              |
+|     | ``tile_rst``.                                |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S17 | A failing word at group 0's pins in cycle 0  | holds    | None needed. The latency meets the limit   | top bench run sof (7 cycles) |
+|     | raises ``sof`` in cycle 7 through the four   |          | of 9 cycles.                               |                              |
+|     | stages after ``any_fail``. The relays are    |          |                                            |                              |
+|     | not on this path.                            |          |                                            |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S18 | Section 14 listed layout 15's chain lengths  | low      | Sections 13 and 14 give 10,209 clk flops   | scan chain check of the next |
+|     | as known figures, though the chains of the   |          | with all 550 added ones, 7 more than the   | top layout run (not yet run) |
+|     | staged design are set only by the next       |          | total used before, and L = 1,589 with 11   |                              |
+|     | layout. The flop account had no entry for    |          | flops of margin. The chain lengths stay    |                              |
+|     | the sequencer's seed register.               |          | open until the next layout's run record.   |                              |
+|     |                                              |          | The seed register existed before the       |                              |
+|     |                                              |          | stages and adds no flop.                   |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+| S19 | The relays belong neither to the centre nor  | low      | Section 7.2 names the copies of groups 1   | top bench run resets (core   |
+|     | to a group slice, and the text did not say   |          | and 6, which clear every relay register,   | reset after a run, with      |
+|     | which reset copy clears them or what a read  |          | and states that the relays load in every   | UNREPAIRABLE and RMAP_HI_0   |
+|     | returns after a core reset.                  |          | cycle and return the cleared repair words  | read as 0)                   |
+|     |                                              |          | after a reset.                             |                              |
++-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
+
+The cases seed_window, alloc_pairs_unusable, alloc_times, map_read_second and
+rmap_read_groups of the top testbench run review are not yet part of the
+testbench. The timing report and the scan chain check of the next top layout
+run are not yet made.

@@ -167,16 +167,15 @@ clamps open 22 cycles after ``rst_n`` rises. ``irq`` is a level driven from a
 Every APB transfer is stretched by wait states while it crosses to ``clk``
 and back. At 1.5 GHz and 250 MHz each transfer has 5 wait states, and a bus
 timeout in the core cluster must allow for them (Weka-BTR Interface, section
-5.1). A run that starts less than three ``clk`` cycles after a ``SEED``
-write has executed still takes the old value. A driver that writes ``SEED``
-before ``CMD.start`` needs no wait, since the start follows a whole transfer
-later.
+5.1). A run that starts in the ``clk`` cycle in which a ``SEED`` write
+executes, or in the cycle after it, still takes the old value. A driver that
+writes ``SEED`` before ``CMD.start`` needs no wait, since the start follows a
+whole transfer later.
 
 The block has 36 scan chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, as listed below with the flop counts of layout 15. Each
-tile chain continues through a segment of top registers, and while the
-tile's clamps are closed a select passes the tile by, so the chain holds the
-segment alone.
+``scan_out[i]``, as listed below. Each tile chain continues through a segment
+of top registers, and while the tile's clamps are closed a select passes the
+tile by, so the chain holds the segment alone.
 
 =======================  ==========  ===============================  ===============  ===============
 Chain                    Clock       Content                          Clamps open      Clamps closed
@@ -188,9 +187,12 @@ Chain                    Clock       Content                          Clamps ope
                                      (0 to 7), then top flops
 =======================  ==========  ===============================  ===============  ===============
 
-The register stages on the strip's long paths came after layout 15 and add
-550 top ``clk`` flops, so the next layout lengthens chains 0 to 2 and the
-top segments by about 15 flops each (Weka-BTR Specification, section 13).
+These are the counts of layout 15, which was built before the register
+stages on the strip's long paths. The stages add 550 top ``clk`` flops and
+raise the balanced chain length from 1,573 to 1,589 flops (Weka-BTR
+Specification, section 13), so chains 0 to 2 and the top segments grow by
+about 16 flops each. The counts of the next layout will be recorded by its
+run record and replace those above.
 
 Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1. ``test_mode``
 is held at 1 during scan test, which opens every clock gate and skips the

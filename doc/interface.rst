@@ -292,6 +292,12 @@ another value in the Reset column.
 reads 1 after every completed run. ``STATUS.alloc_busy`` is set from the
 completion of a run until its repair words have been written.
 
+``RMAP_LO_g``, ``RMAP_HI_g`` and ``UNREPAIRABLE`` are read from the repair map
+registers through the repair map read relays of the two halves. Each returns
+the registers as they stand in the second ``clk`` cycle of its access, so
+``UNREPAIRABLE`` and a repair word read in one access belong to the same
+allocation (Weka-BTR Specification, section 2.6).
+
 5.3 Map read
 ------------
 
@@ -343,17 +349,20 @@ cycle are listed below.
 | not yet been sent              |                                                            |
 +--------------------------------+------------------------------------------------------------+
 | ``MAP_READ`` written while a   | The new read is sent after the outstanding one answers,    |
-| read is outstanding at a group | and that answer is dropped. ``MAP_DATA`` keeps its old     |
-|                                | value and ``valid`` stays 0 until the new read completes.  |
+| read is outstanding at a group | and that answer is dropped. It waits even when its own     |
+|                                | group's port is free, up to about 200 cycles behind a      |
+|                                | scan. ``MAP_DATA`` keeps its old value and ``valid`` stays |
+|                                | 0 until the new read completes.                            |
 +--------------------------------+------------------------------------------------------------+
 | ``IRQ_STATUS`` write of 1 and  | The engine's set wins and the bit stays 1. Other bits      |
 | the engine setting that bit in | written with 1 are cleared.                                |
 | one cycle                      |                                                            |
 +--------------------------------+------------------------------------------------------------+
 | read of ``RMAP_LO_g``,         | The eight words change in one cycle, so one access sees    |
-| ``RMAP_HI_g`` or               | either all old or all new words. Two accesses can straddle |
-| ``UNREPAIRABLE`` against an    | a write. Software clears ``alloc_done``, reads, and reads  |
-| allocation write               | again if ``alloc_done`` has been set meanwhile.            |
+| ``RMAP_HI_g`` or               | either all old or all new words. Two accesses, such as the |
+| ``UNREPAIRABLE`` against an    | low and high words of one group, can straddle a write.     |
+| allocation write               | Software clears ``alloc_done``, reads, and reads again if  |
+|                                | ``alloc_done`` has been set meanwhile.                     |
 +--------------------------------+------------------------------------------------------------+
 | ``CMD.start`` while            | Ignored. This includes the cycle in which a sequence ends  |
 | ``STATUS.busy`` is 1           | and the 127 cycles of drain after an abort, so software    |
@@ -408,12 +417,16 @@ effect on a run is listed below.
 ----------------------------
 
 A run that is due waits while its map is held, while the allocation of a
-completed run is queued and not yet started, or while the allocation of its
-map is running, and ``STATUS.waiting`` is 1 meanwhile. The conditions may
-clear in any order, and the run starts in the cycle after the last of them
-clears. A hold blocks only run writes, so the allocation of a held map goes
-ahead and writes the repair map. Allocations are written in run order. A
-single run, and the last run of a sequence, are allocated as well.
+completed run is queued and not yet launched, or while the allocation of its
+map is active, which ends when the repair words of that allocation are in the
+repair map registers. ``STATUS.waiting`` is 1 meanwhile. The conditions may
+clear in any order, and the run starts in the first cycle in which none of
+them holds. A run held by the allocation of its map finds the allocation of
+the run before it queued, so it starts in the cycle after that allocation is
+launched, one cycle after the repair words change. A hold blocks only run
+writes, so the allocation of a held map goes ahead and writes the repair map.
+Allocations are written in run order. A single run, and the last run of a
+sequence, are allocated as well.
 
 6.4 Resets and power
 --------------------

@@ -87,8 +87,9 @@ top    north band                  capture buffers and hold delay cells, seed
                                    and repair map registers, stop-on-fail
                                    combine
 top    tile ports                  per tile (``u_port_g<g>``): tile input
-                                   registers, clamp register copy, group
-                                   control registers
+                                   registers, seed registers in the north
+                                   band, clamp register copy, group control
+                                   registers
 top    half relays                 per half of the strip (``u_relay_west``,
                                    ``u_relay_east``): seed relay, map read
                                    relay and repair map read relay
@@ -135,16 +136,25 @@ A run that is due is checked in every cycle and starts as follows:
    sequence ends. The run does not count, so the map of the next run is
    unchanged.
 2. Otherwise it waits while ``MAP_HOLD`` holds map m, while the allocation of
-   a completed run is queued and not yet started, or while the allocation of
-   map m is running.
-3. Otherwise the run starts. ``sof`` is cleared and pass 0 is issued.
+   a completed run is queued and not yet launched, or while the allocation of
+   map m is active, which ends when its repair words are in the repair map
+   registers (section 2.6).
+3. Otherwise the run starts in that cycle, cycle S. ``sof`` is cleared and
+   pass 0 is issued, with ``seed_valid`` high in cycle S + 2.
 
-The base seed B of a run is the value that the ``SEED`` register holds in the
-cycle before the run starts. The sequencer's seed register follows ``SEED``
-in every cycle in which no run is in progress and holds from the run start
-until the run ends. The seed relay of each half repeats it a cycle later to
-the tile ports of that half, so the relays already hold B when pass 0 is
-issued.
+The base seed B of a run is the value that the ``SEED`` register holds in
+cycle S - 1. The sequencer's seed register loads ``SEED`` at every clock edge
+except the edges that end cycles S to the last cycle of the run, so it holds
+B from cycle S until the run completes or is aborted. The seed relay of each
+half loads the sequencer's register at every edge and holds B from cycle
+S + 1. The seed registers of the tile ports, which lie in the north band above
+each tile, load directly from the relay of their half at the end of cycle
+S + 1, with no other register between.
+
+A ``SEED`` write therefore applies to every run that starts at least one
+cycle after ``SEED`` first holds the new value. Software cannot observe
+cycle S, so a write made while a sequence is active applies from the next
+run or from the run after it.
 
 A pass is issued in one cycle. ``seed_valid`` is 8'hFF, ``seed[32g +: 32]``
 carries the seed of group g for pass k (section 3) and ``seed_pass`` is k. In
@@ -304,25 +314,74 @@ A software read reaches the register file through the map read relay of its
 half, also 3 cycles after its grant. The flushes of run n write map m while the
 allocator reads the map of run n - 1, so the two share the port but never a
 map. A software read waits behind the flush writes and the allocator scan,
-for up to about 200 cycles.
+for up to about 200 cycles. It returns the word as it stands in the SRAM at
+its grant, so a read of the map that a run is writing gives a row's new
+flags if that row's flush write came first, and its old flags otherwise.
+
+The register file keeps one software read outstanding at a time. A ``MAP_READ``
+write is sent to its group once no earlier read is outstanding. A done bit
+travels with the word through the relay, and the register file takes the word
+that arrives with it. If ``MAP_READ`` has been written again while a read was
+outstanding, that read's answer is dropped and the newest request is sent next,
+so ``MAP_DATA`` and its valid bit always belong to the last ``MAP_READ``
+written. A second read therefore waits for the answer of the first even when
+its own group's port is free, up to about 200 cycles behind a scan. A
+``MAP_READ`` write that finds an earlier request not yet sent replaces it.
 
 2.6 Allocation schedule
 -----------------------
 
-The allocation of a run is queued when the run completes, starts in all eight
-groups in one cycle once the allocation before it has been written, and is
-pending until its repair words are written. The group's ``alloc_busy`` rises
-in the cycle after its ``alloc_start``. Each group scans its map and searches
-(section 4). The sequencer checks the groups 5 cycles after ``alloc_start`` and
-then waits until every ``alloc_busy`` is low. A registered update pulse then
-loads the eight repair words into the repair map registers together, one cycle
-later, ``rmap_valid`` becomes 8'hFF and stays set, and
-``IRQ_STATUS.alloc_done`` is set one cycle after that.
+The allocation of a run is queued when the run completes. It is launched in
+the first cycle in which it is queued and no earlier allocation is active,
+and from the next cycle it is active. The sequencer's ``alloc_start`` follows
+the launch by a cycle and reaches all eight groups together through the
+registers beside each tile a cycle later. A run that waits only for the queued
+allocation starts in the cycle after the launch, so the groups see
+``alloc_start`` in cycle S + 1 of that run, a cycle before its ``run_start``
+clears the run statistics.
 
-Because a run start clears the run statistics, run n + 1 does not start while
-the allocation of run n is queued and has not yet taken them. Run n + 2 writes
-the map of run n, so it waits until that allocation has been written. These
-are the conditions of section 2.1.
+A group raises ``alloc_busy`` in the cycle after its ``alloc_start``, then
+scans its map and searches (section 4). The sequencer reads its registered copy
+of the ``alloc_busy`` flags only from 5 cycles after its own ``alloc_start``,
+after the flags have risen. Cycle Z is the first cycle after the groups'
+``alloc_start`` in which every ``alloc_busy`` is low. The hand-off then runs as
+listed below.
+
+======  ======================================================================
+Cycle   Event
+======  ======================================================================
+Z + 1   the sequencer's registered ``alloc_busy`` flags are all low
+Z + 2   the update pulse leaves the sequencer
+Z + 3   the update pulse is registered above each tile
+Z + 4   ``rmap`` and ``rmap_valid`` hold the new words, the allocation is no
+        longer active, and a queued allocation is launched
+Z + 5   ``IRQ_STATUS.alloc_done`` is set, and a run that waited for the
+        queued allocation starts
+Z + 6   the groups see the ``alloc_start`` of the queued allocation
+======  ======================================================================
+
+Because a run start clears the run statistics, no run starts while an
+allocation is queued. Run n + 2 writes the map of run n, so it also waits
+while the allocation of run n is active. These are the conditions of section
+2.1. Run n + 2 is due only after run n + 1 has completed, so the allocation of
+run n + 1 is queued by then, and a run held by the allocation of run n starts
+in cycle Z + 5.
+
+Software reads the repair words through the repair map read relays. Each relay
+carries 32 bits of one repair word. It registers bits 2 to 0 of the register's
+word address in every cycle and selects with the registered bits, where bits 2
+and 1 give the group within its half and bit 0 the low or high word. The low
+word is bits 31 to 0 of repair word g, and the high word holds bits 46 to 32 in
+bits 14 to 0 and ``rmap_valid[g]`` in bit 31. The register file takes the relay
+of the half that address bit 3 gives. Each relay also registers bit 46 of its
+four repair words in every cycle, and the eight bits are read as
+``UNREPAIRABLE``. An access that reaches the register file in cycle t returns
+the repair map registers as they stand in cycle t + 1, for ``RMAP_LO_g``,
+``RMAP_HI_g`` and ``UNREPAIRABLE`` alike. The bridge changes the address only
+at the start of an access, so back-to-back reads of different groups each
+return their own group's word, and one access sees the words of one allocation.
+The two words of a group come from two accesses, which can fall on either side
+of an update. The registers are listed in Weka-BTR Interface, section 5.2.
 
 3 Pattern generator
 ===================
@@ -412,8 +471,8 @@ inputs are the run statistics of section 2.4 and the map in the SRAM.
    c2 ascending. Only sets with Mc + \|E\| <= 2 are tried. For each E, Cr is
    the union of C_must and E, and k = \|Cr\|. The spare column sets U are tried
    in the order {} for k = 0, {32} then {33} for k = 1, and {32, 33} for
-   k = 2. A set U that holds an unusable column is skipped. For each pair
-   (E, U):
+   k = 2. A set U that holds an unusable column is skipped, and a column set
+   E whose every U is skipped is not tried at all. For each pair (E, U):
 
    * slot i is needed if (slot_reg[i] & ~Cr) != 0 or (slot_sp[i] & U) != 0,
    * spare row s is usable if (SRW[s][31:0] & ~Cr) == 0 and
@@ -423,6 +482,19 @@ inputs are the run statistics of section 2.4 and the map in the SRAM.
 
    The first pair that succeeds is taken. If none does, the group is
    unrepairable.
+
+   Whether a column set is tried depends only on k, as listed below. The sets
+   that are not tried therefore come after every set that is tried. In the
+   allocator each set that is tried takes one cycle, and a set that is not
+   tried takes none (section 4.3).
+
+   ===  =====================================================
+   k    Column sets of this size are tried when
+   ===  =====================================================
+   0    always
+   1    column 32 or column 33 is usable
+   2    both spare columns are usable
+   ===  =====================================================
 
 5. Result. The replaced rows are the must rows and the needed slot rows,
    sorted in ascending order and assigned in that order to the usable spare
@@ -511,9 +583,20 @@ an exhaustive search over all repairs in its self-test.
 
 Search length. The allocator tries one column set a cycle, with both spare
 column choices of a single column in parallel, so the first success in the
-order above is kept. With the candidate bound it tries at most
-1 + 10 + 45 = 56 sets when Mc = 0, at most 1 + 9 = 10 when Mc = 1 and 1 when
-Mc = 2.
+order above is kept. The sets that step 4 does not try are left out without
+a cycle. With the candidate bound the largest numbers of sets tried are those
+listed below. With 10 candidates, Mc = 0 and one usable spare column, for
+example, the empty set and the 10 single columns are tried and the 45 pairs
+are not.
+
+====  ===================  ==================  ===================
+Mc    Both spare columns   One spare column    No spare column
+      usable               usable              usable
+====  ===================  ==================  ===================
+0     1 + 10 + 45 = 56     1 + 10 = 11         1
+1     1 + 9 = 10           1                   0
+2     1                    0                   0
+====  ===================  ==================  ===================
 
 5 Pipeline and stop-on-fail
 ===========================
@@ -538,10 +621,14 @@ Edge  Register                                          Place
 7     ``sof_q``, drives ``sof``                         beside the ``sof`` pin
 ====  ================================================  =========================
 
-The latency is 7 cycles against the limit of 9. The tile pitch is 131.76 um.
-A half register lies at most 1.5 pitches (198 um) from its farthest tile, and
-the centre registers 2 pitches (264 um) from each half, so no stage carries
-more than 264 um of wire.
+The latency is 7 cycles against the limit of 9. Each ``sof_tile_q`` sits above
+the ``any_fail`` pin at the east end of its tile. With each ``sof_half_q`` at
+the centre of its half and ``sof_mid_q`` at the strip centre, the floorplan
+gives stages of at most 260 um along the north band from an ``any_fail`` pin
+(group 3's) to its half register, and 266.5 um from a half register to the
+centre (positions in section 9.1). The registers are not fenced, so the placed
+lengths are set by the layout. The chain met setup in layout 15 (run record
+15), and the stages of section 9.1 do not touch it.
 
 At edge 7, ``sof_q`` is set when ``CTRL.sof_enable`` is set, the run is in its
 compare window and ``sof_mid_q`` is set. The window opens at the first pass
@@ -574,22 +661,33 @@ The run period is therefore
 
    T = (P - 1) x (D_b + 69) + D_b + 74 + R
 
-which is 191 + 2 x D_b at R = 48. The limit of 224 cycles holds for D_b up to
-16.
+which is 191 + 2 x D_b at R = 48. The limit holds up to the largest D_b listed
+below for each R. The RTL accepts every R of section 1.2, so a build at
+another R must keep the bond interface within that figure.
+
+===  ===================  =====  ===========
+R    T (cycles)           Limit  Largest D_b
+===  ===================  =====  ===========
+16   6 x D_b + 435        480    7
+24   4 x D_b + 305        352    11
+32   3 x D_b + 244        288    14
+48   2 x D_b + 191        224    16
+===  ===================  =====  ===========
 
 Run n + 1 starts 2 cycles after the completion of run n, and run n + 2
-waits for the allocation of run n to be written (section 2.6). The allocation
-therefore has about one run period as its window. W is the number of port
-cycles that the flush writes of the next run take during the allocation. It is
-at most 96 at any R, because only that run can write while the allocation
-runs.
+waits until the allocation of run n is no longer active (section 2.6). The
+allocation therefore has about one run period as its window. W is the number
+of cycles in which a flush write of the next run takes the port while the
+scan has a row read waiting. Flush writes at other times do not delay the
+allocation. W is at most 96 at any R, because only that run can write while
+the allocation runs.
 
 The allocation time A is counted from the cycle in which ``alloc_start`` is
-high at the groups to the first cycle in which every ``alloc_busy`` is low.
-All groups see ``alloc_start`` in the same cycle, so A is the time of the
-slowest group. For a group that reads N rows and places p spare rows (must
-rows included), with the winning column set at place k of the search order
-(0 for the empty set), the time is the sum of the steps below.
+high at the groups to cycle Z of section 2.6, the first cycle after it in which
+every ``alloc_busy`` is low. All groups see ``alloc_start`` in the same cycle,
+so A is the time of the slowest group. For a group that reads N rows and places
+p spare rows (must rows included), with the winning column set at place k of
+the search order (0 for the empty set), the time is the sum of the steps below.
 
 =======================================================  ============
 Step                                                     Cycles
@@ -597,7 +695,7 @@ Step                                                     Cycles
 load of the row bitmap and the first row address         2
 row reads, one a cycle, each flush write taking the      N + W
 port for one cycle
-return of the last read through the two map store       4
+return of the last read through the two map store        4
 registers, then the end of the scan
 search, one column set a cycle through a two-stage       4 + k
 test, up to the first set that fits
@@ -606,17 +704,25 @@ and the cycle that finds no row left
 finish, which clears ``alloc_busy``                      1
 =======================================================  ============
 
-A group therefore takes 13 + N + W + k + p cycles. A group without a fitting
-set skips the placement and takes 12 + N + W + S cycles when S sets are
-tried. A group found unrepairable at the end of its scan (too many must rows,
-must columns, slots or candidates) takes 8 + N + W cycles. These formulas
-hold for N of at least 1, and N counts every row read. A scan stopped by a
-13th slot has requested up to 4 rows behind the row that needs it, and those
-rows count in N. A group with no row to read takes 9 cycles, since no read
-returns.
+A group therefore takes 13 + N + W + k + p cycles. The sets that are not
+tried (section 4.2) come after the winner and take no cycle, so k counts the
+sets tried before it. A group without a fitting set skips the placement and
+takes 12 + N + W + S cycles when S sets are tried, or 13 + N + W cycles when
+no set can be tried. A group found unrepairable at the end of its scan (too
+many must rows, must columns, slots or candidates) takes 8 + N + W cycles. N
+counts every row read. A scan stopped by a 13th slot has requested up to 4
+rows behind the row that needs it, and those rows count in N.
 
-A scan that reads many rows cannot also try pairs. Pairs need Mc = 0 and both
-spare columns usable, and then every regular row read takes a slot, so the
+A group with no row to read (N = 0) ends its scan 4 cycles sooner, because it
+waits for no read. With more than 4 must rows it is unrepairable and takes 4
+cycles. Otherwise it has no must column, because a must column holds more
+than 4 failing regular rows and only must rows go unread. The empty set then
+fits, and the group takes 9 + p cycles, where p is its number of must rows.
+A clean group takes 9 cycles and a group whose only fault is one dead row 10.
+
+A scan that reads many rows cannot also try pairs. Pairs are tried only with
+Mc = 0 and both spare columns usable (section 4.2), and then every regular
+row read takes a slot, so the
 scan ends after at most 12 slots and the 4 spare rows. A scan of all 96 rows
 thus has no must row and tries only the empty set and single columns. When a
 single column fits with p spare rows, the other slots and the usable spare
@@ -624,7 +730,12 @@ rows fail only in that column. Each of the p needed slots adds at most 2
 candidates, and so does each of the at most 4 - p unusable spare rows. The
 candidates are then at most 1 + 2p + 2(4 - p) = 9, as the candidate bound
 also gives with one must column, so k + p is at most 13. Without a fitting
-set the search tries at most 11 sets, which is 3 cycles shorter.
+set the search tries at most 11 sets, the empty set and 10 single columns,
+which is 3 cycles shorter. For example, five regular rows failing at columns
+{0, 1}, {2, 3}, {4, 5}, {6, 7} and {8, 9}, with every row of the group also
+failing at column 33, leave column 33 unusable. The group reads 96 rows,
+tries the empty set and the 10 single columns, finds no fit and takes
+119 + W cycles.
 
 The allocator's longest cases are listed below.
 
@@ -634,7 +745,7 @@ Case                                                     Cycles
 longest scan: 96 rows read, ninth single column fits,    122 + W
 4 spare rows placed
 longest scan without a fitting set: 96 rows read, 10     119 + W
-single candidates
+single candidates, pairs not tried
 longest search: 16 rows read, 10 candidates, the last    88
 of 56 sets fits, 4 spare rows placed
 worst case with W = 96                                   218
@@ -643,8 +754,11 @@ worst case with W = 96                                   218
 The longest search ends its scan long before the next run flushes, so no
 flush write delays it.
 
-The figures measured in the top testbench at R = 48 are listed below, with A
-counted as above.
+The figures measured in the top testbench at R = 48 and D_b = 1 are listed
+below, with A counted as above. In case single each group has one failing
+site, in a regular row in the slowest groups (N = 1, p = 1). In case last_row
+the slowest groups fail in rows 47 and 95 and place one spare row (N = 2,
+p = 1).
 
 =============================================  =====  ==============
 Case                                           A      Run period
@@ -661,14 +775,18 @@ rows while the next run flushes both of its passes, and column 31 fits as the
 ninth single column with 4 spare rows. Run alone, the same case has W = 0 and
 takes 122 cycles.
 
-The run after next starts 6 cycles after the first cycle in which every
-``alloc_busy`` is low, so when the allocation holds it the run period is A + 6
-cycles. At R = 48 with D_b = 1, T is 193 cycles and the window is shorter than
-a dense allocation. The run after next then waits with ``STATUS.waiting`` set,
-and the run period rises to 218 + 6 = 224 cycles, which meets the limit with
-no cycle to spare. Because A is at most 218 at any D_b, a dense map never
-holds the period above 224 cycles, and any further cycle in the allocation
-or in its hand-off would exceed the limit. Sparse maps never hold a run. A
+When the allocation of run n holds run n + 2, the run period follows from the
+hand-off of section 2.6. Let S1 be the start cycle of run n + 1. The groups see
+the ``alloc_start`` of run n in cycle S1 + 1, so Z = S1 + 1 + A, and run n + 2
+starts in Z + 5 = S1 + A + 6. Both runs have the same D_b, so their first
+capture cycles lie the same distance after their start cycles, and the run
+period is A + 6 cycles. At R = 48 with D_b = 1, T is 193 cycles and the window
+is shorter than a dense allocation. The run after next then waits with
+``STATUS.waiting`` set, and the run period rises to 218 + 6 = 224 cycles, which
+meets the limit with no cycle to spare. Because A is at most 218 at any D_b, a
+dense map never holds the period above 224 cycles. Any further cycle in the
+allocation or in its hand-off, such as a register on the ``alloc_start`` or
+``alloc_busy`` paths, would exceed the limit. Sparse maps never hold a run. A
 single run, or the last run of a sequence, is allocated as well, since its
 allocation waits for no later run.
 
@@ -697,13 +815,20 @@ checked with extracted parasitics and 5% OCV at the slow and fast corners.
 
 ``rst_n`` is synchronized in ``clk`` by ``btr_reset_sync`` and distributed
 through two register stages as the synchronous core reset. The second stage is
-copied nine times, once for the centre and once for each group slice, so no
-reset net spans the strip. ``presetn`` is synchronized in ``pclk`` and
-distributed through two stages as the synchronous APB reset. Only the reset
-synchronizers, the synchronizers and the clamp control registers use
-asynchronous set or clear, because the kit's scan flops have neither. Every
-clock gate is forced open while the synchronous reset of its domain is
-asserted, so that gated flops are cleared too.
+copied nine times, once for the centre and once for each group slice. The
+copy of a group slice clears the tile port, the group store and the repair map
+registers of that group. The centre copy clears the shared logic and also the
+stop-on-fail registers above the tiles and at the centres of the halves, so
+its net crosses the strip like the path from the first stage to the group
+copies (section 9.1). The half relays take the copies of groups 1 and 6, the
+slices beside the centres of their halves. Every relay register is cleared by
+reset and loads in every cycle, so after a core reset the relays return the
+cleared repair words and carry no map read answer.
+``presetn`` is synchronized in ``pclk`` and distributed through two stages as
+the synchronous APB reset. Only the reset synchronizers, the synchronizers and
+the clamp control registers use asynchronous set or clear, because the kit's
+scan flops have neither. Every clock gate is forced open while the synchronous
+reset of its domain is asserted, so that gated flops are cleared too.
 
 The resets and their minimum lengths are listed below.
 
@@ -826,19 +951,75 @@ the south band, under ``clk``, ``pclk`` and the APB pins. Each group store sits
 under its tile, near its SRAM. Placement is not fenced, so the stores of the
 outer groups are drawn some way towards the centre.
 
-Four kinds of path would otherwise run 300 to 440 um in one cycle: the seed
-broadcast, the SRAM read data into the allocator, the same data into
-``MAP_DATA``, and the repair map into the register file. Each has one
-register stage, and the repair map read also registers the register address
-in each relay, because the address comes from the centre of the strip. The
-relays of a half (106 flops) sit in the south band at
-its centre. A relay there lies at most 1.5 pitches (198 um) along the strip
-from the farthest tile of its half and 2 pitches (264 um) from the shared
-logic, so a stage that also climbs to the north band runs about 280 um at
-most. The extra register on the allocator's scan data is part of each group
-store and lies between the SRAM and the allocator. Placement is not fenced,
-so the placer can draw a relay away from the centre of its half, as it does
-with the group stores.
+Positions along the strip are measured from its west edge. Tile g spans
+11.664 + 131.76g to 131.664 + 131.76g um, the strip centre is at 532.98 um,
+and the centres of the two halves are at 266.49 and 799.47 um. A tile's
+``seed`` and ``any_fail`` pins lie within 3 um of its east edge, and the
+group's M7 north pins (``seed_valid``, ``rmap`` and ``rmap_valid``) within
+6.4 um of it. Its SRAM's pins lie 23.0 um inside it. On the tile's south edge
+``tile_rst``, ``seed_load`` and ``pass_last`` lie 64 to 90 um and
+``pass_done`` 11 um from its west edge. A path between the south and north
+bands also climbs across the tile row, at least 53.46 um.
+
+In layout 15 four kinds of path ran 315 to 440 um in one cycle and held the
+top's worst setup paths (run record 15): the seed broadcast, the SRAM read data
+into the allocator, the same data into ``MAP_DATA``, and the repair map into
+the register file. Each now has one register stage. The scan data into the
+allocator pass a third register in the map store, between the SRAM and the
+allocator. The other three pass the relays of their half (``u_relay_west`` and
+``u_relay_east``), which belong in the south band near the centre of the half.
+A relay holds 106 flops: 32 for the seed, 35 for the map read word and its done
+bit, 3 for the register address, 32 for the repair map word and 4 for the
+unrepairable bits. The repair map read registers the address in the relay,
+because the address comes from the centre of the strip.
+
+With the relays at the centres of their halves, the floorplan gives the stage
+lengths below. The relays are not fenced, so the placed lengths are set by
+the layout, and they have not been measured on a layout with the stages.
+
+=====================  ==========================================  ===============
+Stage                  Ends                                        Along the strip
+=====================  ==========================================  ===============
+seed, first            sequencer's seed register to the relay      266.5 um
+seed, second           relay to the seed registers above each      135 to 260 um,
+                       tile of the half                            and the climb
+map read, first        SRAM pins of each group to the relay        26 to 237 um
+map read, second       relay to ``MAP_DATA``                       266.5 um
+repair map address     bridge's address register to the relay      266.5 um
+repair map word        repair map registers above each tile of     135 to 261 um,
+                       the half to the relay                       and the climb
+repair map return      relay to the register file                  266.5 um
+=====================  ==========================================  ===============
+
+The paths below still cross from the centre to the group slices in one
+cycle. Their lengths are those from the strip centre to the farthest pins
+that they serve, as the floorplan gives them. Every one of them met setup in
+layout 15 (run record 15), which was built before the stages, and the timing
+report of the next layout must show them again.
+
+=====================================  =======================================  ===============
+Path                                   Far end                                  Along the strip
+=====================================  =======================================  ===============
+pass issue and pass number k           seed and ``seed_valid`` registers above  520 um, and the
+                                       group 7's seed pins                      climb
+pass issue and last pass               ``seed_load`` and ``pass_last``          491 um
+                                       registers at group 7's pins
+repair map update pulse                update register above group 7's          521 um, and the
+                                       ``rmap`` pins                            climb
+run start, map, pass number and        group control registers of the tile      498 um
+``alloc_start``                        port, for group 7's store
+clamp enable and tile reset            clamp register copy and ``tile_rst``     465 um
+                                       register at group 7's pins
+``pass_done``                          from group 0's tile port to the          511 um
+                                       sequencer
+``run_flushed`` and ``alloc_busy``     from group 7's store to the sequencer    498 um
+software map read request              from the register file to group 7's      498 um
+                                       map store
+core reset, group copies               first distribution stage to the copy     up to 521 um
+                                       of group 0 or 7
+core reset, centre copy                ``sof_tile_q`` above group 7             520 um, and the
+                                                                                climb
+=====================================  =======================================  ===============
 
 9.2 Main sizes
 --------------
@@ -1106,25 +1287,26 @@ total                                  5,674
 The separate mismatch register of the plan would add 34R = 1,632 flops and give
 about 1,827 a chain, which is why the tile has none.
 
-The top holds 10,283 scan flops, 10,202 on ``clk`` and 81 on ``pclk``, which
+The top holds 10,290 scan flops, 10,209 on ``clk`` and 81 on ``pclk``, which
 three ``clk`` chains cannot hold. Each tile chain therefore continues in the
 top, after its clamp, through a segment of top ``clk`` registers. The three
 own ``clk`` chains are first ordered across the west, middle and east parts
 of the strip as before. Each then keeps its head and gives up its tail in
 runs of consecutive flops, which become the segments, assigned to the tile
 chains in their order along the strip. The common length L balances the two
-kinds of chain, L = (10,202 + 32 x 1,419) / 35 = 1,588 (rounded down), which
-gives 10 or 11 runs an own chain. Every chain must then end within 12 flops
+kinds of chain, L = (10,209 + 32 x 1,419) / 35 = 1,589 (rounded down), which
+gives 10 or 11 runs an own chain. Every chain must then end within 11 flops
 above L to stay within the bound. Cutting the ordered chains keeps every
 link of the segments as placed, so the stitch changes only the ends of the
 runs.
 
-Layout 15 was built before the register stages of section 9.1 and holds
-9,659 ``clk`` flops, which give L = 1,573. It has own chains of 1,569 and
-1,570 flops and segments of 150 and 165 flops, so a tile chain with its
-segment holds 1,567 to 1,584. The stages add 550 ``clk`` flops: 212 in the
-two half relays, 336 in the scan return registers of the eight map stores
-and 2 in the register file.
+The stages of section 9.1 add 550 ``clk`` flops to the 9,659 of the RTL before
+them: 212 in the two half relays, 336 in the scan return registers of the eight
+map stores and 2 in the register file. The sequencer's seed register was
+already there and only its load enable changed. Layout 15 was built before the
+stages, with L = 1,573, and its longest tile chain with its segment ran 11
+flops above L (run record 15). The chain lengths of the next layout will be
+recorded by its run record.
 
 A top register behind a tile chain must still shift with VDD_BT off (Weka-BTR
 Design Review, finding L3). Each such chain therefore has a select in front
@@ -1163,11 +1345,9 @@ strip size                         9.2        1,068 x 125 um              1,065.
 flush offset F                     2.3        none                        2 cycles after ``pass_done``
 engine cycles                      6          none                        6 to the next pass, R + 11 to the
                                                                           next run
-largest bond interface delay D_b   6          none                        16 cycles
+largest bond interface delay D_b   6          none                        16 cycles at R = 48
 allocation time A                  6          about 194 + search          218 derived and measured
 tile scan flops a chain            13         at most 1,600               1,419
-top scan flops a chain             13         at most 1,600               1,570 own chains, 1,584 with a
-                                                                          tile chain (layout 15)
 tile clock insertion delay         10         none                        216.6 to 280.9 ps by input
                                                                           slew (slow view), builder's
                                                                           tree (run record 12)
@@ -1180,6 +1360,8 @@ them.
 Figure                             Section    Set at
 =================================  =========  ==================================================
 top cell count and area            1.3        top placement record
+top scan flops a chain             13         scan stitch of the next top layout, at most
+                                              1,600 against L = 1,589
 hold delay cells on the capture    11         hold repair on the routed top
 inputs
 IR figure per rail                 12         sign-off of the routed tile and top
