@@ -15,6 +15,7 @@ include flow/tile/tile.mk
 -include flow/top/top.mk
 include ci.mk
 include signoff.mk
+include handoff.mk
 
 .PHONY: FORCE
 FORCE:

@@ -22,8 +22,9 @@ FLAT_SRAM_LIB     ?= $(KIT_LIB_DIR)/fakeram7_256x34.lib
 FLAT_SDC_DIR      ?= $(ROOT)/constraints
 FLAT_TILES        ?= u_tile_g*
 
-FLAT_LIBS_slow ?= $(SLOW_LIBS)
-FLAT_LIBS_fast ?= $(FAST_LIBS)
+FLAT_LIBS_slow    ?= $(SLOW_LIBS)
+FLAT_LIBS_typical ?= $(TYP_LIBS)
+FLAT_LIBS_fast    ?= $(FAST_LIBS)
 
 FLAT_MODES   ?= func tiles_off shift
 FLAT_CORNERS ?= slow fast
@@ -46,7 +47,8 @@ $(FLAT_RUNS): flat-run-%:
 	@mode=$(firstword $(subst -, ,$*)); corner=$(lastword $(subst -, ,$*)); \
 	run=$(FLAT_SCRATCH)/$$mode/$$corner; \
 	rm -rf $$run; mkdir -p $$run; \
-	case $$corner in slow) libs='$(FLAT_LIBS_slow)' ;; fast) libs='$(FLAT_LIBS_fast)' ;; *) libs= ;; esac; \
+	case $$corner in slow) libs='$(FLAT_LIBS_slow)' ;; typical) libs='$(FLAT_LIBS_typical)' ;; \
+	    fast) libs='$(FLAT_LIBS_fast)' ;; *) libs= ;; esac; \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$$run FLAT_LIBS="$$libs" \
 	FLAT_SDC=$(FLAT_SDC_DIR)/btr_top_$$mode.sdc FLAT_TILES='$(FLAT_TILES)' \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \

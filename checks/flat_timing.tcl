@@ -178,8 +178,10 @@ if {$mode eq "tiles_off"} {
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
 write_report annotation.rpt $annotation
 
-# An output pin on no net is listed as a driver too. It carries no wire to
-# annotate, so it is reported apart and not counted.
+# An output pin on no net is listed as a driver too, and so is an input port
+# that drives nothing (paddr[1:0]) where the extraction leaves out nets
+# without loads. Neither carries a wire to annotate, so both are reported
+# apart and not counted.
 set counted 0
 set kind ""
 set listed {}
@@ -199,7 +201,16 @@ dict for {kind names} $listed {
     set real 0
     foreach name $names {
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} { miss "annotation report names $name, which is no pin" ; continue }
+        if {$pin eq ""} {
+            set port [get_ports -quiet $name]
+            set net [get_nets -quiet $name]
+            if {$port ne "" && ($net eq "" || ![llength [get_pins -quiet -of_objects $net]])} {
+                puts "flat-timing: port $name drives nothing"
+                continue
+            }
+            miss "annotation report names $name, which is no pin"
+            continue
+        }
         if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
             puts "flat-timing: $name drives no net"
             continue

@@ -42,27 +42,28 @@ at the centre, with APB, ``irq`` and ``bt_power_good`` to its west and
 2 Views
 =======
 
-The views handed over are listed below. They are built by the Makefile from
-the routed block.
+The views handed over are listed below. The Makefile builds them from the
+routed block, and section 7 gives their content, sources and read-back.
 
 ===========  ====================================================================
 View         Content
 ===========  ====================================================================
-GDS          layout of the block, tiles and SRAMs merged
-LEF          abstract with signal pins, supply pins (VDD, VDD_BT, VSS) and
-             blockages
-Liberty      timing model of the block, one for each of the slow and fast
-             corners
-netlist      Verilog netlist of the block with its scan chains
-SPEF         extracted parasitics, one for each corner
-SDC          constraints for each mode (``func``, ``tiles_off``, ``shift``)
+GDS          layout of the block, tiles merged, SRAM cells empty
+LEF          abstract with signal pins, supply pins (VDD, VDD_BT, VSS) at the
+             bumps, and blockages
+Liberty      timing model of the block for each mode (``func``, ``tiles_off``,
+             ``shift``) at the slow, typical and fast corners
+netlist      Verilog netlists of the block and the tile, with their scan chains
+SPEF         extracted parasitics of the block and the tile, one for each corner
+SDC          constraints of each mode and corner, as the sign-off run held them
 UPF          the always-on and tile domains, supply ports, VDD_BT states
-pin order    north pins in the bond interface's order, south pins by interface
+pin order    every signal pin with its edge, layer, centre and width
+static drop  drop of each rail, shares of block and tile, and their sum
 ===========  ====================================================================
 
-The tile is also delivered on its own (LEF, Liberty for both corners, netlist
-and GDS), because the block's views reference it. The SRAM has a typical
-Liberty view only, so the timing of its paths in these views is an estimate.
+The tile's netlist and parasitics come with the block's for flat timing
+across both levels, and its layout is part of the block's GDS. The SRAM has
+a typical Liberty view only, so the timing of its paths is an estimate.
 
 3 Power
 =======
@@ -211,3 +212,280 @@ chains are loaded in full before any comparison.
 
 The sign-off status of the block, with every figure that is still open, is
 kept in the README.
+
+7 Hand-off views
+================
+
+The views are built by ``make handoff`` into ``build/handoff/`` and read back
+by ``make handoff-check``. They describe layout 15 (run record 15) with the
+tile of run 06a, and take their parasitics, constraints and static drop from
+the sign-off runs that judged those layouts. Each run's report holds the hash
+of the DEF that it judged, and the build stops if a run judged another
+layout. ``MANIFEST`` beside the views gives the hash of every view and of its
+sources. A build folder other than ``build/`` is named by ``HANDOFF_SOURCE``,
+and sign-off runs kept elsewhere by ``HANDOFF_TIMING_RUN``, ``HANDOFF_IR_RUN``
+and ``HANDOFF_TILE_RUN``.
+
+7.1 Views
+---------
+
+The files are listed below with their sources.
+
+====================================  ===================================  ==========================================
+File                                  Content                              Source
+====================================  ===================================  ==========================================
+``btr_top.gds``                       layout of the block, tiles merged,   the top's final GDS, the stream that the
+                                      each cell drawn once                 sign-off run reads
+``btr_top.lef``                       abstract                             final database of the top
+``lib/btr_top_<mode>_<corner>.lib``   timing model, nine files             final database, sign-off parasitics, mode
+                                                                           SDC without port drivers
+``netlist/btr_top.v``,                final netlists                       final netlists of both levels
+``netlist/btr_tile.v``
+``spef/btr_<level>_<corner>.spef``    parasitics, six files                extraction of the sign-off runs
+``sdc/btr_top_<mode>_<corner>.sdc``   constraints, nine files              sign-off run of the top's timing
+``upf/btr_top.upf``                   power intent                         the project's UPF
+``btr_top_pins.rst``                  pin order                            final DEF of the top
+``btr_top_ir.rst``                    static drop of each rail             drop analysis of the sign-off runs and
+                                                                           the project's own IR check
+====================================  ===================================  ==========================================
+
+The corners are slow (SS), typical (TT) and fast (FF).
+
+7.2 Abstract
+------------
+
+The abstract is 1,065.96 by 113.67 um. Its 13,877 signal pins are listed in
+Weka-BTR Pin Order: 13,716 on the north edge (6,664 on M3, 6,656 on M5 and
+396 on M7) and 161 on M5 on the south edge. M1 to M7 are blocked over the
+whole block. M8 and M9 carry the supply mesh, and the abstract gives its
+straps as blockages, the 37 M8 straps whole and the M9 straps apart from the
+pins.
+
+A supply pin is the part of an M9 strap that lies under a bump pad of the
+strap's rail, 16 um across and held to the die in the outer rows. The bumps
+are those of section 3.1. The pins of each rail are listed below with the
+feed points at which the sign-off drop analysis supplies the rail, every one
+of which lies on a pin of its rail.
+
+======  =====  ==========  ===========
+Rail    Bumps  Pin shapes  Feed points
+======  =====  ==========  ===========
+VDD     20     58          232
+VDD_BT  12     30          120
+VSS     31     81          324
+======  =====  ==========  ===========
+
+7.3 Timing views
+----------------
+
+The Liberty files model the block as one cell, ``btr_top``, in one mode at
+one corner each. Each was written in a session of its own with one corner's
+libraries loaded, because with several the fast view takes the slow
+clock-to-output. The session reads the final database of the top, the
+sign-off parasitics of that corner and the tiles' own timing views. Its
+constraints are the mode's SDC without ``set_driving_cell``, since the model
+writer would count the port's driving cell into every arc, and with one
+addition for the views: rst_n's recovery and removal checks at the pclk
+synchronizer of ``core_ready`` are turned off. That synchronizer's input is
+low whenever rst_n is released, so the release has no timing against pclk.
+The cell's area is that of the outline, 121,167.673 um2.
+
+The arcs of each port time against its own clock, as listed below.
+
+===========================================  ==========  ===================================
+Ports                                        Clock       Arcs
+===========================================  ==========  ===================================
+``cap_data``, ``cap_valid``                  ``clk``     setup and hold
+``seed``, ``seed_valid``, ``seed_pass``,     ``clk``     clock to output
+``rmap``, ``rmap_valid``, ``sof``, ``irq``
+``rst_n``, ``bt_power_good``                 ``clk``     setup of the release
+``psel``, ``penable``, ``pwrite``,           ``pclk``    setup and hold
+``paddr[11:2]``, ``pwdata``
+``prdata``, ``pready``, ``pslverr``          ``pclk``    clock to output
+``presetn``                                  ``pclk``    setup of the release
+``scan_in[3]``, ``scan_out[3]``              ``pclk``    setup and hold, clock to output
+other ``scan_in`` and ``scan_out``           ``clk``     setup and hold, clock to output
+``scan_en``, ``test_mode``                   none        held by case analysis in every mode
+``paddr[1:0]``                               none        not read
+===========================================  ==========  ===================================
+
+In ``func`` and ``tiles_off``, 28 scan outputs carry clock-to-output arcs,
+those of chains 4 to 35 other than 22, 23, 29 and 30. The last flop of each
+of these chains reaches its port through buffers alone, where Weka-BTR
+Specification, section 13 has every chain leave through an AND with
+``scan_en``, so these outputs toggle in mission mode. The other eight scan
+outputs are held low and have no arc. In ``shift`` every scan port is timed
+at 200 MHz.
+
+The ``tiles_off`` views equal the ``func`` views except at the scan inputs of
+18 tile chains at the slow corner (8 at the typical corner and 3 at the fast
+one), which differ by at most 0.73 ps, because with the clamps closed those
+inputs also reach their segments through the selects.
+
+The clock figures of the ``func`` views are listed below, at zero input slew.
+The insertion runs from the clock pin to the earliest and the latest
+register, the tiles' clock pins being reached early by design (Weka-BTR
+Specification, section 10).
+
+=========  =================  =====================  ==================
+Corner     clk least period   clk insertion          pclk insertion
+=========  =================  =====================  ==================
+slow       658.8 ps           515.2 to 623.3 ps      93.0 ps at most
+typical    492.9 ps           379.1 to 460.9 ps      66.1 ps at most
+fast       425.0 ps           300.1 to 370.7 ps      50.7 ps at most
+=========  =================  =====================  ==================
+
+No arc and no least period of any view times through an SRAM, so no arc rests
+on the SRAM's timing. The SRAM's pin loads come from its typical view at
+every corner and enter the clock insertion, which is an estimate to that
+extent. Each view's header comment says which of its figures pass an SRAM.
+The model writer leaves out path exceptions with ``-to``, which here are the
+666 ps bounds and the hold exclusions between ``clk`` and ``pclk``. They
+apply to paths between registers, which no port arc holds.
+
+7.4 Netlists, parasitics and constraints
+----------------------------------------
+
+The netlists are the flow's final netlists, which the flat timing check also
+reads. The top instantiates the tiles as ``btr_tile`` and the SRAMs as
+``fakeram7_256x34``.
+
+The parasitics are the sign-off runs' extractions of each level, the top's
+from its timing run of layout 15 and the tile's from run 06a. The kit has one
+extraction rule set for every corner, so the three files of a level hold the
+same parasitics, and the corners differ only in their libraries.
+
+The constraints are those that the sign-off run held after reading each
+mode's SDC, written out by the timer. There is a file for each corner,
+because the port budgets count from the register nearest the mean clock
+arrival, which differs by corner. Times are in ns and loads in fF, and each
+file starts with ``set_units -time ns -capacitance fF``. In a tool whose
+libraries are in ps, ``set_cmd_units -time ns -capacitance fF`` must come
+first, and ``set_units`` warns if it does not. Every input has the port
+driver ``BUFx2_ASAP7_75t_R`` and every output a load of 4 fF, as in the
+sign-off run.
+
+7.5 Power intent and static drop
+--------------------------------
+
+The UPF is the project's own: the domains TOP and BT, the supply ports and
+nets, and the states of VDD_BT. The static drop of each rail is listed below
+in percent of 0.7 V, from the sign-off run of layout 15 and the tile's run
+06a, with the sums that the project's IR check gives. The rail power is that
+of the block's analysis of the rail.
+
+======  ================================  ==========  ==========  ==========  ==========  ============
+Rail    Peak activity                     Rail power  Block       Tile        Sum at      Sum at 1.25
+                                                                              peak        x peak
+======  ================================  ==========  ==========  ==========  ==========  ============
+VDD_BT  toggle pattern, every bond        147 mW      1.692%      0.454%      2.145%      2.682%
+        toggling every cycle, all tiles
+VDD     flush during allocation, 4 mW     112 mW      1.835%      none        1.835%      2.294%
+        for each SRAM
+VSS     both peaks at once                259 mW      2.184%      0.487%      2.671%      3.338%
+======  ================================  ==========  ==========  ==========  ==========  ============
+
+VDD and VSS are over the block's share of 1.8% at peak, and VSS is over the
+limit of 3% at 1.25 times peak (Weka-BTR Specification, section 12). Both
+belong to the open items of section 6. The worst places of VDD and VSS lie
+in the north band, at (100.3, 106.7) um and (233.8, 107.5) um, and that of
+VDD_BT at the centre of tile g6.
+
+7.6 Pin order
+-------------
+
+Weka-BTR Pin Order lists every signal pin with its edge, layer, centre and
+width, the north pins in the bond interface's order. It is written from the
+final DEF by ``make handoff-pins``, whose script stops if a group's pins
+leave that order. The hand-off stops while the committed table differs from
+the layout's.
+
+7.7 Read-back
+-------------
+
+``make handoff-check`` reads each view with the kind of tool that takes it at
+chip level, and fails on any warning or error but the one noted. The results
+on layout 15 are listed below.
+
+================================  ==================================  ==================================================
+View                              Read by                             Result
+================================  ==================================  ==================================================
+GDS                               KLayout                             PASS: one top cell, 8 tiles and 8 SRAMs, the
+                                                                      tile's cells equal to its own stream, outline
+                                                                      equal to the abstract's size, a label on each of
+                                                                      the 13,877 signal pins
+LEF and Liberty                   OpenROAD, in an empty top that      PASS in all nine: pins, directions and size
+                                  holds the block                     agree, every feed point on a pin of its rail, M1
+                                                                      to M7 blocked, every arc on its port's clock
+                                                                      (13,863 ports timed in ``func`` and
+                                                                      ``tiles_off``, 13,871 in ``shift``)
+Top netlist, SPEF and SDC         OpenSTA, with the tiles' timing     PASS in all nine: worst setup and hold equal
+                                  views, as in the sign-off run       to the sign-off run's within 0.1 ps
+Netlists and SPEF of both levels  the project's flat timing check     PASS in all nine, see below; the only warning is
+                                                                      that the flat run links from Liberty alone
+UPF                               the layout tool, on the final       PASS: domain BT holds the 8 tiles and TOP the
+                                  netlist                             rest
+Pin order                         written again from the DEF          PASS: equal to the committed table
+================================  ==================================  ==================================================
+
+The worst slack of the top, timed from its hand-off netlist, parasitics and
+constraints with the tiles' timing views, is listed below. Each figure equals
+the sign-off run's within 0.1 ps, the check's tolerance being 0.5 ps.
+
+=========  =========  ==========  ==========
+Mode       Corner     Setup       Hold
+=========  =========  ==========  ==========
+func       slow       +8.1 ps     +19.9 ps
+func       typical    +129.6 ps   +15.7 ps
+func       fast       +181.4 ps   +5.7 ps
+tiles_off  slow       +8.1 ps     +19.9 ps
+tiles_off  typical    +129.6 ps   +15.7 ps
+tiles_off  fast       +181.4 ps   +5.7 ps
+shift      slow       +319.1 ps   +19.9 ps
+shift      typical    +432.2 ps   +15.7 ps
+shift      fast       +496.3 ps   +5.7 ps
+=========  =========  ==========  ==========
+
+OpenSTA passes no clock through a clock gate whose test enable is held high,
+because the falling arc of the gated clock carries a condition on the enable
+that it cannot settle. In ``shift`` the registers behind every gate then go
+unclocked, and only 376.0 ps of setup and 29.8 ps of hold are seen at the
+slow corner. The check therefore reads run-time copies of the kit's
+sequential libraries without that condition, and the chip's timing of
+``shift`` in OpenSTA needs the same.
+
+The flat timing of both levels from the hand-off netlists and parasitics is
+listed below.
+
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+Corner     func setup   func hold    tiles_off    tiles_off    shift setup  shift hold
+                                     setup        hold
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+slow       +8.2 ps      +27.6 ps     +8.2 ps      +27.6 ps     +319.2 ps    +27.6 ps
+typical    +96.6 ps     +15.8 ps     +96.6 ps     +16.2 ps     +432.3 ps    +15.8 ps
+fast       +154.5 ps    +6.9 ps      +154.5 ps    +9.4 ps      +496.3 ps    +6.9 ps
+=========  ===========  ===========  ===========  ===========  ===========  ===========
+
+7.8 Not checked
+---------------
+
+The items below were not checked by the hand-off.
+
+* The GDS was not run through DRC or LVS again. Its layout equals that of
+  the stream on which the sign-off run of layout 15 passed both, and the two
+  files differ only in their time stamps. The SRAM cells hold no shapes,
+  since the kit ships the SRAM's abstract alone, and the memory's layout
+  must take their place. Shapes on M5 to M7 reach up to 27 nm below the
+  south edge.
+* The abstract's blockages were not compared with the GDS, and its pins carry
+  no antenna figures, the kit having no antenna rules.
+* The Liberty views were read and linked, and their arcs' clocks checked, but
+  their delays were not compared with flat timing at chip level. They hold no
+  power figures.
+* Only the domains of the UPF were compared. Its supply ports and power states
+  were read without error and not compared. OpenROAD's own UPF reader stops at
+  ``upf_version``.
+* The parasitics, constraints and drop come from ``--only`` sign-off runs of
+  layout 15. The timing audit of a whole run (``clocks``, ``sdc``,
+  ``constrained`` and ``exceptions``) has not judged this layout (run record
+  15).

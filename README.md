@@ -64,6 +64,11 @@ sign-off command on the tile and then on the top, and then every check of
 the project's own (`make checks`, `make check-flat-timing`, the equivalence
 runs). The own checks are described in [checks/README.rst](checks/README.rst).
 
+`make handoff` builds the views that chip integration takes from the routed
+block into `build/handoff/`, and `make handoff-check` reads each of them back
+with the kind of tool that takes it. Weka-BTR Integration Notes, section 7,
+describes the views, their sources and the results of the read-back.
+
 The project needs these installed tools: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with the
 ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator and KLayout, and
