@@ -7,12 +7,16 @@ import random
 import time
 
 from btr_model import (GROUPS, ROWS, COLUMNS, REGULAR_ROWS, REGULAR_COLUMNS, ROW_MASK,
-                       WORDS_PER_PASS, UNREPAIRABLE_WORD, allocate_map, decode_word,
+                       WORDS_PER_PASS, UNREPAIRABLE_WORD, DENSE_WRITES, allocate_map,
+                       allocation_cycles, allocation_timing, decode_word,
                        expected_bit, expected_words, find_repair, lfsr_start,
                        lfsr_step, repair_is_valid, repair_word,
                        run_engine, stats_from_map, write_hex)
 
 ALL_WORDS = (1 << WORDS_PER_PASS) - 1
+
+# Longest group time at W = 0: 96 rows read, ninth single column, 4 spare rows
+LONGEST_GROUP = 122
 
 
 # ----------------------------------------------------------------------------
@@ -84,6 +88,47 @@ def case_all_fail():
     group = Group()
     for row in range(ROWS):
         group.dead_row(row)
+    return group
+
+
+# Six two-fail rows on ten columns, which fail every column set
+def case_search_full():
+    group = Group()
+    for row, columns in ((3, (0, 1)), (17, (2, 3)), (30, (4, 5)), (52, (6, 7)), (66, (8, 9)), (80, (0, 2))):
+        group.fail_row(row, columns)
+    return group
+
+
+def case_search_over_bound():
+    return case_search_full().fail(88, 10)
+
+
+def case_search_no_spare_column():
+    group = case_search_full()
+    for row in (3, 17, 30, 52, 66):
+        group.fail_row(row, (32, 33))
+    return group
+
+
+# Column 26 with four regular fails and one in spare row 95; a fifth regular
+# fail makes it a must column
+def case_column_26(must):
+    group = Group().fail_column(26, (5, 29, 61, 83, 95))
+    if must:
+        group.fail(90, 26)
+    for row, columns in ((10, (0, 1)), (20, (2, 3)), (40, (4, 5)), (70, (6, 7))):
+        group.fail_row(row, columns)
+    return group
+
+
+# A map in which the allocator's search tries the last of its 56 sets, with
+# 16 rows read and 4 spare rows placed
+def case_longest_search():
+    group = Group()
+    for index in range(4):
+        group.fail(10 + index, 8).fail(20 + index, 9)
+        group.fail_row(30 + index, (2 * index, 2 * index + 1))
+        group.fail(92 + index, 8 + index % 2)
     return group
 
 
@@ -167,9 +212,23 @@ def selftest(map_count, broken):
             print("FAIL " + text)
         failures.append(text)
 
+    longest = [0]
+
     def judge(name, fail_map, expected=None):
         result = allocate_map(fail_map, broken)
         witness = find_repair(fail_map)
+        timing = allocation_timing(stats_from_map(fail_map))
+        if (timing.outcome == "fit") != result.repairable:
+            fail("%s: allocator flow ends with %s, allocation says repairable %s"
+                 % (name, timing.outcome, result.repairable))
+        elif timing.outcome == "fit" and timing.placed != len(result.rows):
+            fail("%s: %d spare rows placed, allocation uses %d" % (name, timing.placed, len(result.rows)))
+        if timing.cycles() > LONGEST_GROUP:
+            fail("%s: group time %d over the longest case %d" % (name, timing.cycles(), LONGEST_GROUP))
+        if timing.rows_read == ROWS and (timing.place + timing.placed > 13 or timing.tried > 11):
+            fail("%s: 96 rows read with k + p = %d and %d sets tried"
+                 % (name, timing.place + timing.placed, timing.tried))
+        longest[0] = max(longest[0], timing.cycles())
         if result.repairable and not repair_is_valid(fail_map, result.word):
             fail("%s: invalid repair %012x" % (name, result.word))
         if result.repairable != (witness is not None):
@@ -232,12 +291,36 @@ def selftest(map_count, broken):
             if not toggle:
                 state = lfsr_step(state)
 
+    # Allocation time of maps worked out by hand from the group time formulas
+    dense = cases_dense(48)[0]
+    slots = cases_slot_overflow(48)[0]
+    for name, group, writes, expected in (
+            ("13th slot in the last row read", slots[0], 0, 21),
+            ("13th slot with 17 rows behind it", slots[6], 0, 25),
+            ("clean", Group(), 0, 9),
+            ("one must row", Group().dead_row(40), 0, 9),
+            ("dense group 2", dense[2], 0, 122),
+            ("dense group 2 back to back", dense[2], DENSE_WRITES, 218),
+            ("dense group 3", dense[3], 0, 87),
+            ("longest search", case_longest_search(), 0, 88),
+            ("full search", case_search_full(), 0, 74),
+            ("over the candidate bound", case_search_over_bound(), 0, 15),
+            ("no usable spare column", case_search_no_spare_column(), 0, 19),
+            ("column 26 searched", case_column_26(False), 0, 35),
+            ("column 26 a must column", case_column_26(True), 0, 27)):
+        cycles = allocation_timing(stats_from_map(group.rows)).cycles(writes)
+        if cycles != expected:
+            fail("allocation time of %s: %d cycles, expected %d" % (name, cycles, expected))
+    quadrant = allocation_cycles([stats_from_map(group.rows) for group in dense], DENSE_WRITES)
+    if quadrant != LONGEST_GROUP + DENSE_WRITES:
+        fail("dense case back to back: A %d, expected %d" % (quadrant, LONGEST_GROUP + DENSE_WRITES))
+
     seconds = time.time() - start
     verdict = "FAIL (%d)" % len(failures) if failures else "PASS"
-    print("selftest%s: %d review cases, %d random maps (%d repairable, most slots %d), "
-          "%d runs x 4 row counts, %.1f s: %s"
+    print("selftest%s: %d review cases, %d random maps (%d repairable, most slots %d, "
+          "longest allocation %d cycles), %d runs x 4 row counts, %.1f s: %s"
           % (" --break" if broken else "", len(review_cases()), map_count, repairable,
-             most_slots, runs, seconds, verdict))
+             most_slots, longest[0], runs, seconds, verdict))
     return 1 if failures else 0
 
 
@@ -408,6 +491,34 @@ def cases_last_row(rows):
     return groups, None, "Fails in local row R-1 of each pass only."
 
 
+def cases_search(build, text):
+    def cases(rows):
+        return [build() for _ in range(GROUPS)], None, text
+    return cases
+
+
+def cases_must_rows_only(rows):
+    groups = clean_groups()
+    groups[0].dead_row(40)
+    groups[1].fail_row(7, (1, 2, 3)).fail_row(50, (4, 5, 6))
+    for row in (2, 30, 60, 90):
+        groups[2].fail_row(row, (10, 20, 30))
+        groups[3].dead_row(row + 1)
+    for row in (5, 25, 45, 65, 85):
+        groups[4].dead_row(row)
+    groups[5].dead_row(0).dead_row(91)
+    groups[6].fail_row(48, (0, 15, 31, 32, 33))
+    return groups, None, "Must rows and nothing else to read, up to five a group."
+
+
+def cases_slot_overflow(rows):
+    groups = clean_groups()
+    for group, count in zip(groups, (13, 14, 15, 16, 17, 20, 30, 12)):
+        for index in range(count):
+            group.fail(3 * index, index)
+    return groups, None, "Single fails in 12 to 30 rows, the scan stopped by a 13th slot."
+
+
 CASES = [
     ("clean", cases_clean),
     ("all_fail", cases_all_fail),
@@ -424,6 +535,14 @@ CASES = [
     ("random_4", cases_random(4)),
     ("last_word", cases_last_word),
     ("last_row", cases_last_row),
+    ("must_rows_only", cases_must_rows_only),
+    ("slot_overflow", cases_slot_overflow),
+    ("search_full", cases_search(case_search_full, "Ten candidates in six rows, no column set fits.")),
+    ("search_over_bound", cases_search(case_search_over_bound, "Eleven candidates, over the candidate bound.")),
+    ("search_no_spare", cases_search(case_search_no_spare_column,
+                                     "Ten candidates, neither spare column usable.")),
+    ("column_26", cases_search(lambda: case_column_26(False), "Column 26 fits as the tenth column set.")),
+    ("column_26_must", cases_search(lambda: case_column_26(True), "Column 26 is a must column.")),
 ]
 
 
@@ -442,9 +561,11 @@ def outcome(fail_map, word):
     return "%d/%d" % (len(row_pairs), len(column_pairs))
 
 
-def write_cases(directory, rows):
+def write_cases(directory, rows, command_line):
     os.makedirs(directory, exist_ok=True)
+    header = "// generated by " + command_line
     table = []
+    times = []
     for name, build in CASES:
         groups, masks, text = build(rows)
         maps = [group.rows for group in groups]
@@ -460,17 +581,27 @@ def write_cases(directory, rows):
             if exists != (not words[group] >> 46) or exists and not repair_is_valid(fail_map, words[group]):
                 raise AssertionError("%s group %d: allocation not exact" % (name, group))
 
+        timings = [allocation_timing(stats_from_map(fail_map)) for fail_map in maps]
+        cycles = [timing.cycles() for timing in timings]
+        dense_cycles = max(timing.cycles(DENSE_WRITES) for timing in timings)
+
         base = os.path.join(directory, name)
-        write_hex(base + ".map.hex", [flags for fail_map in maps for flags in fail_map], 9)
-        write_hex(base + ".rmap.hex", words, 12)
+        write_hex(base + ".map.hex", [flags for fail_map in maps for flags in fail_map], 9, header)
+        write_hex(base + ".rmap.hex", words, 12, header)
+        write_hex(base + ".alloc.hex", cycles + [max(cycles), dense_cycles], 4, header, ALLOC_NOTES)
         fault_path = base + ".fault.hex"
         if masks:
-            write_hex(fault_path, [mask for group_masks in masks for mask in group_masks], 16)
+            write_hex(fault_path, [mask for group_masks in masks for mask in group_masks], 16, header)
         elif os.path.exists(fault_path):
             os.remove(fault_path)
         table.append((name, text, masks is not None, [outcome(fail_map, word) for fail_map, word in zip(maps, words)]))
+        times.append((name, cycles, max(cycles), dense_cycles))
 
-    write_readme(os.path.join(directory, "README.rst"), rows, table)
+    write_readme(os.path.join(directory, "README.rst"), rows, table, times, command_line)
+
+
+ALLOC_NOTES = ("allocation time in cycles: group g at W = 0 on line g,",
+               "A at W = 0 on line 8, A with W = %d for every group that reads a row on line 9" % DENSE_WRITES)
 
 
 def rst_table(header, lines):
@@ -485,7 +616,7 @@ def rst_table(header, lines):
 
 
 README = """\
-.. generated by model/btr_model.py
+.. generated by {command}
 
 ==========================
 Weka-BTR fail map cases
@@ -497,13 +628,13 @@ Weka-BTR fail map cases
 Each case is a set of fail maps for the eight groups of one run, written by the
 reference model with rows per pass R = {rows}. The testbench drives every failing
 bond with the inverse of its expected bit on the words selected by the fault mask,
-and the expected bit otherwise, then compares the fail map in the SRAM and the
-repair map registers against the files below.
+and the expected bit otherwise, then compares the fail map in the SRAM, the
+repair map registers and the allocation time against the files below.
 
 {files}
 
-Every file opens with a comment line. Where no fault file is present, a failing
-bond fails on every word of its pass.
+Every file opens with a comment line that gives the command that wrote it.
+Where no fault file is present, a failing bond fails on every word of its pass.
 
 2 Cases
 =======
@@ -522,12 +653,23 @@ more than four must rows (rows), more than two must columns (cols), more than
 
 {outcomes}
 
+4 Allocation time
+=================
+
+The allocation time of each group at W = 0 and the allocation time A of the
+quadrant, which is that of the slowest group, are given below in cycles, from
+the group time formulas of Weka-BTR Specification, section 6. The last column
+gives A with W = {writes} for every group that reads a row, which is the
+dense case's A when runs follow back to back.
+
+{times}
+
 The files are regenerated with ``python3 model/btr_model.py cases tests/cases``.
 The map of ``last_row`` depends on R, and the other maps do not.
 """
 
 
-def write_readme(path, rows, table):
+def write_readme(path, rows, table, times, command_line):
     contents = rst_table(("Case", "Fault file", "Contents"),
                          [(name, "yes" if faults else "no", text)
                           for name, text, faults, outcomes in table])
@@ -537,6 +679,11 @@ def write_readme(path, rows, table):
         ("``<case>.map.hex``", 768, "fail flags of row a in group g at line 96g + a, bit c for column c"),
         ("``<case>.rmap.hex``", 8, "repair word of group g at line g"),
         ("``<case>.fault.hex``", 768, "words on which row a of group g fails, bit p for word p"),
+        ("``<case>.alloc.hex``", 10, "allocation time of group g at line g, A at line 8, A with W = %d at line 9"
+         % DENSE_WRITES),
     ])
+    times = rst_table(("Case",) + tuple(str(group) for group in range(GROUPS)) + ("A", "A, W = %d" % DENSE_WRITES),
+                      [(name,) + tuple(cycles) + (quadrant, dense) for name, cycles, quadrant, dense in times])
     with open(path, "w") as handle:
-        handle.write(README.format(rows=rows, files=files, contents=contents, outcomes=outcomes))
+        handle.write(README.format(command=command_line, rows=rows, files=files, contents=contents,
+                                   outcomes=outcomes, times=times, writes=DENSE_WRITES))

@@ -151,9 +151,17 @@ module btr_top_tb;
     logic [46:0] case_rmap  [SLOTS][8];
     string       case_name  [SLOTS];
 
+    // Allocation time from the model: group g at W = 0, then A at W = 0 and
+    // A with W = 96 in every group that reads a row
+    localparam int ALLOC_A       = 8;
+    localparam int ALLOC_A_DENSE = 9;
+
+    logic [15:0] case_alloc [SLOTS][10];
+
     logic [33:0] file_map   [0:767];
     logic [63:0] file_fault [0:767];
     logic [46:0] file_rmap  [0:7];
+    logic [15:0] file_alloc [0:9];
 
     task automatic load_case(input int slot, input string name);
         string base = {"tests/cases/", name};
@@ -161,6 +169,10 @@ module btr_top_tb;
 
         $readmemh({base, ".map.hex"}, file_map);
         $readmemh({base, ".rmap.hex"}, file_rmap);
+        for (int i = 0; i < 10; i++) begin
+            file_alloc[i] = 'x;
+        end
+        $readmemh({base, ".alloc.hex"}, file_alloc);
         fd = $fopen({base, ".fault.hex"}, "r");
         if (fd != 0) begin
             $fclose(fd);
@@ -181,6 +193,12 @@ module btr_top_tb;
             case_rmap[slot][g] = file_rmap[g];
             if ($isunknown(file_rmap[g])) begin
                 fail($sformatf("case %s repair word %0d unreadable", name, g));
+            end
+        end
+        for (int i = 0; i < 10; i++) begin
+            case_alloc[slot][i] = file_alloc[i];
+            if ($isunknown(file_alloc[i])) begin
+                fail($sformatf("case %s allocation time line %0d unreadable", name, i));
             end
         end
         case_name[slot] = name;
@@ -275,7 +293,9 @@ module btr_top_tb;
     int          short_group = -1;
     int          case_plan [256];
     int          plan_length = 1;
+    int          last_pass_delay = 0;
     logic [31:0] seed_base = 32'h0;
+    logic        seed_free = 1'b0;
 
     // Observations
     int          runs_started = 0;
@@ -289,6 +309,11 @@ module btr_top_tb;
     longint      sof_rise_cycle = -1;
     logic        sof_was_high = 1'b0;
     int          seed_errors = 0;
+
+    // Per run of the current sequence
+    logic [31:0] run_base_seen [$];
+    longint      run_issue_cycle [$];
+    longint      run_final_word [$];
 
     // Per-group pass state
     logic        active [8];
@@ -334,6 +359,8 @@ module btr_top_tb;
         int limit;
         logic seed_seen;
         logic any_word;
+        logic [31:0] base_seen;
+        logic [31:0] base_expected;
 
         cycle++;
         seed_seen = 1'b0;
@@ -356,12 +383,27 @@ module btr_top_tb;
             last_pass = seed_pass;
             last_issue_cycle = cycle;
             passes_issued++;
+
+            // Every pass of a run carries the base seed of its first
+            base_seen = expected_seed(seed[31:0], seed_pass, 0);
+            if (seed_pass == 0) begin
+                run_base_seen.push_back(base_seen);
+                run_issue_cycle.push_back(cycle);
+            end else if (run_base_seen.size() > 0 && base_seen !== run_base_seen[run_base_seen.size() - 1]) begin
+                fail($sformatf("pass %0d carries base seed %h, pass 0 of the run carried %h", seed_pass, base_seen,
+                               run_base_seen[run_base_seen.size() - 1]));
+            end
+            if (seed_pass == PASSES - 1) begin
+                run_final_word.push_back(-1);
+            end
+            base_expected = seed_free ? base_seen : seed_base;
+
             for (int g = 0; g < 8; g++) begin
-                if (seed[32*g +: 32] !== expected_seed(seed_base, seed_pass, g)) begin
+                if (seed[32*g +: 32] !== expected_seed(base_expected, seed_pass, g)) begin
                     seed_errors++;
                     if (seed_errors <= 4) begin
                         fail($sformatf("group %0d pass %0d seed %h, expected %h", g, seed_pass,
-                                       seed[32*g +: 32], expected_seed(seed_base, seed_pass, g)));
+                                       seed[32*g +: 32], expected_seed(base_expected, seed_pass, g)));
                     end
                 end
                 active[g] = (g != mute_group);
@@ -371,6 +413,9 @@ module btr_top_tb;
                 toggle[g] = seed[32*g + 31];
                 word_number[g] = 0;
                 start_at[g] = cycle + 1 + $urandom_range(0, delay_max);
+                if (seed_pass == PASSES - 1) begin
+                    start_at[g] += last_pass_delay;
+                end
             end
         end
 
@@ -404,6 +449,10 @@ module btr_top_tb;
                     if (g == 0) begin
                         pass_last_word.push_back(cycle);
                         pass_last_word_ns.push_back($realtime);
+                    end
+                    if (pass_of[g] == PASSES - 1 && run_final_word.size() > 0 &&
+                        cycle > run_final_word[run_final_word.size() - 1]) begin
+                        run_final_word[run_final_word.size() - 1] = cycle;
                     end
                 end
             end else begin
@@ -500,14 +549,26 @@ module btr_top_tb;
     longint          rmap_log_cycle [$];
     realtime         rmap_log_ns [$];
     logic            irq_seen = 1'b0;
+    logic            irq_was = 1'b0;
+    longint          irq_rise_cycle = -1;
+    longint          irq_fall_cycle = -1;
+    logic            rmap_valid_was = 1'b0;
 
+    // An update shows as a change of the words or as rmap_valid rising
     always @(negedge clk) begin
         if (monitors_on && irq === 1'b1) begin
             irq_seen = 1'b1;
         end
+        if (monitors_on && irq === 1'b1 && irq_was !== 1'b1) begin
+            irq_rise_cycle = cycle;
+        end
+        if (monitors_on && irq === 1'b0 && irq_was === 1'b1) begin
+            irq_fall_cycle = cycle;
+        end
+        irq_was = irq;
         if (!monitors_on) begin
             rmap_seen = '0;
-        end else if (rmap_valid === 8'hFF && rmap !== rmap_seen) begin
+        end else if (rmap_valid === 8'hFF && (rmap !== rmap_seen || !rmap_valid_was)) begin
             rmap_seen = rmap;
             rmap_log.push_back(rmap);
             rmap_log_cycle.push_back(cycle);
@@ -520,6 +581,7 @@ module btr_top_tb;
         if (rmap_valid === 8'h00) begin
             rmap_seen = '0;
         end
+        rmap_valid_was = monitors_on && rmap_valid === 8'hFF;
     end
 
     function automatic logic [8*47-1:0] case_rmap_word(input int slot);
@@ -535,48 +597,156 @@ module btr_top_tb;
     // ------------------------------------------------------------------------
 
     logic apb_dropped = 1'b0;
+    longint apb_setup_cycle = 0;
 
-    // One transfer; returns ok = 0 if it hung or was dropped by presetn
-    task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
-                                output logic [31:0] read_data, output logic error, output logic ok);
-        int waited = 0;
+    // Wait states of each transfer as the access latency gives them: the
+    // acknowledge rises on the eighth clk edge after the pclk edge that
+    // samples penable, and pready on the third pclk edge after that. This is
+    // 5 while the pclk period lies between 4 and 7 clk periods. The clocks
+    // are taken as simulated, since the delays are rounded to 1 ps.
+    int      apb_waits = 0;
+    int      apb_waits_expected = 0;
+    int      apb_waits_min = 1000;
+    int      apb_waits_max = 0;
+    int      apb_waits_wrong = 0;
+    logic    apb_settled = 1'b0;
+    realtime clk_rise_ns = -1.0;
+    realtime clk_period_seen_ns = 0.0;
+    realtime pclk_rise_ns = -1.0;
+    realtime pclk_period_seen_ns = 0.0;
 
-        ok = 1'b0;
-        error = 1'b0;
-        read_data = '0;
-        @(negedge pclk);
+    always @(posedge clk) begin
+        if (clk_rise_ns >= 0.0) begin
+            clk_period_seen_ns = $realtime - clk_rise_ns;
+        end
+        clk_rise_ns = $realtime;
+    end
+
+    function automatic int predicted_waits();
+        realtime acknowledge = clk_rise_ns;
+        if (clk_period_seen_ns <= 0.0 || pclk_period_seen_ns <= 0.0) begin
+            return -1;
+        end
+        while (acknowledge <= $realtime + 0.0001) begin
+            acknowledge += clk_period_seen_ns;
+        end
+        acknowledge += 7 * clk_period_seen_ns;
+        return int'($floor((acknowledge - $realtime) / pclk_period_seen_ns)) + 1 + 3;
+    endfunction
+
+    // A transfer is judged when no reset edge came since the last one that
+    // completed normally
+    always @(negedge rst_n or posedge rst_n or negedge presetn or posedge presetn) begin
+        apb_settled = 1'b0;
+    end
+
+    always @(posedge pclk) begin
+        if (pclk_rise_ns >= 0.0) begin
+            pclk_period_seen_ns = $realtime - pclk_rise_ns;
+        end
+        pclk_rise_ns = $realtime;
+        if (psel === 1'b1 && penable === 1'b1 && presetn === 1'b1) begin
+            if (apb_waits == 0) begin
+                apb_waits_expected = predicted_waits();
+            end
+            if (pready !== 1'b1) begin
+                apb_waits++;
+            end else begin
+                if (apb_settled) begin
+                    apb_waits_min = (apb_waits < apb_waits_min) ? apb_waits : apb_waits_min;
+                    apb_waits_max = (apb_waits > apb_waits_max) ? apb_waits : apb_waits_max;
+                    if (apb_waits != apb_waits_expected) begin
+                        apb_waits_wrong++;
+                        if (apb_waits_wrong <= 4) begin
+                            fail($sformatf("APB %s of %h: %0d wait states, expected %0d", pwrite ? "write" : "read",
+                                           paddr, apb_waits, apb_waits_expected));
+                        end
+                    end
+                end
+                apb_settled = pslverr !== 1'b1 ||
+                              !(paddr[11:2] <= 10'd12 || (paddr[11:2] >= 10'd16 && paddr[11:2] <= 10'd31));
+                apb_waits = 0;
+            end
+        end else begin
+            apb_waits = 0;
+        end
+    end
+
+    // One process drives every transfer, so that the calls in the tests stay
+    // small. A transfer returns ok = 0 if it hung or was dropped by presetn.
+    // A chained transfer starts its setup phase in the cycle after the one
+    // before completed, which must have been held.
+    logic        apb_busy = 1'b0;
+    logic        request_write;
+    logic [11:0] request_address;
+    logic [31:0] request_data;
+    logic        request_chained;
+    logic        request_hold;
+    logic [31:0] response_data;
+    logic        response_error;
+    logic        response_ok;
+    int          apb_waited;
+
+    always begin
+        wait (apb_busy);
+        response_ok = 1'b0;
+        response_error = 1'b0;
+        response_data = '0;
+        apb_waited = 0;
+        if (!request_chained) begin
+            @(negedge pclk);
+        end
+        apb_setup_cycle = cycle;
         psel = 1'b1;
         penable = 1'b0;
-        pwrite = write;
-        paddr = address;
-        pwdata = data;
+        pwrite = request_write;
+        paddr = request_address;
+        pwdata = request_data;
         @(negedge pclk);
         penable = 1'b1;
-        while (pready !== 1'b1) begin
+        while (pready !== 1'b1 && presetn === 1'b1 && apb_waited <= 400) begin
             @(negedge pclk);
-            waited++;
-            if (presetn !== 1'b1) begin
-                apb_dropped = 1'b1;
+            apb_waited++;
+        end
+
+        if (presetn !== 1'b1) begin
+            apb_dropped = 1'b1;
+            psel = 1'b0;
+            penable = 1'b0;
+        end else if (pready !== 1'b1) begin
+            fail($sformatf("APB %s of %h hung", request_write ? "write" : "read", request_address));
+            apb_settled = 1'b0;
+            psel = 1'b0;
+            penable = 1'b0;
+        end else begin
+            response_data = prdata;
+            response_error = pslverr;
+            if ($isunknown(pslverr) || (!request_write && !pslverr && $isunknown(prdata))) begin
+                fail($sformatf("APB response unknown at %h", request_address));
+            end
+            @(negedge pclk);
+            if (!request_hold) begin
                 psel = 1'b0;
                 penable = 1'b0;
-                return;
             end
-            if (waited > 400) begin
-                fail($sformatf("APB %s of %h hung", write ? "write" : "read", address));
-                psel = 1'b0;
-                penable = 1'b0;
-                return;
-            end
+            response_ok = 1'b1;
         end
-        read_data = prdata;
-        error = pslverr;
-        if ($isunknown(pslverr) || (!write && !pslverr && $isunknown(prdata))) begin
-            fail($sformatf("APB response unknown at %h", address));
-        end
-        @(negedge pclk);
-        psel = 1'b0;
-        penable = 1'b0;
-        ok = 1'b1;
+        apb_busy = 1'b0;
+    end
+
+    task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output logic error, output logic ok,
+                                input logic chained = 1'b0, input logic hold = 1'b0);
+        request_write = write;
+        request_address = address;
+        request_data = data;
+        request_chained = chained;
+        request_hold = hold;
+        apb_busy = 1'b1;
+        wait (!apb_busy);
+        read_data = response_data;
+        error = response_error;
+        ok = response_ok;
     endtask
 
     task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -663,6 +833,9 @@ module btr_top_tb;
         seed_base = base;
         runs_started = 0;
         last_pass = -1;
+        run_base_seen.delete();
+        run_issue_cycle.delete();
+        run_final_word.delete();
     endfunction
 
     task automatic start_sequence(input int runs, input logic sof_enable, input logic [31:0] base);
@@ -859,6 +1032,133 @@ module btr_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Allocation time
+    // ------------------------------------------------------------------------
+
+    // Cycles from the last word at the pins to the repair map update that are
+    // not allocation time: R + 7 to the run's completion and 6 in the hand-off
+    // before and after the allocation. The workload run checks the 6 against
+    // the run period of A + 6 that a held run shows.
+    localparam int ALLOC_HANDOFF = R + 13;
+
+    // An allocation this short ends before the next run's first flush write
+    localparam int SHORT_ALLOCATION = 64;
+
+    // Run period at R = 48 with the first word one cycle after seed_valid
+    localparam int RUN_PERIOD = (PASSES - 1) * 70 + 75 + R;
+
+    int allocations_timed = 0;
+
+    task automatic check_allocation(input int run, input int update, input int expected, input string what);
+        int seen;
+        if (run >= run_final_word.size() || update >= rmap_log_cycle.size() || run_final_word[run] < 0) begin
+            fail($sformatf("%s: no last word or no repair map update to time the allocation", what));
+            return;
+        end
+        seen = int'(rmap_log_cycle[update] - run_final_word[run]) - ALLOC_HANDOFF;
+        $display("allocation %-36s A %3d, model %3d", what, seen, expected);
+        allocations_timed++;
+        if (seen != expected) begin
+            fail($sformatf("%s: allocation time %0d cycles, the model gives %0d", what, seen, expected));
+        end
+    endtask
+
+    // Run of a sequence, timed at its own update. It is timed only if the
+    // allocation before it was written by its completion, so that its own
+    // allocation started then. A following run adds its flush writes to the
+    // scan, 96 of them for the dense case and none to a short allocation.
+    task automatic check_run_allocation(input int run, input int update, input int slot, input logic followed,
+                                        input string what);
+        int expected = case_alloc[slot][ALLOC_A];
+        string label = $sformatf("%s run %0d (%s)", what, run, case_name[slot]);
+        if (update > 0 && rmap_log_cycle[update - 1] >= run_final_word[run] + R + 7) begin
+            $display("allocation %-36s queued behind the one before, not timed", label);
+            return;
+        end
+        if (followed && expected >= SHORT_ALLOCATION) begin
+            if (case_name[slot] != "dense") begin
+                $display("allocation %-36s W not known, not timed", label);
+                return;
+            end
+            expected = case_alloc[slot][ALLOC_A_DENSE];
+        end
+        check_allocation(run, update, expected, label);
+    endtask
+
+    // Single run of a case, timed at its repair map update
+    task automatic run_case_timed(input int slot, input int map_rows, input string what);
+        int updates = rmap_log.size();
+        run_case(slot, 1, map_rows, what);
+        if (rmap_log.size() != updates + 1) begin
+            fail($sformatf("%s: %0d repair map updates, expected 1", what, rmap_log.size() - updates));
+        end else begin
+            check_allocation(0, updates, case_alloc[slot][ALLOC_A], what);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Write timing
+    // ------------------------------------------------------------------------
+
+    // Cycles from the setup of a write transfer to the first cycle in which
+    // the register holds the new value. irq is registered from IRQ_STATUS
+    // and IRQ_ENABLE, so it changes one cycle after an IRQ_ENABLE write has
+    // taken effect. Every write takes effect at the same point of its
+    // access. The lag moves by a cycle as the two clocks drift, so a write
+    // that must be timed exactly is placed between two timed IRQ_ENABLE
+    // writes. IRQ_STATUS must hold a set bit and IRQ_ENABLE must be 0.
+    int write_lag = -1;
+    int burst_offset = 0;
+
+    task automatic timed_write(input logic [11:0] address, input logic [31:0] data, output int lag,
+                               output longint setup);
+        logic [31:0] unused;
+        logic error;
+        logic ok;
+        longint enable_setup;
+        longint disable_setup;
+
+        irq_rise_cycle = -1;
+        irq_fall_cycle = -1;
+        apb_transfer(1'b1, IRQ_ENABLE, 32'h7, unused, error, ok, 1'b0, 1'b1);
+        enable_setup = apb_setup_cycle;
+        apb_transfer(1'b1, address, data, unused, error, ok, 1'b1, 1'b1);
+        setup = apb_setup_cycle;
+        burst_offset = int'(setup - enable_setup);
+        apb_transfer(1'b1, IRQ_ENABLE, 32'h0, unused, error, ok, 1'b1, 1'b0);
+        disable_setup = apb_setup_cycle;
+        wait_cycles(8);
+        lag = -1;
+        if (irq_rise_cycle < 0 || irq_fall_cycle < 0) begin
+            fail("irq did not follow IRQ_ENABLE around a timed write");
+        end else if (irq_rise_cycle - 1 - enable_setup == irq_fall_cycle - 1 - disable_setup) begin
+            lag = int'(irq_rise_cycle - 1 - enable_setup);
+        end
+    endtask
+
+    task automatic calibrate_write_lag();
+        logic [31:0] status;
+        int lag;
+        longint setup;
+
+        apb_read(IRQ_STATUS, status);
+        if (status[2:0] == 3'b000) begin
+            fail("no IRQ_STATUS bit set to time a write");
+            return;
+        end
+        apb_write(IRQ_ENABLE, 32'h0);
+        write_lag = -1;
+        for (int i = 0; i < 4 && write_lag < 0; i++) begin
+            timed_write(IRQ_ENABLE, 32'h7, lag, setup);
+            write_lag = lag;
+        end
+        $display("a write takes effect %0d cycles after the setup of its transfer", write_lag);
+        if (write_lag < 1) begin
+            fail("irq does not time the IRQ_ENABLE writes");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
 
@@ -873,6 +1173,8 @@ module btr_top_tb;
         realtime flush_start_ns;
         realtime alloc_end_ns;
         int runs = 5;
+        int held_allocation;
+        int expected_period;
 
         load_case(0, "single");
         load_case(1, "last_row");
@@ -897,6 +1199,8 @@ module btr_top_tb;
         check_irq_status(3'b101, "workload");
         check_repair_map(1, "workload");
 
+        // A run whose map is still being allocated two runs back waits until
+        // 6 cycles after the allocation ends, which sets its period to A + 6
         if (run_first_capture.size() != runs) begin
             fail($sformatf("%0d runs captured, expected %0d", run_first_capture.size(), runs));
         end else begin
@@ -905,6 +1209,16 @@ module btr_top_tb;
                 $display("run %0d to %0d: %0d cycles", i - 1, i, interval);
                 if (interval > worst) begin
                     worst = interval;
+                end
+                expected_period = RUN_PERIOD;
+                if (i >= 2) begin
+                    held_allocation = case_alloc[case_plan[i-2]][(case_plan[i-2] == 2) ? ALLOC_A_DENSE : ALLOC_A];
+                    if (held_allocation + 6 > expected_period) begin
+                        expected_period = held_allocation + 6;
+                    end
+                end
+                if (interval != expected_period) begin
+                    fail($sformatf("run %0d to %0d: %0d cycles, expected %0d", i - 1, i, interval, expected_period));
                 end
             end
             $display("FIGURE run_cycles %0d", worst);
@@ -922,6 +1236,12 @@ module btr_top_tb;
             if (rmap_log[i] !== case_rmap_word(case_plan[i])) begin
                 fail($sformatf("repair map update %0d does not match run %0d (%s)", i, i, case_name[case_plan[i]]));
             end
+        end
+        if (rmap_log.size() == runs) begin
+            for (int i = 0; i < runs; i++) begin
+                check_run_allocation(i, i, case_plan[i], i < runs - 1, "workload");
+            end
+            $display("FIGURE alloc_cycles_dense %0d", int'(rmap_log_cycle[2] - run_final_word[2]) - ALLOC_HANDOFF);
         end
 
         // Power window: the first flush of a run while the map of the run before is allocated.
@@ -953,7 +1273,7 @@ module btr_top_tb;
             load_case(0, names[i]);
             gap_percent = (i % 3 == 1) ? 20 : 0;
             delay_max = i % 4;
-            run_case(0, 1, 6, names[i]);
+            run_case_timed(0, 6, names[i]);
         end
     endtask
 
@@ -975,8 +1295,9 @@ module btr_top_tb;
         end
     endtask
 
-    // Cycles from the last word of a single run to its repair map update
-    task automatic allocation_cycles(input int slot, output longint cycles);
+    // Cycles from the last word of a single run to its repair map update, and
+    // the allocation time against the model's
+    task automatic allocation_cycles(input int slot, output longint cycles, input int expected = -1);
         int updates = rmap_log.size();
         gap_percent = 0;
         delay_max = 0;
@@ -986,8 +1307,41 @@ module btr_top_tb;
             fail($sformatf("%s: %0d repair map updates, expected 1", case_name[slot], rmap_log.size() - updates));
         end else begin
             cycles = rmap_log_cycle[rmap_log_cycle.size() - 1] - pass_last_word[pass_last_word.size() - 1];
+            if (expected >= 0) begin
+                check_allocation(0, updates, expected, case_name[slot]);
+            end
         end
     endtask
+
+    // The model's case of a map built here, which must hold the same rows in
+    // the given groups and none elsewhere
+    task automatic match_model_case(input int slot, input int model_slot, input int first, input int last);
+        int mismatches = 0;
+        for (int i = 0; i < 768; i++) begin
+            if (case_map[slot][i] !== ((i / 96 >= first && i / 96 <= last) ? case_map[model_slot][i] : 34'h0)) begin
+                mismatches++;
+            end
+        end
+        for (int g = first; g <= last; g++) begin
+            if (case_rmap[slot][g] !== case_rmap[model_slot][g]) begin
+                mismatches++;
+            end
+        end
+        if (mismatches != 0) begin
+            fail($sformatf("%s differs from the model's %s in %0d lines", case_name[slot], case_name[model_slot],
+                           mismatches));
+        end
+    endtask
+
+    function automatic int single_group_allocation(input int model_slot, input int group, input int clean_slot);
+        int cycles = case_alloc[model_slot][group];
+        for (int g = 0; g < 8; g++) begin
+            if (g != group && case_alloc[clean_slot][g] > cycles) begin
+                cycles = case_alloc[clean_slot][g];
+            end
+        end
+        return cycles;
+    endfunction
 
     // Column 26 with four regular fails and one in spare row 95, in one group.
     // A fifth regular fail makes it a must column.
@@ -1041,12 +1395,23 @@ module btr_top_tb;
         end
         clear_map(8, "clean", 47'h0);
 
+        load_case(20, "search_full");
+        load_case(21, "search_over_bound");
+        load_case(22, "search_no_spare");
+        load_case(23, "clean");
+        load_case(24, "column_26");
+        load_case(25, "column_26_must");
+        match_model_case(4, 20, 0, 7);
+        match_model_case(5, 21, 0, 7);
+        match_model_case(6, 22, 0, 7);
+        match_model_case(8, 23, 0, 7);
+
         // A clean run between equal repair maps, so every update shows
-        allocation_cycles(4, full_search);
-        allocation_cycles(8, clean_cycles);
-        allocation_cycles(5, over_bound);
-        allocation_cycles(8, clean_cycles);
-        allocation_cycles(6, no_spare_column);
+        allocation_cycles(4, full_search, case_alloc[20][ALLOC_A]);
+        allocation_cycles(8, clean_cycles, case_alloc[23][ALLOC_A]);
+        allocation_cycles(5, over_bound, case_alloc[21][ALLOC_A]);
+        allocation_cycles(8, clean_cycles, case_alloc[23][ALLOC_A]);
+        allocation_cycles(6, no_spare_column, case_alloc[22][ALLOC_A]);
         $display("repair map after the last word: full search %0d, over the bound %0d, no usable spare column %0d, clean %0d cycles",
                  full_search, over_bound, no_spare_column, clean_cycles);
 
@@ -1071,9 +1436,11 @@ module btr_top_tb;
         for (int g = 0; g < 8; g += 2) begin
             for (int i = 0; i < 4; i++) begin
                 column_26_map(10 + i, g + i % 2, i >= 2);
+                match_model_case(10 + i, (i >= 2) ? 25 : 24, g + i % 2, g + i % 2);
             end
             for (int i = 0; i < 4; i++) begin
-                allocation_cycles(10 + i, column_cycles[i]);
+                allocation_cycles(10 + i, column_cycles[i],
+                                  single_group_allocation((i >= 2) ? 25 : 24, g + i % 2, 23));
             end
             for (int i = 0; i < 2; i++) begin
                 $display("group %0d repair map after the last word: column 26 searched %0d, must column %0d cycles",
@@ -1086,15 +1453,173 @@ module btr_top_tb;
         end
     endtask
 
+    // Groups in turn from alternate halves of the strip
+    localparam int HALF_ORDER [8] = '{0, 7, 1, 6, 2, 5, 3, 4};
+
+    // Map reads chained on the bus. Each read goes to the other half for flags
+    // that differ from the last ones, and must find them valid at once.
+    task automatic read_maps_chained(input int slot, input int map, input string what);
+        logic [31:0] high;
+        logic [31:0] low;
+        logic [31:0] unused;
+        logic [33:0] previous = '1;
+        logic error;
+        logic ok;
+        int group;
+        int row;
+
+        for (int i = 0; i < 8; i++) begin
+            group = HALF_ORDER[i];
+            row = (11 * i) % 96;
+            for (int step = 0; step < 96; step++) begin
+                if (case_map[slot][group*96 + (11 * i + step) % 96] !== previous) begin
+                    row = (11 * i + step) % 96;
+                    break;
+                end
+            end
+            previous = case_map[slot][group*96 + row];
+            apb_transfer(1'b1, MAP_READ, {21'h0, 3'(group), 1'(map), 7'(row)}, unused, error, ok, i > 0, 1'b1);
+            apb_transfer(1'b0, MAP_DATA_HI, 32'h0, high, error, ok, 1'b1, 1'b1);
+            apb_transfer(1'b0, MAP_DATA_LO, 32'h0, low, error, ok, 1'b1, i < 7);
+            if (high[31] !== 1'b1) begin
+                fail($sformatf("%s: chained map read of group %0d row %0d not valid at the first read", what, group,
+                               row));
+            end else if ({high[1:0], low} !== previous || high[30:2] !== '0) begin
+                fail($sformatf("%s: chained map read of group %0d row %0d gives %h %h, expected %h", what, group, row,
+                               high, low, previous));
+            end
+        end
+    endtask
+
+    // Repair word registers chained on the bus, low and high words of groups
+    // in alternate halves, then UNREPAIRABLE
+    task automatic read_repair_map_chained(input int slot, input string what);
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [11:0] address;
+        logic [7:0] unrepairable_expected;
+        logic error;
+        logic ok;
+        int group;
+
+        for (int i = 0; i < 16; i++) begin
+            group = HALF_ORDER[(i % 2 == 0) ? i / 2 : 7 - i / 2];
+            address = RMAP_BASE + 12'(8 * group + 4 * (i % 2));
+            expected = (i % 2 == 0) ? case_rmap[slot][group][31:0] : {1'b1, 16'h0, case_rmap[slot][group][46:32]};
+            apb_transfer(1'b0, address, 32'h0, data, error, ok, i > 0, 1'b1);
+            if (data !== expected || error) begin
+                fail($sformatf("%s: chained read of %h gives %h, expected %h", what, address, data, expected));
+            end
+        end
+        for (int g = 0; g < 8; g++) begin
+            unrepairable_expected[g] = case_rmap[slot][g][46];
+        end
+        apb_transfer(1'b0, UNREPAIRABLE, 32'h0, data, error, ok, 1'b1, 1'b0);
+        if (data !== {24'h0, unrepairable_expected}) begin
+            fail($sformatf("%s: chained read of UNREPAIRABLE gives %h", what, data));
+        end
+    endtask
+
+    // Map and repair map reads while a map is allocated. The map read is sent
+    // while group 2 scans and waits behind the scan. Each repair word read
+    // finds the word of the run before until the update, then the new one,
+    // so the two cases must give other words to groups 2 and 5.
+    task automatic reads_during_allocation(input int slot, input int before_slot, input string what);
+        logic [31:0] status;
+        logic [31:0] high;
+        logic [31:0] low;
+        logic [31:0] data;
+        logic [31:0] old_word;
+        logic [31:0] new_word;
+        longint completion;
+        longint sent;
+        int updates = rmap_log.size();
+        int group;
+        int map;
+        int row = 50;
+        int old_reads = 0;
+        int new_reads = 0;
+        logic valid = 1'b0;
+
+        gap_percent = 0;
+        delay_max = 0;
+        plan(slot);
+        start_sequence(1, 1'b0, $urandom);
+        wait_pass(0, 0);
+        apb_read(STATUS, status);
+        map = status[9];
+        wait_pass(PASSES - 1, 0);
+        completion = last_issue_cycle + 64 + R + 7;
+        while (cycle + write_lag < completion + 4) begin
+            @(negedge clk);
+        end
+        apb_write(MAP_READ, {21'h0, 3'd2, 1'(map), 7'(row)});
+        sent = apb_setup_cycle + write_lag;
+        for (int i = 0; i < 12; i++) begin
+            group = (i % 2 == 0) ? 2 : 5;
+            old_word = case_rmap[before_slot][group][31:0];
+            new_word = case_rmap[slot][group][31:0];
+            apb_read(RMAP_BASE + 12'(8 * group), data);
+            if (data === new_word) begin
+                new_reads++;
+            end else if (data === old_word && new_reads == 0) begin
+                old_reads++;
+            end else begin
+                fail($sformatf("%s: RMAP_LO_%0d reads %h during the allocation, old word %h, new %h%s", what, group,
+                               data, old_word, new_word, new_reads > 0 ? ", after the new one" : ""));
+            end
+            if (!valid) begin
+                apb_read(MAP_DATA_HI, high);
+                valid = high[31];
+                if (valid) begin
+                    apb_read(MAP_DATA_LO, low);
+                    if ({high[1:0], low} !== case_map[slot][2*96 + row]) begin
+                        fail($sformatf("%s: group 2 row %0d read during the allocation gives %h, expected %h", what,
+                                       row, {high[1:0], low}, case_map[slot][2*96 + row]));
+                    end
+                end
+            end
+        end
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, what);
+        $display("%s: map read sent %0d cycles after completion, repair words read %0d old and %0d new", what,
+                 sent - completion, old_reads, new_reads);
+        if (!valid) begin
+            fail($sformatf("%s: map read during the allocation never completed", what));
+        end
+        if (rmap_log.size() != updates + 1 || sent <= completion || sent + 20 >= rmap_log_cycle[updates]) begin
+            fail($sformatf("%s: the map read was not sent while group 2 scanned", what));
+        end
+        if (old_reads == 0 || new_reads == 0) begin
+            fail($sformatf("%s: repair word reads did not straddle the update", what));
+        end
+    endtask
+
     task automatic test_dense();
         logic [31:0] status;
+        int updates;
+
         load_case(0, "dense");
         load_case(1, "clean");
         gap_percent = 0;
+        updates = rmap_log.size();
         run_case(0, 4, 4, "dense back to back");
-        run_case(1, 1, 0, "clean between");
+        if (rmap_log.size() != updates + 1) begin
+            fail($sformatf("dense back to back: %0d repair map updates, expected 1", rmap_log.size() - updates));
+        end else begin
+            check_run_allocation(0, updates, 0, 1'b1, "dense back to back");
+        end
+        run_case_timed(1, 0, "clean between");
         gap_percent = 10;
-        run_case(0, 1, 8, "dense single run");
+        run_case_timed(0, 8, "dense single run");
+
+        gap_percent = 0;
+        run_case(1, 1, 0, "clean before reads");
+        calibrate_write_lag();
+        reads_during_allocation(0, 1, "reads during allocation");
+        apb_read(STATUS, status);
+        read_repair_map_chained(0, "dense");
+        read_maps_chained(0, status[9], "dense");
     endtask
 
     // Probe maps back to back. Each group sees every probe, and each repair map
@@ -1166,6 +1691,10 @@ module btr_top_tb;
         end
     endtask
 
+    // Stop-on-fail latency and the specification's limit
+    localparam int SOF_LATENCY = 7;
+    localparam int SOF_LIMIT   = 9;
+
     // One failing bond in one row of one tile on one word, with stop-on-fail
     task automatic sof_from_row(input int group, input int row, input int pass);
         int line = group*96 + pass*R + row;
@@ -1190,8 +1719,9 @@ module btr_top_tb;
             fail($sformatf("group %0d row %0d pass %0d: no failing word or no sof", group, row, pass));
         end else begin
             latency = sof_rise_cycle - first_fail_cycle;
-            if (latency < 1 || latency > 9) begin
-                fail($sformatf("group %0d row %0d: sof %0d cycles after the failing word", group, row, latency));
+            if (latency != SOF_LATENCY) begin
+                fail($sformatf("group %0d row %0d: sof %0d cycles after the failing word, expected %0d", group, row,
+                               latency, SOF_LATENCY));
             end
         end
         case_map[3][line] = '0;
@@ -1230,8 +1760,11 @@ module btr_top_tb;
         end else begin
             latency = sof_rise_cycle - first_fail_cycle;
             $display("FIGURE sof_latency_cycles %0d", latency);
-            if (latency > 9) begin
-                fail($sformatf("sof %0d cycles after the failing word, limit 9", latency));
+            if (latency > SOF_LIMIT) begin
+                fail($sformatf("sof %0d cycles after the failing word, limit %0d", latency, SOF_LIMIT));
+            end
+            if (latency != SOF_LATENCY) begin
+                fail($sformatf("sof %0d cycles after the failing word, expected %0d", latency, SOF_LATENCY));
             end
         end
         if (sof !== 1'b1) begin
@@ -1631,6 +2164,10 @@ module btr_top_tb;
     task automatic test_hold();
         logic [31:0] status;
         logic [33:0] flags;
+        logic [31:0] unused;
+        logic [31:0] bases [4] = '{32'h9999_0000, 32'h1357_9bdf, 32'h8642_0eca, 32'h8642_0eca};
+        logic error;
+        logic ok;
         int rows_read = 0;
 
         load_case(0, "single");
@@ -1640,8 +2177,10 @@ module btr_top_tb;
         // Hold map 1, which now holds the first case
         apb_write(MAP_HOLD, 32'h2);
         plan(1);
-        start_sequence(4, 1'b0, 32'h9999_0000);
+        start_sequence(4, 1'b0, bases[0]);
+        seed_free = 1'b1;
         wait_cycles(800);
+        apb_write(SEED, 32'h2222_3333);
         apb_read(STATUS, status);
         if (status[0] !== 1'b1 || status[10] !== 1'b1) begin
             fail($sformatf("run not waiting on the held map, STATUS %h", status));
@@ -1667,12 +2206,23 @@ module btr_top_tb;
             fail("waiting cleared while the map is held");
         end
         $display("%0d held rows read while runs waited", rows_read);
-        apb_write(MAP_HOLD, 32'h0);
+
+        // The released run takes the SEED written a transfer before the
+        // release, and the runs after it the one written a transfer after
+        apb_transfer(1'b1, SEED, bases[1], unused, error, ok, 1'b0, 1'b1);
+        apb_transfer(1'b1, MAP_HOLD, 32'h0, unused, error, ok, 1'b1, 1'b1);
+        apb_transfer(1'b1, SEED, bases[2], unused, error, ok, 1'b1, 1'b0);
         wait_sequence(200, status);
         check_result(status, RESULT_OK, "after release");
         if (runs_started != 4) begin
             fail($sformatf("%0d runs after release, expected 4", runs_started));
         end
+        for (int i = 0; i < 4 && i < run_base_seen.size(); i++) begin
+            if (run_base_seen[i] !== bases[i]) begin
+                fail($sformatf("held sequence run %0d: base seed %h, expected %h", i, run_base_seen[i], bases[i]));
+            end
+        end
+        seed_free = 1'b0;
         check_repair_map(1, "after release");
         check_map_rows(1, 1, 4);
         check_map_rows(1, 0, 4);
@@ -1839,6 +2389,128 @@ module btr_top_tb;
         if (cleared_before == 0 || cleared_after == 0) begin
             fail("the W1C sweep did not straddle the alloc_done event");
         end
+
+        test_seed_timing();
+    endtask
+
+    // Base seed of a run against SEED writes close to its start. B is the
+    // value that SEED holds in the cycle before the run starts, and the run
+    // starts two cycles before its first seed_valid.
+    task automatic test_seed_timing();
+        logic [31:0] status;
+        logic [31:0] unused;
+        logic [31:0] old_base = 32'h1357_2468;
+        logic [31:0] new_base;
+        logic [31:0] expected;
+        logic error;
+        logic ok;
+        longint gap;
+        longint target;
+        longint first_new;
+        longint margin;
+        longint setup;
+        int lag;
+        int cycle_after = 0;
+        int two_after = 0;
+
+        load_case(2, "clean");
+        plan(2);
+        gap_percent = 0;
+        delay_max = 0;
+        start_sequence(1, 1'b0, old_base);
+        wait_sequence(50, status);
+        calibrate_write_lag();
+        seed_free = 1'b1;
+
+        // SEED written just before and just after CMD.start, on one bus burst
+        arm_interface(32'h0);
+        apb_write(CTRL, 32'h0000_0200);
+        apb_transfer(1'b1, SEED, 32'h0f1e_2d3c, unused, error, ok, 1'b0, 1'b1);
+        apb_transfer(1'b1, CMD, 32'h1, unused, error, ok, 1'b1, 1'b1);
+        apb_transfer(1'b1, SEED, 32'h4b5a_6978, unused, error, ok, 1'b1, 1'b0);
+        wait_sequence(50, status);
+        check_result(status, RESULT_OK, "SEED around CMD.start");
+        if (run_base_seen.size() != 2) begin
+            fail($sformatf("SEED around CMD.start: %0d runs issued, expected 2", run_base_seen.size()));
+        end else if (run_base_seen[0] !== 32'h0f1e_2d3c || run_base_seen[1] !== 32'h4b5a_6978) begin
+            fail($sformatf("SEED around CMD.start: base seeds %h and %h, expected 0f1e2d3c and 4b5a6978",
+                           run_base_seen[0], run_base_seen[1]));
+        end
+
+        // SEED written in pass 0 leaves the run's later passes alone
+        arm_interface(32'h0);
+        apb_write(SEED, 32'h2a2a_1b1b);
+        apb_write(CMD, 32'h1);
+        wait_pass(0, 0);
+        apb_write(SEED, 32'h6c6c_5d5d);
+        first_new = apb_setup_cycle + write_lag;
+        wait_pass(1, 0);
+        if (first_new >= last_issue_cycle - 2) begin
+            fail("SEED write in pass 0 took effect after pass 1 was issued");
+        end
+        wait_sequence(50, status);
+        if (run_base_seen.size() != 2) begin
+            fail($sformatf("SEED in pass 0: %0d runs issued, expected 2", run_base_seen.size()));
+        end else if (run_base_seen[0] !== 32'h2a2a_1b1b || run_base_seen[1] !== 32'h6c6c_5d5d) begin
+            fail($sformatf("SEED in pass 0: base seeds %h and %h, expected 2a2a1b1b and 6c6c5d5d",
+                           run_base_seen[0], run_base_seen[1]));
+        end
+
+        // Issue to issue of two runs, then SEED writes aimed at 2 and 4 cycles
+        // before the second start, with the last pass delayed by 0 to 5 cycles.
+        // The clocks drift by about a clk period in each trial, so the write
+        // lands up to 5 cycles later than aimed, and the trials go on until
+        // both sides of the boundary have been seen twice.
+        arm_interface(old_base);
+        apb_write(SEED, old_base);
+        apb_write(CMD, 32'h1);
+        wait_pass(0, 0);
+        wait_sequence(50, status);
+        gap = run_issue_cycle[1] - run_issue_cycle[0];
+        for (int trial = 0; trial < 40 && (trial < 12 || cycle_after < 2 || two_after < 2); trial++) begin
+            new_base = 32'h5eed_0000 + trial;
+            last_pass_delay = trial % 6;
+            arm_interface(old_base);
+            apb_write(SEED, old_base);
+            apb_write(CMD, 32'h1);
+            wait_pass(0, 0);
+            target = run_issue_cycle[0] + gap + last_pass_delay - 1 - 2 * (1 + trial % 2) - write_lag - burst_offset;
+            while (cycle < target) begin
+                @(negedge clk);
+            end
+            timed_write(SEED, new_base, lag, setup);
+            wait_sequence(50, status);
+            if (run_issue_cycle.size() != 2 || run_base_seen.size() != 2) begin
+                fail($sformatf("SEED trial %0d: %0d runs issued", trial, run_issue_cycle.size()));
+                continue;
+            end
+            if (run_base_seen[0] !== old_base) begin
+                fail($sformatf("SEED trial %0d: first run base seed %h, expected %h", trial, run_base_seen[0],
+                               old_base));
+            end
+            if (lag < 0) begin
+                $display("SEED trial %0d: the clocks drifted across the timed burst, not judged", trial);
+                continue;
+            end
+
+            // Cycles from the cycle of the write, at whose end SEED changes, to the run start
+            margin = run_issue_cycle[1] - 2 - (setup + lag - 1);
+            expected = (margin >= 2) ? new_base : old_base;
+            $display("run starts %0d cycles after the SEED write: base seed %h, expected %h", margin,
+                     run_base_seen[1], expected);
+            if (run_base_seen[1] !== expected) begin
+                fail($sformatf("run starts %0d cycles after the SEED write: base seed %h, expected %h", margin,
+                               run_base_seen[1], expected));
+            end
+            cycle_after += (margin == 1);
+            two_after += (margin == 2);
+        end
+        if (cycle_after == 0 || two_after == 0) begin
+            fail($sformatf("SEED sweep missed the boundary: %0d runs one cycle after the write, %0d two cycles after",
+                           cycle_after, two_after));
+        end
+        last_pass_delay = 0;
+        seed_free = 1'b0;
     endtask
 
     task automatic test_timeout();
@@ -1957,6 +2629,11 @@ module btr_top_tb;
                 fail($sformatf("repair map of run %0d does not match %s", i, case_name[case_plan[i]]));
             end
         end
+        if (rmap_log.size() == 3) begin
+            for (int i = 0; i < 3; i++) begin
+                check_run_allocation(i, i, case_plan[i], i < 2, "last");
+            end
+        end
         check_map_rows(0, 0, 8);
         check_map_rows(1, 1, 8);
     endtask
@@ -1984,7 +2661,8 @@ module btr_top_tb;
             "workload": test_workload();
             "maps": begin
                 test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b", "unrepairable",
-                            "random_1", "random_2", "random_3", "random_4"});
+                            "random_1", "random_2", "random_3", "random_4", "slot_overflow",
+                            "must_rows_only"});
                 test_search_length();
             end
             "probes":   test_probes();
@@ -2002,6 +2680,14 @@ module btr_top_tb;
             "last":     test_last();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
+
+        if (apb_waits_max > 0) begin
+            $display("APB wait states %0d to %0d, %0d transfers off the predicted count (clk %0.4f ns, pclk %0.4f ns)",
+                     apb_waits_min, apb_waits_max, apb_waits_wrong, clk_period_seen_ns, pclk_period_seen_ns);
+        end
+        if (allocations_timed > 0) begin
+            $display("%0d allocations timed", allocations_timed);
+        end
 
         if (errors == 0) begin
             $display("BENCH PASS");
