@@ -1036,6 +1036,15 @@ placed copy starts on a VSS rail. The growth was measured at 1.27 on the
 routed tile at R = 32. At R = 48, A = 2,920.7 um2 gives a core of 190 rows and a
 tile of 120 x 53.46 um. The height is derived again from every synthesis.
 
+The routed tile at R = 48 grew by 1.25 and not 1.27, so it reads 60.5%
+against 62% (run 06a). With g = 1.25 the last synthesis, still 2,920.7 um2,
+gives a core of 186 rows and a tile 52.38 um high. The outline stays at
+120 x 53.46 um, the outline at RTL freeze that the limits of the tile hold
+(a die area of at most 6,420 um2). The tile's whole sign-off and every figure
+of the top's floorplan, its bands, pins, bump rows and grid, rest on it, and
+the four rows above the derivation, 1.5 points of utilization, are kept as
+room for routing and for the tile's own drop (0.487% of its 0.6% share).
+
 The tile pitch is 131.76 um, the largest multiple of 0.432 um (the step on
 which the sites and the M3 and M5 tracks of tile and top agree) within 120 +
 12 um. The channels are 11.664 um at the west end, 11.76 um between tiles and
