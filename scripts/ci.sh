@@ -1,59 +1,120 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh  Landing checks in order, with one summary line
+# ci.sh  Landing checks, side by side where their inputs allow
 # ============================================================================
 
 set -u
 cd "$(dirname "$0")/.."
 
+log_dir=build/ci
+mkdir -p "${log_dir}"
+rm -f "${log_dir}"/*.result "${log_dir}"/*.summary
+
+STEPS="model-selftest tile-function top-function
+    tile-flow tile-gate tile-floorplan tile-early tile-equivalence
+    top-flow top-gate top-floorplan top-early top-equivalence
+    flat-timing layout-checks netlist-checks"
+
+# A cancelled run takes its steps down with it
+trap 'trap - INT TERM; kill 0' INT TERM
+
+clock() {
+    printf '%d:%02d' $((SECONDS / 60)) $((SECONDS % 60))
+}
+
+# Run one step and keep its log. A step whose inputs come from a failed step
+# fails without running, because it would only start that build again beside
+# the other steps.
+step() {
+    local name=$1 needs=$2
+    shift 2
+    local log=${log_dir}/${name}.log
+    local summary=${log_dir}/${name}.summary
+    local start=${SECONDS}
+    local result=FAIL
+    if [ "${needs}" != - ] && [ "$(cat "${log_dir}/${needs}.result" 2>/dev/null)" != pass ]; then
+        echo "not run: ${needs} failed" > "${log}"
+    elif "$@" > "${log}" 2>&1; then
+        result=pass
+    fi
+    echo "${result}" > "${log_dir}/${name}.result"
+
+    {
+        if [ "${result}" = pass ]; then
+            echo "pass  ${name} ($((SECONDS - start)) s, done at $(clock))"
+        else
+            echo "FAIL  ${name} ($((SECONDS - start)) s, done at $(clock)), last lines of ${log}:"
+            tail -n 25 "${log}" | sed 's/^/      /'
+        fi
+        grep -E '^(PASS|FAIL|OPEN|SIGNOFF|ci-gate|floorplan|FLOORPLAN|TOP FLOORPLAN)' "${log}" \
+            | sed 's/^/      /' | tail -n 12
+    } > "${summary}"
+    flock "${log_dir}/summary.lock" cat "${summary}" 2>/dev/null || cat "${summary}"
+}
+
+# ----------------------------------------------------------------------------
+# Model and benches
+# ----------------------------------------------------------------------------
+# The top's mutants took about 6 GB on 8 cores and 9 GB on all 15, in much
+# the same time, so the function checks are held to a few cores beside the
+# layout.
+function_checks=lock,design,bench,coverage,mutants
+
+step model-selftest - python3 model/btr_model.py selftest &
+step tile-function - signoff run signoff/btr_tile.toml -j 4 --only ${function_checks} \
+    --out build/signoff/ci_tile_function &
+step top-function - signoff run signoff/btr_top.toml -j 8 --only ${function_checks} \
+    --out build/signoff/ci_top_function &
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The tile's checks run beside the top's flow, and the top's checks side by
+# side. Each make call only reads what the flow steps built, so they can
+# share the build folder.
+layout() {
+    step tile-flow - make tile-final tile-views
+
+    {
+        step tile-gate - python3 scripts/ci_gate.py btr_tile build/btr_tile/flow/logs/asap7/btr_tile/base --need route
+        step tile-floorplan tile-flow make tile-check tile-check-final
+        step tile-early tile-flow make tile-early
+        step tile-equivalence tile-flow make tile-equiv
+    } &
+
+    step top-flow tile-flow make top-final
+
+    step top-early top-flow make top-early &
+    step layout-checks top-flow make -k -j 3 checks-clamps checks-slvt checks-utilization &
+    step top-gate - python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
+    step top-floorplan top-flow make top-check top-check-final
+    step top-equivalence top-flow make top-equiv
+    step flat-timing top-flow make check-flat-timing
+    step netlist-checks top-flow make -k sim-power-off sim-four-state sim-scan-shift
+    wait
+}
+
+layout &
+wait
+
+# ----------------------------------------------------------------------------
+# Count
+# ----------------------------------------------------------------------------
+# A step that left no result, such as one in a lane that died, fails too.
 passed=0
 failed=0
 failures=""
-log_dir=build/ci
-mkdir -p "${log_dir}"
-
-# Run one step and keep its log
-step() {
-    local name=$1
-    shift
-    local start=${SECONDS}
-    if "$@" > "${log_dir}/${name}.log" 2>&1; then
+for name in ${STEPS}; do
+    if [ "$(cat "${log_dir}/${name}.result" 2>/dev/null)" = pass ]; then
         passed=$((passed + 1))
-        echo "pass  ${name} ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         failures="${failures} ${name}"
-        echo "FAIL  ${name} ($((SECONDS - start)) s), last lines of ${log_dir}/${name}.log:"
-        tail -n 25 "${log_dir}/${name}.log" | sed 's/^/      /'
+        [ -e "${log_dir}/${name}.result" ] || echo "FAIL  ${name} (no result)"
     fi
-    grep -E '^(PASS|FAIL|OPEN|SIGNOFF|ci-gate|floorplan|FLOORPLAN|TOP FLOORPLAN)' "${log_dir}/${name}.log" | sed 's/^/      /' | tail -n 12
-}
+done
 
-# Model and benches
-step model-selftest     python3 model/btr_model.py selftest
-step tile-function      signoff run signoff/btr_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile_function
-step top-function       signoff run signoff/btr_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-
-# Tile at full size through detailed routing
-step tile-flow          make tile-final tile-views
-step tile-gate          python3 scripts/ci_gate.py btr_tile build/btr_tile/flow/logs/asap7/btr_tile/base --need route
-step tile-floorplan     make tile-check tile-check-final
-step tile-early         make tile-early
-step tile-equivalence   make tile-equiv
-
-# Top at full size through detailed routing and GDS
-step top-flow           make top-final
-step top-gate           python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
-step top-floorplan      make top-check top-check-final
-step top-early          make top-early
-step top-equivalence    make top-equiv
-
-# Own checks on the routed levels that need no sign-off report
-step flat-timing        make check-flat-timing
-step layout-checks      make -k checks-clamps checks-slvt checks-utilization
-step netlist-checks     make -k sim-power-off sim-four-state sim-scan-shift
-
-echo "${passed} passed, ${failed} failed"
+echo "${passed} passed, ${failed} failed in $(clock)"
 if [ "${failed}" -ne 0 ]; then
     echo "failed steps:${failures}"
     exit 1
