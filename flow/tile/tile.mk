@@ -13,7 +13,7 @@ TILE_NETLIST  := $(TILE_DIR)/synth/btr_tile.v
 # Synthesis
 # ----------------------------------------------------------------------------
 $(TILE_DIR)/synth/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(TILE_RTL) $(TILE_HEADERS) $(TILE_FUNC_SDC) \
+	+@scripts/stamp.sh $@ $(TILE_RTL) $(TILE_HEADERS) $(TILE_FUNC_SDC) \
 	    tools/synth.tcl tools/tools.mk flow/common/asap7.mk
 
 $(TILE_NETLIST): $(TILE_DIR)/synth/inputs.sha
@@ -59,7 +59,7 @@ $(TILE_FLOW_SDC): $(TILE_FUNC_SDC) flow/tile/tile.mk
 	  echo 'set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]'; } > $@
 
 $(TILE_DIR)/size/inputs.sha: $(TILE_NETLIST) FORCE
-	@scripts/stamp.sh $@ $(TILE_NETLIST) flow/tile/size.tcl \
+	+@scripts/stamp.sh $@ $(TILE_NETLIST) flow/tile/size.tcl \
 	    =$(TILE_WIDTH) =$(TILE_UTILIZATION) =$(TILE_GROWTH)
 
 $(TILE_SIZE_MK): $(TILE_DIR)/size/inputs.sha
@@ -87,11 +87,14 @@ tile_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     TILE_SIZE_MK=$(TILE_SIZE_MK) DONT_USE_CELLS='$(TILE_DONT_USE)' \
     -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
+# A stage's DEF marks it done, so it is written under another name and moved
+# into place, and a stage cut off while writing it is built again.
 # $(call tile_stage_def,ODB,DEF)
 define tile_stage_def
 	mkdir -p $(dir $(2))
-	STAGE_ODB=$(1) STAGE_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/common/write_def.tcl \
+	STAGE_ODB=$(1) STAGE_DEF=$(2).part $(LAYOUT_EXE) -exit -no_init flow/common/write_def.tcl \
 	    > $(basename $(2)).def.log 2>&1 || { tail -20 $(basename $(2)).def.log; exit 1; }
+	mv $(2).part $(2)
 endef
 
 # $(call tile_picture,DEF,PNG)
@@ -112,7 +115,7 @@ TILE_PLACE_INPUTS := $(TILE_NETLIST) $(TILE_FLOW_SDC) $(TILE_SIZE_MK) \
 TILE_PLACE_SETTINGS := $(TILE_DONT_USE) $(LAYOUT_EXE)
 
 $(TILE_DIR)/place/inputs.sha: $(TILE_PLACE_INPUTS) FORCE
-	@scripts/stamp.sh $@ $(TILE_PLACE_INPUTS) ='$(TILE_PLACE_SETTINGS)'
+	+@scripts/stamp.sh $@ $(TILE_PLACE_INPUTS) ='$(TILE_PLACE_SETTINGS)'
 
 $(TILE_DIR)/place/btr_tile.def: $(TILE_DIR)/place/inputs.sha
 	rm -rf $(TILE_FLOW_DIR)
@@ -130,7 +133,7 @@ tile-place: $(TILE_DIR)/place/btr_tile.def
 # Clock tree
 # ----------------------------------------------------------------------------
 $(TILE_DIR)/cts/inputs.sha: $(TILE_DIR)/place/btr_tile.def FORCE
-	@scripts/stamp.sh $@ $(TILE_DIR)/place/inputs.sha flow/common/post_cts.tcl
+	+@scripts/stamp.sh $@ $(TILE_DIR)/place/inputs.sha flow/common/post_cts.tcl
 
 $(TILE_DIR)/cts/btr_tile.def: $(TILE_DIR)/cts/inputs.sha
 	rm -f $(TILE_RESULTS)/[456]_* $(TILE_FLOW_DIR)/logs/$(PLATFORM)/btr_tile/base/[456]_*
@@ -144,7 +147,7 @@ tile-cts: $(TILE_DIR)/cts/btr_tile.def
 # Routing
 # ----------------------------------------------------------------------------
 $(TILE_DIR)/route/inputs.sha: $(TILE_DIR)/cts/btr_tile.def FORCE
-	@scripts/stamp.sh $@ $(TILE_DIR)/cts/inputs.sha flow/tile/route_eco.tcl
+	+@scripts/stamp.sh $@ $(TILE_DIR)/cts/inputs.sha flow/tile/route_eco.tcl
 
 $(TILE_DIR)/route/btr_tile.def: $(TILE_DIR)/route/inputs.sha
 	rm -f $(TILE_RESULTS)/[56]_* $(TILE_FLOW_DIR)/logs/$(PLATFORM)/btr_tile/base/[56]_*
@@ -157,12 +160,14 @@ tile-route: $(TILE_DIR)/route/btr_tile.def
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
+# The GDS and netlist are copied ahead of the DEF, which marks the stage done.
 $(TILE_DIR)/final/btr_tile.def: $(TILE_DIR)/route/btr_tile.def
 	rm -f $(TILE_RESULTS)/6_* $(TILE_FLOW_DIR)/logs/$(PLATFORM)/btr_tile/base/6_*
 	$(tile_flow) finish
-	$(call tile_stage_def,$(TILE_RESULTS)/6_final.odb,$@)
+	mkdir -p $(@D)
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_DIR)/final/btr_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(TILE_DIR)/final/btr_tile.v
+	$(call tile_stage_def,$(TILE_RESULTS)/6_final.odb,$@)
 
 .PHONY: tile-final
 tile-final: $(TILE_DIR)/final/btr_tile.def
@@ -191,16 +196,13 @@ tile-equiv-final: $(TILE_FINAL_EQUIV)/ref.v $(TILE_FINAL_EQUIV)/final.v
 # Views for the top
 # ----------------------------------------------------------------------------
 # The timing views come from the final constraints without the driving
-# cells, which would count a slow-corner buffer into every arc.
+# cells, which would count a slow-corner buffer into every arc. The LEF marks
+# the views done, so it is written last.
 TILE_VIEWS := $(TILE_DIR)/views
 
 $(TILE_VIEWS)/btr_tile.lef: $(TILE_DIR)/final/btr_tile.def
 	mkdir -p $(TILE_VIEWS)
 	grep -v '^set_driving_cell' $(TILE_RESULTS)/6_final.sdc > $(TILE_VIEWS)/btr_tile.sdc
-	VIEW_LIBS='$(SLOW_LIBS)' VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEWS)/btr_tile.sdc \
-	VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_LIB=$(TILE_VIEWS)/btr_tile_slow.lib VIEW_LEF=$@ \
-	$(LAYOUT_EXE) -exit -no_init flow/common/write_views.tcl > $(TILE_VIEWS)/slow.log 2>&1 \
-	    || { tail -20 $(TILE_VIEWS)/slow.log; exit 1; }
 	VIEW_LIBS='$(FAST_LIBS)' VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEWS)/btr_tile.sdc \
 	VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_LIB=$(TILE_VIEWS)/btr_tile_fast.lib \
 	$(LAYOUT_EXE) -exit -no_init flow/common/write_views.tcl > $(TILE_VIEWS)/fast.log 2>&1 \
@@ -209,6 +211,11 @@ $(TILE_VIEWS)/btr_tile.lef: $(TILE_DIR)/final/btr_tile.def
 	VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_LIB=$(TILE_VIEWS)/btr_tile_typ.lib \
 	$(LAYOUT_EXE) -exit -no_init flow/common/write_views.tcl > $(TILE_VIEWS)/typ.log 2>&1 \
 	    || { tail -20 $(TILE_VIEWS)/typ.log; exit 1; }
+	VIEW_LIBS='$(SLOW_LIBS)' VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SDC=$(TILE_VIEWS)/btr_tile.sdc \
+	VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_LIB=$(TILE_VIEWS)/btr_tile_slow.lib VIEW_LEF=$@.part \
+	$(LAYOUT_EXE) -exit -no_init flow/common/write_views.tcl > $(TILE_VIEWS)/slow.log 2>&1 \
+	    || { tail -20 $(TILE_VIEWS)/slow.log; exit 1; }
+	mv $@.part $@
 
 .PHONY: tile-views
 tile-views: $(TILE_VIEWS)/btr_tile.lef

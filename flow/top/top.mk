@@ -26,7 +26,7 @@ SRAM_LIB          := $(KIT_LIB_DIR)/fakeram7_256x34.lib
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 
 $(TOP_DIR)/synth/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_HEADERS) $(TOP_SDC_FILES) $(TOP_TILE_SLOW_LIB) \
+	+@scripts/stamp.sh $@ $(TOP_RTL) $(TOP_HEADERS) $(TOP_SDC_FILES) $(TOP_TILE_SLOW_LIB) \
 	    tools/synth.tcl tools/tools.mk flow/common/asap7.mk
 
 $(TOP_NETLIST): SLOW_LIBS += $(TOP_TILE_SLOW_LIB) $(SRAM_LIB)
@@ -77,11 +77,14 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     TOP_TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TOP_TILE_GDS=$(TOP_TILE_GDS) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' \
     TOP_GRID=$(TOP_GRID) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_TRUNK_FLOW)
 
+# A stage's DEF marks it done, so it is written under another name and moved
+# into place, and a stage cut off while writing it is built again.
 # $(call top_stage_def,ODB,DEF)
 define top_stage_def
 	mkdir -p $(dir $(2))
-	STAGE_ODB=$(1) STAGE_DEF=$(2) $(LAYOUT_EXE) -exit -no_init flow/common/write_def.tcl \
+	STAGE_ODB=$(1) STAGE_DEF=$(2).part $(LAYOUT_EXE) -exit -no_init flow/common/write_def.tcl \
 	    > $(basename $(2)).def.log 2>&1 || { tail -20 $(basename $(2)).def.log; exit 1; }
+	mv $(2).part $(2)
 endef
 
 # $(call top_picture,DEF,PNG)
@@ -103,7 +106,7 @@ TOP_PLACE_INPUTS := $(TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_SDC_FILES) $(TOP_TILE_L
     flow/common/asap7.mk tools/tools.mk
 
 $(TOP_DIR)/place/inputs.sha: $(TOP_PLACE_INPUTS) FORCE
-	@scripts/stamp.sh $@ $(TOP_PLACE_INPUTS) ='$(TOP_LAYOUT_DONT_USE)'
+	+@scripts/stamp.sh $@ $(TOP_PLACE_INPUTS) ='$(TOP_LAYOUT_DONT_USE)'
 
 $(TOP_DIR)/place/btr_top.def: $(TOP_DIR)/place/inputs.sha
 	rm -rf $(TOP_FLOW_DIR)
@@ -141,7 +144,7 @@ TOP_TRUNK_INPUTS := flow/top/pre_cts_trunk.tcl flow/top/post_cts_trunk.tcl \
 endif
 
 $(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/btr_top.def FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/place/inputs.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+	+@scripts/stamp.sh $@ $(TOP_DIR)/place/inputs.sha flow/top/pre_cts.tcl flow/top/post_cts.tcl \
 	    flow/top/grid_tree.tcl =$(TOP_GRID) \
 	    $(TOP_TRUNK_INPUTS)
 
@@ -158,7 +161,7 @@ top-cts: $(TOP_DIR)/cts/btr_top.def
 # Routing
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/route/inputs.sha: $(TOP_DIR)/cts/btr_top.def FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/cts/inputs.sha flow/top/route_eco.tcl flow/top/grid_eco.tcl flow/top/bumps.tcl \
+	+@scripts/stamp.sh $@ $(TOP_DIR)/cts/inputs.sha flow/top/route_eco.tcl flow/top/grid_eco.tcl flow/top/bumps.tcl \
 	    flow/top/straps.tcl
 
 $(TOP_DIR)/route/btr_top.def: $(TOP_DIR)/route/inputs.sha
@@ -173,15 +176,17 @@ top-route: $(TOP_DIR)/route/btr_top.def
 # Final
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/final/inputs.sha: $(TOP_DIR)/route/btr_top.def FORCE
-	@scripts/stamp.sh $@ $(TOP_DIR)/route/inputs.sha $(TOP_TILE_GDS) flow/top/gds_single.py
+	+@scripts/stamp.sh $@ $(TOP_DIR)/route/inputs.sha $(TOP_TILE_GDS) flow/top/gds_single.py
 
+# The GDS and netlist are written ahead of the DEF, which marks the stage done.
 $(TOP_DIR)/final/btr_top.def: $(TOP_DIR)/final/inputs.sha
 	rm -f $(TOP_RESULTS)/6_* $(TOP_FLOW_DIR)/logs/$(PLATFORM)/btr_top/base/6_*
 	$(top_flow) finish
-	$(call top_stage_def,$(TOP_RESULTS)/6_final.odb,$@)
+	mkdir -p $(@D)
 	GDS_MERGED=$(TOP_RESULTS)/6_final.gds GDS_TILE=$(TOP_TILE_GDS) GDS_OUT=$(TOP_DIR)/final/btr_top.gds \
 	    python3 flow/top/gds_single.py
 	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/btr_top.v
+	$(call top_stage_def,$(TOP_RESULTS)/6_final.odb,$@)
 	$(call top_picture,$@,$(TOP_DIR)/final/btr_top.png)
 
 .PHONY: top-final
