@@ -72,6 +72,22 @@ step top-function - signoff run signoff/btr_top.toml -j 8 --only ${function_chec
 # The tile's checks run beside the top's flow, and the top's checks side by
 # side. Each make call only reads what the flow steps built, so they can
 # share the build folder.
+
+# The top's early run takes longest and reads only the placed top, so it
+# starts as soon as placement has passed.
+top_flow() {
+    make top-place || return 1
+    echo pass > "${log_dir}/top-place.result"
+    make top-final
+}
+
+# Wait until the first step has a result or the second has ended
+await() {
+    until [ -e "${log_dir}/$1.result" ] || [ -e "${log_dir}/$2.result" ]; do
+        sleep 10
+    done
+}
+
 layout() {
     step tile-flow - make tile-final tile-views
 
@@ -82,9 +98,13 @@ layout() {
         step tile-equivalence tile-flow make tile-equiv
     } &
 
-    step top-flow tile-flow make top-final
+    {
+        await top-place top-flow
+        step top-early top-place make top-early
+    } &
 
-    step top-early top-flow make top-early &
+    step top-flow tile-flow top_flow
+
     step layout-checks top-flow make -k -j 3 checks-clamps checks-slvt checks-utilization &
     step top-gate - python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
     step top-floorplan top-flow make top-check top-check-final
