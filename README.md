@@ -52,17 +52,17 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model's self-test, the benches and mutant checks of both levels
-through the sign-off command, both levels through detailed routing to GDS
-with their floorplan, early sign-off and equivalence checks, flat timing
-across both levels, and the layout and netlist checks that need no sign-off
-report. `make tile-final` and `make top-final` build single levels; results
+It runs the model's self-test, the benches, coverage and mutant checks of
+both levels through the sign-off command, both levels through detailed
+routing to GDS with their floorplan, early sign-off and equivalence checks,
+flat timing across both levels, and the layout and netlist checks that need
+no sign-off report. Steps run side by side where their inputs allow, and a
+clean checkout takes about 20 minutes. Each step prints one line and keeps
+its log in `build/ci/`, and a step whose input step failed fails without
+running. `make tile-final` and `make top-final` build single levels; results
 land in `build/`, which may be a link to a cache folder.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on the tile and then on the top, and then every check of
-the project's own (`make checks`, `make check-flat-timing`, the equivalence
-runs). The own checks are described in [checks/README.rst](checks/README.rst).
+`make signoff` makes a release run, described in the next section.
 
 `make handoff` builds the views that chip integration takes from the routed
 block into `build/handoff/`, and `make handoff-check` reads each of them back
@@ -75,6 +75,51 @@ ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator and KLayout, and
 the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step.
+
+## Release run
+
+A release run is made with
+
+    make signoff
+
+at the start of a working session, with the machine to itself. It builds
+both levels to GDS, runs the sign-off command whole on the tile and then on
+the top, and then every check of the project's own (`make checks`, `make
+check-flat-timing` and the equivalence runs, described in
+[checks/README.rst](checks/README.rst)). The call works in stages, and each
+stage is redone only when the content of its inputs has changed since it
+last ended. A call in a later session, on a checkout laid out anew, thus
+takes up the stages that stand in `build/`. The stages are listed below in
+the order in which they run, with their times on this machine.
+
+| Stage | Redone when these change | Time |
+|---|---|---|
+| Tile build, synthesis to GDS and views | RTL, constraints, synthesis and layout scripts and settings | 2 min |
+| Top build, synthesis to GDS | the same, and the tile's views and GDS | 5 min |
+| Tile's whole sign-off run | the tile's GDS, DEF, netlists, RTL, bench, sign-off configuration and constraints, the keys of the open items, or its report | 15 min |
+| Top's whole sign-off run | the same for the top, with the tile's views, GDS and verdict | about 7 h |
+| Own checks, flat timing and equivalence | every call | 30 min |
+
+The top's whole run needs the machine alone for about 7 hours from the
+start of a session, because the timing audit of each mode takes 6.2 to 6.8
+hours within the configuration's patience of 7 hours (run record 14). A
+session ends without warning after 8 hours, so when a level had to be built
+again, the top's run may not fit into the same session.
+
+A whole run is recorded as done only once the sign-off command has ended
+with a verdict (PASS, OPEN or FAIL). A run that was cut off, by the end of a
+session or otherwise, is never taken as done. The next `make signoff` finds
+the stages before it standing and starts the cut-off run again from its
+beginning, so a release whose top run was cut is finished by calling `make
+signoff` again at the start of the next session. `make -n signoff` lists the
+stages that are due. It renews the content stamps and starts nothing.
+
+Each level's verdict is printed with the time at which its run ended, also
+by `make signoff-tile` and `make signoff-top`. A FAIL stands like any other
+verdict until an input changes. Note that a run of the sign-off command with
+`--only` and no `--out` overwrites the level's report folder, and the
+level's whole run is then due again. To repeat a whole run on unchanged
+inputs, its record `build/signoff_stages/NAME.done` is removed.
 
 ## Layout of the repository
 
