@@ -1112,7 +1112,10 @@ Where           Straps                                            Pitch
 bands and       a VDD and a VSS strap side by side, 0.256 um      11.978 um, 11
 channels        apart, one pair just outside each SRAM's west     pairs to a tile
                 halo and the next just outside its east halo      pitch
-over the tiles  a VDD_BT and a VSS strap side by side, 0.256 um   10.8 um
+north band      a second VDD and VSS pair halfway between those   11.978 um
+                above, with its via stack, except where it would
+                land on a channel strap or an M7 pin
+over the tiles  a VDD_BT and a VSS strap side by side, 0.256 um   5.4 um
                 apart, one pair on the tile's centre line
 over the SRAMs  VDD and VSS in turn                               4.32 um
 ==============  ================================================  ==============
@@ -1120,7 +1123,13 @@ over the SRAMs  VDD and VSS in turn                               4.32 um
 The pairs beside the SRAMs give the rows that end at an SRAM's edge both
 rails within 1.5 um. The sign-off solver draws a tile's whole current on
 the tile's centre line, at each of the tile's M6 straps, and the pair on
-that line takes it up to M8 without a run along the M6 straps.
+that line takes it up to M8 without a run along the M6 straps. The north
+band's second pairs are copied once the grid is built, half a pitch east of
+the first, because their drop lay along the M1 and M2 rails between pairs
+12 um apart (runs 14 and 18). Where a tile's VSS strap ends 0.4 um into the
+band, the copy starts just above its end. Over each SRAM the M6 straps are
+VDD and VSS pairs at 5.4 um, so both rails have a strap within 2.7 um of
+the SRAM's centre.
 
 The top is placed on the floorplan's grid, whose M7 straps are those of run
 08 (single straps, VDD and VSS in turn at 5.4 um). The whole grid is drawn
@@ -1148,8 +1157,8 @@ strap.
 M8 and M9 form a mesh over the whole strip, with straps 1.9 um wide at a
 3.0 um pitch on both layers (the kit allows 2.0 um). On M8 every other strap
 is VSS, and the others are VDD over the south and north bands and VDD_BT
-over the tiles. Cells in the channels take VDD through the M7 straps from
-the bands. On M9 the five straps under each bump column carry that column's
+over the tiles, but for one in five over the tiles, which is VSS too.
+Cells in the channels take VDD through the M7 straps from the bands. On M9 the five straps under each bump column carry that column's
 nets in turn, and the straps between the columns take VSS, VDD_BT, VSS and
 VDD in turn. The mesh is drawn on the routed top by the ECO stage, where no
 cell or signal wire moves, because M8 and M9 carry no signal wire. The
@@ -1255,6 +1264,41 @@ VSS      both peaks at once                                0.6%   1.8%
 
 The tile is judged alone at its own peak. The top is judged with every tile
 drawing its own peak current, so VSS carries both peaks at once.
+
+The sign-off solver draws each tile's and each SRAM's whole current at its
+centre, so their drop is set by the metal next to that point and by the
+distance to the bumps of their rails. The grid gives each such point a
+strap of each of its rails within 2.7 um: tile M7 pairs (VDD_BT and VSS) at
+5.4 um, one on the tile's centre line, and SRAM M6 pairs at 5.4 um. The
+north band, whose capture buffers and delay cells draw the densest current
+of the top, has an M7 pair every 6 um. Over the tiles three of every five
+M8 straps are VSS, because VSS carries the tiles' current and the top's.
+
+The bumps stand on the 50 um grid in three rows, 22 um below and 28 um
+above the tile centres' line. In the middle row every column within 36 um
+of a tile's centre is VDD_BT, and the nearest column is always within
+25 um, so every tile has a VDD_BT bump within (25^2 + 22^2)^0.5 = 33 um of
+its centre. The north row alternates VDD and VSS, so every tile has a VSS
+bump within (50^2 + 28^2)^0.5 = 57 um. Layout 16 reads the following drop
+at the tile centres, in percent at peak, with the distances of the plan.
+
+====  =======  ===========  ======  ===========
+Tile  VDD_BT   Bump, um     VSS     Bump, um
+====  =======  ===========  ======  ===========
+g0    1.561    24.7         1.250   30.2
+g1    1.686    30.0         1.658   34.7
+g2    1.161    22.1         1.667   52.6
+g3    1.454    27.2         1.478   32.3
+g4    1.575    27.0         1.393   32.1
+g5    1.143    22.1         1.630   52.3
+g6    1.677    30.2         1.736   34.9
+g7    1.536    24.6         1.233   30.1
+====  =======  ===========  ======  ===========
+
+The drop does not follow the distance alone, since each tile shares its
+VSS feed with the SRAM and the band next to it. Bump plans that moved VSS
+nearer the tiles or the SRAMs raised VDD or VDD_BT over 1.8% elsewhere
+(run 18), so the plan stays as described in section 9.
 
 13 Test
 =======
