@@ -83,10 +83,13 @@ export SETUP_SLACK_MARGIN     = 40
 # Routing
 # ----------------------------------------------------------------------------
 # The route stage drops the slack margins, so the repair on the routed top
-# gets its own copies.
+# gets its own copies. Sign-off's extraction read routed paths up to 19 ps
+# worse in setup and 13 ps worse in hold than the flow's own (run record
+# 16), so the routed repair aims that far above zero, and a routed top meets
+# timing in the flow only with those margins left.
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_eco.tcl
-export ROUTED_SETUP_MARGIN   = 0
-export ROUTED_HOLD_MARGIN    = 6
+export ROUTED_SETUP_MARGIN   = 20
+export ROUTED_HOLD_MARGIN    = 13
 
 # ----------------------------------------------------------------------------
 # Final

@@ -19,6 +19,12 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 
+# Port delays count from the register nearest the mean clock arrival. The
+# constraints written after the tree keep the register chosen there, so they
+# are read again to choose it on the routed tree, as sign-off does.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+
 # Detailed routing of the changed nets. A reroute of run 15 ended its rounds
 # with one short left, so the router goes on from where it stopped while
 # its report still lists violations.

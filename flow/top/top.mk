@@ -131,16 +131,13 @@ top-place: $(TOP_DIR)/place/btr_top.def
 # bring every branch to one latency (run record 09). The flow's hooks are
 # swapped on its command line, so the placement inputs stay as they are.
 # TOP_CLOCK_TRUNK = builder gives the builder the whole clk net below the
-# trunk's cells, and off builds the stock tree of runs 05 to 08. The trunk's
-# routed repair aims 15 ps above zero, since sign-off read the trunk's
-# reconvergent paths up to 12 ps worse than the flow did.
+# trunk's cells, and off builds the stock tree of runs 05 to 08.
 TOP_CLOCK_TRUNK ?= branches
 ifneq ($(TOP_CLOCK_TRUNK),off)
 TOP_TRUNK_FLOW := TOP_CLOCK_TRUNK=$(TOP_CLOCK_TRUNK) TILE_CLOCK_VIEW=$(TOP_TILE_SLOW_LIB) \
-    PRE_CTS_TCL=$(ROOT)/flow/top/pre_cts_trunk.tcl POST_CTS_TCL=$(ROOT)/flow/top/post_cts_trunk.tcl \
-    ROUTED_SETUP_MARGIN=15
+    PRE_CTS_TCL=$(ROOT)/flow/top/pre_cts_trunk.tcl POST_CTS_TCL=$(ROOT)/flow/top/post_cts_trunk.tcl
 TOP_TRUNK_INPUTS := flow/top/pre_cts_trunk.tcl flow/top/post_cts_trunk.tcl \
-    flow/top/clock_trunk.tcl flow/top/clock_balance.tcl =$(TOP_CLOCK_TRUNK) =15
+    flow/top/clock_trunk.tcl flow/top/clock_balance.tcl =$(TOP_CLOCK_TRUNK)
 endif
 
 $(TOP_DIR)/cts/inputs.sha: $(TOP_DIR)/place/btr_top.def FORCE
