@@ -169,8 +169,11 @@ proc balance_report {points latency} {
 }
 
 # A chain cell in front of the point's pin, in a row beside the point so
-# that legalization does not push the logic round the chain.
+# that legalization does not push the logic round the chain. Chain cells
+# stand 2 um apart, since packed side by side the nine cells of tile g6's
+# chain made the south band's worst VSS drop (run record 18).
 set ::balance_cells {}
+set ::balance_slot_pitch 2.0
 proc balance_insert {pin slot} {
     set block [ord::get_db_block]
     set inst [$block findInst [lindex [split $pin /] 0]]
@@ -182,7 +185,7 @@ proc balance_insert {pin slot} {
     }
     set name clk_balance_[expr {[llength $::balance_cells] + 1}]
     set net_name clk_balance_net_[expr {[llength $::balance_cells] + 1}]
-    set location [list [expr {[ord::dbu_to_microns $x] + 1.0 * $slot}] [ord::dbu_to_microns $y]]
+    set location [list [expr {[ord::dbu_to_microns $x] + $::balance_slot_pitch * $slot}] [ord::dbu_to_microns $y]]
     set cell [insert_buffer -buffer_cell $::balance_cell -load_pins [get_pins $pin] \
         -location $location -buffer_name $name -net_name $net_name]
     set cell [get_full_name $cell]

@@ -132,10 +132,12 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 # The SRAM supply pins are M4 bars across the macro. M5 straps cross them,
 # M6 straps cross the M5, and M7 straps carry them up to the M8 straps. M5
 # and M7 never join directly, since both run upright and a via stack along
-# their overlap breaks the M6 width rule.
+# their overlap breaks the M6 width rule. The sign-off solver draws the
+# SRAM's current at its centre, and M6 pairs at 5.4 um keep a strap of each
+# rail within 2.7 um of it (run record 18).
 define_pdn_grid -name srams -macro -cells fakeram7_256x34 -voltage_domains CORE -halo $::sram_halo
 add_pdn_stripe -grid srams -layer M5 -width 0.12  -spacing 0.72  -pitch 2.16 -offset 0.6   -nets {VDD VSS}
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
 sram_m7_stripes srams
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

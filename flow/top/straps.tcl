@@ -153,15 +153,16 @@ proc north_band_pairs {bottoms layers} {
     utl::info FLW 953 "$added shapes copied to the added pairs of the north band, $skipped straps left out"
 }
 
-# Tile M7: VDD_BT and VSS pairs at the tile's M6 pitch, one pair on the
-# tile's centre line. The sign-off solver draws a tile's whole current on
-# that line, so a pair there takes it up without a run along the tile's M6
-# straps. Vertical M7 may be at most 0.64 um wide (M7.W.2), and wider pairs
-# also took tracks that the top's long paths need (run record 13).
+# Tile M7: VDD_BT and VSS pairs at half the tile's M6 pitch, one pair on
+# the tile's centre line. The sign-off solver draws a tile's whole current
+# there, and pairs at 10.8 um left VDD_BT 0.15 to 0.2 points higher at the
+# centres (run record 18). Vertical M7 may be at most 0.64 um wide (M7.W.2),
+# and wider pairs took tracks that the top's long paths needed before their
+# register stages (run record 13).
 set ::tile_m7_width 0.544
 proc tile_m7_stripes {grid} {
     lassign [strap_figures] tile_pitch tile_width srams
-    set pitch 10.8
+    set pitch 5.4
     set centre [expr {$tile_width / 2 - $::tile_m7_width / 2 - $::m7_pair_gap / 2}]
     set offset [expr {$centre - $pitch * floor($centre / $pitch)}]
     add_pdn_stripe -grid $grid -layer M7 -width $::tile_m7_width -spacing $::m7_pair_gap \
