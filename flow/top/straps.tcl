@@ -67,15 +67,18 @@ proc north_band_pairs {bottoms layers} {
     set clear [expr {round(0.3 * $dbu)}]
 
     # Pairs that would land on a strap running down into the tile row (a
-    # channel's own strap or a tile's), or on an M7 pin, are not copied,
-    # because their via stacks would sit on that strap's.
+    # channel's own strap) or on an M7 pin are not copied, because their via
+    # stacks would sit on that strap's. The tile's VSS straps end 0.4 um
+    # into the band, on the first M8 strap, so a pair above one of them
+    # starts just above its end.
     set blocked {}
+    set reach [expr {round(1.0 * $dbu)}]
     foreach name {VDD VDD_BT VSS} {
         foreach swire [[$block findNet $name] getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
                 if {[$box yMin] < $north && [$box yMax] > $north} {
-                    lappend blocked [list [$box xMin] [$box xMax]]
+                    lappend blocked [list [$box xMin] [$box xMax] [$box yMax]]
                 }
             }
         }
@@ -84,7 +87,7 @@ proc north_band_pairs {bottoms layers} {
         foreach pin [$port getBPins] {
             foreach box [$pin getBoxes] {
                 if {[[$box getTechLayer] getName] eq "M7"} {
-                    lappend blocked [list [$box xMin] [$box xMax]]
+                    lappend blocked [list [$box xMin] [$box xMax] [$box yMax]]
                 }
             }
         }
@@ -109,15 +112,19 @@ proc north_band_pairs {bottoms layers} {
                     set low  [expr {[$box xMin] + $shift - $place - $clear}]
                     set high [expr {$low + 2 * $width + $gap + 2 * $clear}]
                     set free 1
+                    set clip 0
                     foreach range $blocked {
-                        lassign $range x0 x1
+                        lassign $range x0 x1 top
                         if {$x1 > $low && $x0 < $high} {
-                            set free 0
-                            break
+                            if {$top > $north + $reach} {
+                                set free 0
+                                break
+                            }
+                            set clip [expr {max($clip, $top + $clear)}]
                         }
                     }
                     if {$free} {
-                        lappend straps [list [$box xMin] [$box xMax]]
+                        lappend straps [list [$box xMin] [$box xMax] $clip]
                     } else {
                         incr skipped
                     }
@@ -136,14 +143,16 @@ proc north_band_pairs {bottoms layers} {
                 continue
             }
             foreach strap $straps {
-                lassign $strap x0 x1
+                lassign $strap x0 x1 clip
                 if {[$box xMin] < $x0 || [$box xMax] > $x1} continue
+                set long [expr {![$box isVia] && [[$box getTechLayer] getName] eq "M7"}]
+                if {[$box yMin] < $clip && !$long} break
                 if {[$box isVia]} {
                     lassign [$box getViaXY] x y
                     odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
                 } else {
-                    odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
-                        [expr {[$box xMax] + $shift}] [$box yMax] STRIPE
+                    odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] \
+                        [expr {max([$box yMin], $clip)}] [expr {[$box xMax] + $shift}] [$box yMax] STRIPE
                 }
                 incr added
                 break
