@@ -18,10 +18,20 @@ set core_bottom   [[$block getCoreArea] yMin]
 
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
-    # Only chains that end on a flop stitched here
+
+    # Only chains that end on a flop stitched here. Port buffers and the
+    # buffers that placement repair put on the chain end are walked back
+    # through, since on most tile chains the port is driven by one.
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-    if {![string match SDFH* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    for {set hops 0} {$hops < 16 && $driver ne "NULL"} {incr hops} {
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} break
+        set input [[[$driver getInst] findITerm A] getNet]
+        set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    }
+    if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
 
     set gate       [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
     set buffer     [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
