@@ -828,6 +828,31 @@ if {$chained != $scan_flops} {
     pass "$chain_count chains hold all $scan_flops scan flops, the longest $longest with its tile chain"
 }
 
+# Every scan output leaves through an AND with scan_en, so that it stays low
+# outside shift
+set ungated {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set gate [source_iterm [$bterm getNet]]
+    set gated 0
+    if {$gate ne "NULL" && [string match AND2* [[[$gate getInst] getMaster] getName]]} {
+        foreach iterm [[$gate getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                    && [source_port [$iterm getNet]] eq "scan_en"} {
+                set gated 1
+            }
+        }
+    }
+    if {!$gated} {
+        lappend ungated $index
+    }
+}
+if {[llength $ungated]} {
+    miss "[llength $ungated] scan outputs without an AND with scan_en: [join [lsort -integer $ungated] {, }]"
+} else {
+    pass "every scan output leaves through an AND with scan_en"
+}
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
