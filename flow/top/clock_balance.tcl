@@ -169,20 +169,29 @@ proc balance_report {points latency} {
 }
 
 # A chain cell in front of the point's pin, in a row beside the point so
-# that legalization does not push the logic round the chain. Chain cells
-# stand 2 um apart, since packed side by side the nine cells of tile g6's
-# chain made the south band's worst VSS drop (run record 18).
+# that legalization does not push the logic round the chain. The chains of
+# the points under one tile start side by side, and packed there their
+# cells made the south band's worst VSS drop (run record 18), so each point
+# takes one of four lanes two rows apart, chain cells stand 2 um apart, and
+# each keeps two free sites on either side.
 set ::balance_cells {}
+set ::balance_lanes [dict create]
 set ::balance_slot_pitch 2.0
 proc balance_insert {pin slot} {
     set block [ord::get_db_block]
     set inst [$block findInst [lindex [split $pin /] 0]]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    if {![dict exists $::balance_lanes $pin]} {
+        dict set ::balance_lanes $pin [dict size $::balance_lanes]
+    }
+    set lane [expr {[dict get $::balance_lanes $pin] % 4}]
     lassign [$inst getLocation] x y
     if {[[$inst getMaster] isBlock]} {
         set box [[$inst findITerm clk] getBBox]
         set x [$box xMin]
-        set y [expr {[$box yMin] - 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+        set y [expr {[$box yMin] - 2 * $row}]
     }
+    set y [expr {max([[$block getCoreArea] yMin], $y - 2 * $lane * $row)}]
     set name clk_balance_[expr {[llength $::balance_cells] + 1}]
     set net_name clk_balance_net_[expr {[llength $::balance_cells] + 1}]
     set location [list [expr {[ord::dbu_to_microns $x] + $::balance_slot_pitch * $slot}] [ord::dbu_to_microns $y]]
@@ -239,5 +248,6 @@ set latency [balance_measure $points]
 set low  [tcl::mathfunc::min {*}[dict values $latency]]
 set high [tcl::mathfunc::max {*}[dict values $latency]]
 balance_report $points $latency
+set_placement_padding -instances [get_cells $::balance_cells] -left 2 -right 2
 utl::info FLW 964 [format "balance: %d delay cells on %d points, latency %.1f to %.1f ps" \
     [llength $::balance_cells] [llength $points] $low $high]

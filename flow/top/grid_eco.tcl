@@ -83,8 +83,11 @@ if {$::env(TOP_GRID) eq "final"} {
 
 # M8 straps across the strip, 1.9 um wide at a 3.0 um pitch, every other one
 # VSS. The others are VDD over the south and north bands and VDD_BT over the
-# tiles. The last strap, at the north edge, is VDD. Cells in the channels
-# take VDD through the M7 straps from the bands.
+# tiles, but for one in five of those over the tiles, which is VSS too: VSS carries
+# the tiles' current and the top's, and with two VSS straps in four it read
+# 1.80% at tile g6's centre against 1.57% for VDD_BT (run record 18). The
+# last strap, at the north edge, is VDD. Cells in the channels take VDD
+# through the M7 straps from the bands.
 set m8_width 1.9
 set m8_pitch 3.0
 set m8_nets {}
@@ -94,6 +97,8 @@ for {set index 0} {$index < $m8_count} {incr index} {
     if {$index == $m8_count - 1} {
         lappend m8_nets VDD
     } elseif {$index % 2 == 0} {
+        lappend m8_nets VSS
+    } elseif {$y > $tile_bottom + 1.0 && $y < $tile_top - 1.0 && $index % 10 == 5} {
         lappend m8_nets VSS
     } elseif {$y > $tile_bottom + 1.0 && $y < $tile_top - 1.0} {
         lappend m8_nets VDD_BT
