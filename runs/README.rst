@@ -75,4 +75,10 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 15g     top     trial      GDS              +18.1       0           +10.4     0         0      not kept       15-top-scan.rst
 15i     top     trial      GDS, --only ir   -4.8        n/a         +9.5      n/a       0      not kept       15-top-scan.rst
 15      top     afe3d76    GDS, --only      +8.1        0           +5.7      0         0      66,764         15-top-scan.rst
+16      top     afe3d76    sign-off, trace  +8.1        0           +5.7      n/a       n/a    66,764         16-flow-signoff.rst
+17a     top     trial      GDS              +1.4        0           +11.0     0         0      not kept       17-register-stages.rst
+17b     top     trial      GDS              +26.1       0           +8.9      0         0      not kept       17-register-stages.rst
+17c     top     trial      GDS              -4.2        -0.004      +9.1      0         0      not kept       17-register-stages.rst
+18a     top     trial      GDS, --only      +24.0       0           +12.8     0         0      not kept       18-top-drop.rst
+18      top     6aeb574    GDS, --only      +12.1       0           +12.9     0         0      67,243         17, 18
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
