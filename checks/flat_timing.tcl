@@ -178,10 +178,11 @@ if {$mode eq "tiles_off"} {
 set annotation [captured {report_parasitic_annotation -report_unannotated}]
 write_report annotation.rpt $annotation
 
-# An output pin on no net is listed as a driver too, and so is an input port
-# that drives nothing (paddr[1:0]) where the extraction leaves out nets
-# without loads. Neither carries a wire to annotate, so both are reported
-# apart and not counted.
+# An output pin on no net is listed as a driver too, and so are an output
+# pin whose net has no load (an adder's unused carry) and an input port that
+# drives nothing (paddr[1:0]), since the extraction leaves out nets without
+# loads. None carries a wire to annotate, so they are reported apart and not
+# counted.
 set counted 0
 set kind ""
 set listed {}
@@ -211,8 +212,13 @@ dict for {kind names} $listed {
             miss "annotation report names $name, which is no pin"
             continue
         }
-        if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} {
             puts "flat-timing: $name drives no net"
+            continue
+        }
+        if {[llength [get_pins -quiet -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+            puts "flat-timing: $name drives a net with no load"
             continue
         }
         incr real

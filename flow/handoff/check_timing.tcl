@@ -50,7 +50,8 @@ set sta_gated_clock_checks_enabled 1
 # ----------------------------------------------------------------------------
 # Annotation
 # ----------------------------------------------------------------------------
-# An input port that drives nothing (paddr[1:0]) has no wire to annotate
+# An input port that drives nothing (paddr[1:0]) and an output on a net
+# without load (an adder's unused carry) have no wire to annotate
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -62,6 +63,12 @@ foreach line [split $annotation \n] {
         set port [get_ports -quiet $name]
         set net [get_nets -quiet $name]
         if {$port ne "" && ($net eq "" || ![llength [get_pins -quiet -of_objects $net]])} continue
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set pin_net [get_nets -quiet -of_objects $pin]
+            if {![llength $pin_net]} continue
+            if {[llength [get_pins -quiet -of_objects $pin_net]] == 1 && ![llength [get_ports -quiet -of_objects $pin_net]]} continue
+        }
         miss "$name is not annotated"
     }
 }
