@@ -109,7 +109,7 @@ layout() {
     step top-gate - python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
     step top-floorplan top-flow make top-check top-check-final
     step top-equivalence top-flow make top-equiv
-    step flat-timing top-flow make check-flat-timing
+    step flat-timing top-flow scripts/listed.sh flat_timing make check-flat-timing
     step netlist-checks top-flow make -k sim-power-off sim-four-state sim-scan-shift
     wait
 }
