@@ -83,9 +83,30 @@ in the shift mode at 200 MHz.
 Builds 17a and 17b share their placement and differ only in the grid drawn
 before the clock tree, and 17c and layout 16 differ in the grid, the clock
 balance and the routed margins. The stage classes still move by up to 30 ps
-with the grid, but none of them comes near zero, so a grid change no longer
-decides the top's timing. The figures come from the flow's own timer on
-each build's databases, read by a script outside the repository.
+with the grid, and in 17a to 16 none of them came near zero once the relays
+registered their address. The grid no longer decides the relayed paths,
+but build 17d below shows that a path which still crosses the strip in one
+cycle can: the seed registers also take the pass number straight from the
+sequencer. The figures come from the flow's own timer on each build's
+databases, read by a script outside the repository.
+
+Layout 16 missed the project's port register skew check at the fast
+corner: 34 port registers lie over 30 ps from the mean, worst 33.6 ps late
+at ``u_regfile.stage_rmap_data_q[12]`` and 32.6 to 33.1 ps at group 3's seed
+registers, while the slow corner reads 28.9 ps. The routed repair delays
+early leaves at the slow corner only. Build 17d put the balance chain cells
+1 um apart again, to shorten the wire between them, and missed setup by
+23.7 ps::
+
+    Startpoint: u_sequencer.pass_q[1]$_DFFE_PP_
+    Endpoint: u_port_g6.seed_q[28]$_DFFE_PP_
+                                    -23.74   slack (VIOLATED)
+
+The pass number reaches the seed registers from the sequencer in one
+cycle, beside the relayed base seed, and is one of the control paths that
+still cross the strip (Weka-BTR Specification, section 9.1). It moves with
+the clock tree as the seed broadcast did, so 17d was not kept, and the
+skew miss stands in ``signoff/pending``.
 
 3 Sign-off
 ==========

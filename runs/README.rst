@@ -79,6 +79,7 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 17a     top     trial      GDS              +1.4        0           +11.0     0         0      not kept       17-register-stages.rst
 17b     top     trial      GDS              +26.1       0           +8.9      0         0      not kept       17-register-stages.rst
 17c     top     trial      GDS              -4.2        -0.004      +9.1      0         0      not kept       17-register-stages.rst
+17d     top     trial      GDS              -23.7       n/a         +15.2     0         0      not kept       17-register-stages.rst
 18a     top     trial      GDS, --only      +24.0       0           +12.8     0         0      not kept       18-top-drop.rst
 18      top     6aeb574    GDS, --only      +12.1       0           +12.9     0         0      67,243         17, 18
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================
