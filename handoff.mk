@@ -54,13 +54,12 @@ handoff_warned = grep -E '^\[(WARNING|ERROR) |^(Warning|Error)( [0-9]+)?:' $(1) 
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
-# Only the runs in this build folder are made here. The parts that the views
-# need are run alone when the report is missing or older than the layout.
-$(BUILD)/signoff/btr_top/report.json: $(TOP_DIR)/final/btr_top.def $(TILE_VIEWS)/btr_tile.lef
-	signoff run signoff/btr_top.toml --only parasitics,slack,ir -j $(SIGNOFF_JOBS)
-
-$(BUILD)/signoff/btr_tile/report.json: $(TILE_DIR)/final/btr_tile.def
-	signoff run signoff/btr_tile.toml --only parasitics,ir -j $(SIGNOFF_JOBS)
+# The views take their parasitics and drop from the sign-off runs of the
+# layout, which make signoff makes. A run is never started here, since a run
+# into a level's own folder would replace its whole run's report. Whether a
+# run judged this layout is checked below by its DEF's hash.
+$(BUILD)/signoff/%/report.json:
+	@echo "handoff: no sign-off report $@; run make signoff, or name other runs with HANDOFF_TIMING_RUN, HANDOFF_IR_RUN and HANDOFF_TILE_RUN"; exit 1
 
 $(HANDOFF_WORK)/runs.sha: $(HANDOFF_TOP_DEF) $(HANDOFF_TILE_DEF) $(HANDOFF_TIMING_RUN)/report.json \
         $(HANDOFF_IR_RUN)/report.json $(HANDOFF_TILE_RUN)/report.json scripts/handoff_manifest.py
