@@ -132,6 +132,29 @@ def case_longest_search():
     return group
 
 
+# Rows 0 to 4 fail at the pairs of columns 0 to 9 and every row at column
+# 33, so column 33 is unusable, cand holds ten columns and no pair is tried
+def case_pairs_unusable():
+    group = Group().dead_column(33)
+    for index in range(5):
+        group.fail_row(index, (2 * index, 2 * index + 1))
+    return group
+
+
+# Column 5 a must column with neither spare column usable, so no column set
+# can be tried
+def case_no_set_tried():
+    group = Group().fail_column(5, range(10, 15))
+    return group.fail_column(32, range(20, 25)).fail_column(33, range(30, 35))
+
+
+def case_five_dead_rows():
+    group = Group()
+    for row in (5, 25, 45, 65, 85):
+        group.dead_row(row)
+    return group
+
+
 # Each entry: name, map, expected word (None when only repairability is stated)
 def review_cases():
     return [
@@ -294,11 +317,28 @@ def selftest(map_count, broken):
     # Allocation time of maps worked out by hand from the group time formulas
     dense = cases_dense(48)[0]
     slots = cases_slot_overflow(48)[0]
+    no_row = cases_no_row_to_read(48)[0]
+    over = cases_must_rows_over(48)[0]
+    no_set = cases_no_set_tried(48)[0]
+    unrepairable = cases_unrepairable(48)[0]
     for name, group, writes, expected in (
             ("13th slot in the last row read", slots[0], 0, 21),
             ("13th slot with 17 rows behind it", slots[6], 0, 25),
             ("clean", Group(), 0, 9),
-            ("one must row", Group().dead_row(40), 0, 9),
+            ("clean with writes", Group(), DENSE_WRITES, 9),
+            ("one dead row", Group().dead_row(40), 0, 10),
+            ("one dead row with writes", Group().dead_row(40), DENSE_WRITES, 10),
+            ("four must rows", no_row[4], 0, 13),
+            ("five dead rows", case_five_dead_rows(), 0, 4),
+            ("five dead rows with writes", case_five_dead_rows(), DENSE_WRITES, 4),
+            ("every regular row dead", over[7], 0, 4),
+            ("one must column, no usable spare column", case_no_set_tried(), 0, 28),
+            ("two must columns, column 33 unusable", no_set[1], 0, 23),
+            ("two must columns, column 33 unusable, 96 rows", unrepairable[5], 0, 109),
+            ("two must columns, column 33 unusable, back to back", unrepairable[5], DENSE_WRITES, 205),
+            ("one must column, column 33 unusable", no_set[4], 0, 23),
+            ("pairs with column 33 unusable", case_pairs_unusable(), 0, 119),
+            ("pairs with column 33 unusable back to back", case_pairs_unusable(), DENSE_WRITES, 215),
             ("dense group 2", dense[2], 0, 122),
             ("dense group 2 back to back", dense[2], DENSE_WRITES, 218),
             ("dense group 3", dense[3], 0, 87),
@@ -314,6 +354,18 @@ def selftest(map_count, broken):
     quadrant = allocation_cycles([stats_from_map(group.rows) for group in dense], DENSE_WRITES)
     if quadrant != LONGEST_GROUP + DENSE_WRITES:
         fail("dense case back to back: A %d, expected %d" % (quadrant, LONGEST_GROUP + DENSE_WRITES))
+
+    # Sets tried: the empty set and ten singles, no pair
+    timing = allocation_timing(stats_from_map(case_pairs_unusable().rows))
+    if (timing.rows_read, timing.tried, timing.outcome) != (ROWS, 11, "no fit"):
+        fail("pairs with column 33 unusable: %d rows read, %d sets tried, %s"
+             % (timing.rows_read, timing.tried, timing.outcome))
+    for name, build, expected in (("clean", cases_clean, 9), ("single", cases_single, 15),
+                                  ("last_row", cases_last_row, 16), ("must_rows_over", cases_must_rows_over, 4),
+                                  ("no_row_to_read", cases_no_row_to_read, 13)):
+        quadrant = allocation_cycles([stats_from_map(group.rows) for group in build(48)[0]])
+        if quadrant != expected:
+            fail("case %s: A %d, expected %d" % (name, quadrant, expected))
 
     seconds = time.time() - start
     verdict = "FAIL (%d)" % len(failures) if failures else "PASS"
@@ -519,6 +571,81 @@ def cases_slot_overflow(rows):
     return groups, None, "Single fails in 12 to 30 rows, the scan stopped by a 13th slot."
 
 
+# Groups with p = 0 to 4 must rows and no row to read
+def cases_no_row_to_read(rows):
+    groups = clean_groups()
+    groups[1].dead_row(40)
+    groups[2].fail_row(7, (1, 2, 3)).fail_row(50, (4, 5, 6))
+    for row in (2, 30, 60):
+        groups[3].fail_row(row, (10, 20, 30))
+    for row in (0, 31, 62, 91):
+        groups[4].dead_row(row)
+    groups[5].fail_row(48, (0, 15, 31, 32, 33))
+    groups[6].dead_row(rows - 1).dead_row(rows)
+    for row in (11, 33, 55, 77):
+        groups[7].fail_row(row, (29, 30, 31))
+    return groups, None, "No row to read, up to four must rows a group."
+
+
+def cases_must_rows_over(rows):
+    groups = clean_groups()
+    groups[0] = case_five_dead_rows()
+    for row in (5, 25, 45, 65, 85):
+        groups[1].fail_row(row, (1, 2, 3))
+    for index, row in enumerate((0, 18, 36, 54, 72, 90)):
+        groups[2].fail_row(row, (index, index + 10, index + 20))
+    for row in range(40, 48):
+        groups[3].dead_row(row)
+    for row in (0, 1, rows - 1, rows, 91):
+        groups[4].fail_row(row, (29, 30, 31))
+    for row in range(10, 15):
+        groups[5].fail_row(row, (0, 1, 2, 32, 33))
+    for index in range(12):
+        groups[6].fail_row(7 * index + 3, (index, index + 10, index + 20))
+    for row in range(REGULAR_ROWS):
+        groups[7].dead_row(row)
+    return groups, None, "More than four must rows and no row to read."
+
+
+def cases_no_set_tried(rows):
+    groups = clean_groups()
+    groups[0] = case_no_set_tried()
+    groups[1] = Group().fail_column(5, range(10, 15)).fail_column(6, range(10, 15)).fail_column(33, range(30, 35))
+    groups[2] = Group().fail_column(5, range(10, 15)).fail_column(6, range(10, 15)).fail_column(32, range(30, 35))
+    groups[3] = (Group().dead_row(50).dead_row(60).fail_column(5, range(10, 15))
+                 .fail_column(32, range(20, 23)).fail_column(33, range(30, 33)))
+    groups[4] = Group().fail_column(5, range(10, 15)).fail_column(33, range(30, 35))
+    groups[5] = Group().fail_column(5, range(10, 15)).fail_column(6, range(10, 15))
+    groups[6] = case_no_set_tried().fail(70, 20)
+    groups[7] = (Group().fail_column(32, range(20, 25)).fail_column(33, range(30, 35))
+                 .fail_row(70, (3, 4)))
+    return groups, None, "Must columns without the spare columns that their sets need."
+
+
+def cases_pairs_unusable(rows):
+    return ([case_pairs_unusable() for _ in range(GROUPS)], None,
+            "Ten candidates in five rows, column 33 unusable, no pair tried.")
+
+
+# Groups 1 and 5 scan all 96 rows, group 2 scans 80 and group 6 three
+def cases_read_behind_scan(rows):
+    groups = clean_groups()
+    groups[1] = case_pairs_unusable()
+    groups[2].fail_column(32, range(80))
+    groups[5] = case_pairs_unusable()
+    groups[6].fail_row(40, (12, 20)).fail(41, 3).fail(93, 7)
+    return groups, None, "Scans of 96 rows in groups 1 and 5, 80 in group 2 and 3 in group 6."
+
+
+# Repair words that differ from group to group in both halves
+def cases_rmap_words(rows):
+    groups = clean_groups()
+    for index, group in enumerate(groups):
+        column = 4 * index + 1
+        group.fail_column(column, range(10 * index, 10 * index + 5)).fail(11 * index + 5, column + 2)
+    groups[5] = case_five_dead_rows()
+    return groups, None, "A must column and a spare row, different in every group."
+
 CASES = [
     ("clean", cases_clean),
     ("all_fail", cases_all_fail),
@@ -543,6 +670,12 @@ CASES = [
                                      "Ten candidates, neither spare column usable.")),
     ("column_26", cases_search(lambda: case_column_26(False), "Column 26 fits as the tenth column set.")),
     ("column_26_must", cases_search(lambda: case_column_26(True), "Column 26 is a must column.")),
+    ("no_row_to_read", cases_no_row_to_read),
+    ("must_rows_over", cases_must_rows_over),
+    ("no_set_tried", cases_no_set_tried),
+    ("pairs_unusable", cases_pairs_unusable),
+    ("read_behind_scan", cases_read_behind_scan),
+    ("rmap_words", cases_rmap_words),
 ]
 
 

@@ -372,8 +372,11 @@ ROWS_IN_FLIGHT  = 4
 # Fixed cycles of each outcome, beyond the rows read and the flush writes
 FIT_CYCLES      = 13
 NO_FIT_CYCLES   = 12
+NONE_TRIED      = 13
 SCAN_END_CYCLES = 8
-NOTHING_READ    = 9
+
+# A scan with no row to read waits for no read return, and W is then 0
+READ_RETURN     = 4
 
 # Flush writes in the dense case's scan when runs follow back to back
 DENSE_WRITES    = 96
@@ -388,14 +391,27 @@ class Timing:
         self.tried = 0
 
     def cycles(self, writes=0):
-        if not self.rows_read:
-            return NOTHING_READ
-        base = self.rows_read + writes
+        if self.rows_read:
+            base = self.rows_read + writes
+        else:
+            base = -READ_RETURN
         if self.outcome == "fit":
             return FIT_CYCLES + base + self.place + self.placed
         if self.outcome == "no fit":
             return NO_FIT_CYCLES + base + self.tried
+        if self.outcome == "none tried":
+            return NONE_TRIED + base
         return SCAN_END_CYCLES + base
+
+
+# Column sets of size k are tried only when a spare column set of that size
+# has no unusable column, and each set tried takes a search cycle
+def column_set_tried(size, usable_columns):
+    if size == 0:
+        return True
+    if size == 1:
+        return usable_columns != 0
+    return usable_columns == 0b11
 
 
 def allocation_timing(stats):
@@ -452,14 +468,15 @@ def allocation_timing(stats):
         timing.outcome = "candidates"
         return timing
 
-    # Search, one column set a cycle. A set with no usable spare column choice takes no cycle.
+    # Search, one column set a cycle in the order of the word allocation
     for extra in extra_column_sets(candidates, 2 - must_column_count):
         replaced = must_columns | extra
-        choices = [used for used in SPARE_CHOICES[replaced.bit_count()] if not used & ~usable_columns]
-        if not choices:
+        if not column_set_tried(replaced.bit_count(), usable_columns):
             continue
         timing.tried += 1
-        for used in choices:
+        for used in SPARE_CHOICES[replaced.bit_count()]:
+            if used & ~usable_columns:
+                continue
             needed = sum(1 for regular, spare in slots if regular & ~replaced or spare & used)
             usable_rows = sum(1 for flags in spare_rows
                               if not flags & REGULAR_MASK & ~replaced
@@ -468,7 +485,7 @@ def allocation_timing(stats):
                 timing.place = timing.tried - 1
                 timing.placed = must_row_count + needed
                 return timing
-    timing.outcome = "no fit"
+    timing.outcome = "no fit" if timing.tried else "none tried"
     return timing
 
 
