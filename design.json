@@ -62,7 +62,8 @@
       "+test=apb",
       "+test=timeout",
       "+test=restart",
-      "+test=last"
+      "+test=last",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

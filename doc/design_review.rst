@@ -386,6 +386,5 @@ are not those of section 2.
 +-----+----------------------------------------------+----------+--------------------------------------------+------------------------------+
 
 The cases seed_window, alloc_pairs_unusable, alloc_times, map_read_second and
-rmap_read_groups of the top testbench run review are not yet part of the
-testbench. The timing report and the scan chain check of the next top layout
-run are not yet made.
+rmap_read_groups are part of the top testbench run review. The timing report
+and the scan chain check of the next top layout run are not yet made.

@@ -309,6 +309,7 @@ module btr_top_tb;
     longint      sof_rise_cycle = -1;
     logic        sof_was_high = 1'b0;
     int          seed_errors = 0;
+    int          pass_seed_errors = 0;
 
     // Per run of the current sequence
     logic [31:0] run_base_seen [$];
@@ -390,6 +391,7 @@ module btr_top_tb;
                 run_base_seen.push_back(base_seen);
                 run_issue_cycle.push_back(cycle);
             end else if (run_base_seen.size() > 0 && base_seen !== run_base_seen[run_base_seen.size() - 1]) begin
+                pass_seed_errors++;
                 fail($sformatf("pass %0d carries base seed %h, pass 0 of the run carried %h", seed_pass, base_seen,
                                run_base_seen[run_base_seen.size() - 1]));
             end
@@ -2639,6 +2641,508 @@ module btr_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Review cases
+    // ------------------------------------------------------------------------
+
+    localparam int REVIEW_CLEAN       = 40;
+    localparam int REVIEW_SINGLE      = 41;
+    localparam int REVIEW_LAST_ROW    = 42;
+    localparam int REVIEW_MUST_ROWS   = 43;
+    localparam int REVIEW_MUST_OVER   = 44;
+    localparam int REVIEW_NO_ROW      = 45;
+    localparam int REVIEW_NO_SET      = 46;
+    localparam int REVIEW_UNREPAIR    = 47;
+    localparam int REVIEW_PAIRS       = 48;
+    localparam int REVIEW_SCAN        = 49;
+    localparam int REVIEW_WORDS       = 50;
+    localparam int REVIEW_ISOLATED    = 51;
+
+    task automatic load_review_cases();
+        load_case(REVIEW_CLEAN, "clean");
+        load_case(REVIEW_SINGLE, "single");
+        load_case(REVIEW_LAST_ROW, "last_row");
+        load_case(REVIEW_MUST_ROWS, "must_rows_only");
+        load_case(REVIEW_MUST_OVER, "must_rows_over");
+        load_case(REVIEW_NO_ROW, "no_row_to_read");
+        load_case(REVIEW_NO_SET, "no_set_tried");
+        load_case(REVIEW_UNREPAIR, "unrepairable");
+        load_case(REVIEW_PAIRS, "pairs_unusable");
+        load_case(REVIEW_SCAN, "read_behind_scan");
+        load_case(REVIEW_WORDS, "rmap_words");
+    endtask
+
+    // One group of a model case, the other groups clean
+    task automatic isolate_group(input int slot, input int model_slot, input int group);
+        clear_map(slot, $sformatf("%s group %0d", case_name[model_slot], group), 47'h0);
+        for (int row = 0; row < 96; row++) begin
+            case_map[slot][group*96 + row] = case_map[model_slot][group*96 + row];
+            case_fault[slot][group*96 + row] = case_fault[model_slot][group*96 + row];
+        end
+        case_rmap[slot][group] = case_rmap[model_slot][group];
+    endtask
+
+    // A sequence at D_b = 1 whose first allocation is timed at the pins. A
+    // clean or other run goes first when the case's words are already there,
+    // because an update shows only as a change.
+    task automatic review_run(input int slot, input int runs, input int expected, input string what);
+        logic [31:0] status;
+        int spacer;
+        int updates;
+
+        gap_percent = 0;
+        delay_max = 0;
+        if (rmap_valid === 8'hFF && rmap === case_rmap_word(slot)) begin
+            spacer = (case_rmap_word(slot) === case_rmap_word(REVIEW_CLEAN)) ? REVIEW_WORDS : REVIEW_CLEAN;
+            plan(spacer);
+            start_sequence(1, 1'b0, $urandom);
+            wait_sequence(100, status);
+            check_result(status, RESULT_OK, {what, ", run before"});
+        end
+
+        updates = rmap_log.size();
+        run_first_capture.delete();
+        plan(slot);
+        start_sequence(runs, 1'b0, $urandom);
+        wait_sequence(200, status);
+        check_result(status, RESULT_OK, what);
+        if (runs_started != runs) begin
+            fail($sformatf("%s: %0d runs started, expected %0d", what, runs_started, runs));
+        end
+        if (rmap_log.size() != updates + 1) begin
+            fail($sformatf("%s: %0d repair map updates, expected 1", what, rmap_log.size() - updates));
+            return;
+        end
+        for (int g = 0; g < 8; g++) begin
+            if (rmap_log[updates][47*g +: 47] !== case_rmap[slot][g]) begin
+                fail($sformatf("%s: group %0d repair word %h, the model gives %h", what, g,
+                               rmap_log[updates][47*g +: 47], case_rmap[slot][g]));
+            end
+        end
+        check_allocation(0, updates, expected, what);
+    endtask
+
+    // Allocation times, one group at a time where the groups differ, since
+    // the update waits for the slowest group. Group 0 of the unrepairable
+    // case takes 4 cycles, which only must_rows_over can show.
+    task automatic review_alloc_times();
+        string what = "alloc_times";
+
+        review_run(REVIEW_CLEAN, 1, case_alloc[REVIEW_CLEAN][ALLOC_A], {what, " clean"});
+        review_run(REVIEW_SINGLE, 1, case_alloc[REVIEW_SINGLE][ALLOC_A], {what, " single"});
+        review_run(REVIEW_LAST_ROW, 1, case_alloc[REVIEW_LAST_ROW][ALLOC_A], {what, " last_row"});
+        review_run(REVIEW_MUST_ROWS, 1, case_alloc[REVIEW_MUST_ROWS][ALLOC_A], {what, " must_rows_only"});
+        review_run(REVIEW_MUST_OVER, 1, case_alloc[REVIEW_MUST_OVER][ALLOC_A], {what, " must_rows_over"});
+        for (int g = 1; g < 8; g++) begin
+            isolate_group(REVIEW_ISOLATED, REVIEW_NO_ROW, g);
+            review_run(REVIEW_ISOLATED, 1, single_group_allocation(REVIEW_NO_ROW, g, REVIEW_CLEAN),
+                       $sformatf("%s no_row_to_read group %0d", what, g));
+        end
+        for (int g = 0; g < 8; g++) begin
+            isolate_group(REVIEW_ISOLATED, REVIEW_NO_SET, g);
+            review_run(REVIEW_ISOLATED, 1, single_group_allocation(REVIEW_NO_SET, g, REVIEW_CLEAN),
+                       $sformatf("%s no_set_tried group %0d", what, g));
+        end
+        for (int g = 1; g < 8; g++) begin
+            isolate_group(REVIEW_ISOLATED, REVIEW_UNREPAIR, g);
+            review_run(REVIEW_ISOLATED, 1, single_group_allocation(REVIEW_UNREPAIR, g, REVIEW_CLEAN),
+                       $sformatf("%s unrepairable group %0d", what, g));
+        end
+    endtask
+
+    // The longest scan without a fitting set, alone and back to back. Its
+    // 96-row scan spans both flushes of the next run as the dense case's
+    // does, so W = 96.
+    task automatic review_pairs_unusable();
+        string what = "alloc_pairs_unusable";
+        int allocation = case_alloc[REVIEW_PAIRS][ALLOC_A_DENSE];
+        int expected;
+        longint interval;
+
+        review_run(REVIEW_PAIRS, 1, case_alloc[REVIEW_PAIRS][ALLOC_A], {what, " single run"});
+        review_run(REVIEW_PAIRS, 4, allocation, {what, " back to back"});
+        if (run_first_capture.size() != 4) begin
+            fail($sformatf("%s: %0d runs captured, expected 4", what, run_first_capture.size()));
+            return;
+        end
+
+        // Runs 2 and 3 wait for the allocations of runs 0 and 1
+        for (int i = 1; i < 4; i++) begin
+            interval = run_first_capture[i] - run_first_capture[i-1];
+            expected = (i >= 2 && allocation + 6 > RUN_PERIOD) ? allocation + 6 : RUN_PERIOD;
+            $display("%s: run %0d to %0d, %0d cycles", what, i - 1, i, interval);
+            if (interval != expected) begin
+                fail($sformatf("%s: run %0d to %0d, %0d cycles, expected %0d", what, i - 1, i, interval, expected));
+            end
+            if (interval > PASSES * (64 + R)) begin
+                fail($sformatf("%s: run %0d to %0d, %0d cycles over the limit of %0d", what, i - 1, i, interval,
+                               PASSES * (64 + R)));
+            end
+        end
+    endtask
+
+    // Map reads written early in the scans, with the next run flushing, so
+    // that the 96-row scans of groups 1 and 5 run 2 + 96 + 96 cycles from
+    // the allocation start. MAP_DATA keeps its value with valid low until
+    // the read of the last MAP_READ written returns, and then holds that
+    // word. Only the high word is polled, so that an answer kept for a
+    // short while is seen, and the low word is read once ahead of the first
+    // poll, which predates any answer if that poll finds valid low.
+    task automatic reads_behind_scan(input int groups [$], input int rows [$], input logic poll_in_scan,
+                                     input string what);
+        logic [31:0] status;
+        logic [31:0] high;
+        logic [31:0] low;
+        logic [31:0] unused;
+        logic [33:0] old_flags;
+        logic [33:0] last_flags;
+        logic [10:0] last_request;
+        logic error;
+        logic ok;
+        longint completion;
+        longint first_write;
+        longint scan_end;
+        longint poll_cycle [$];
+        logic   poll_valid [$];
+        int updates;
+        int map;
+        int last = groups.size() - 1;
+        logic long_scan = groups[0] inside {1, 5} || groups[last] inside {1, 5};
+
+        gap_percent = 0;
+        delay_max = 0;
+        if (rmap_valid === 8'hFF && rmap === case_rmap_word(REVIEW_SCAN)) begin
+            plan(REVIEW_CLEAN);
+            start_sequence(1, 1'b0, $urandom);
+            wait_sequence(100, status);
+        end
+        apb_read(MAP_DATA_LO, low);
+        apb_read(MAP_DATA_HI, high);
+        old_flags = {high[1:0], low};
+
+        updates = rmap_log.size();
+        plan(REVIEW_SCAN);
+        start_sequence(2, 1'b0, $urandom);
+        wait_pass(0, 0);
+        apb_read(STATUS, status);
+        map = status[9];
+        last_flags = case_map[REVIEW_SCAN][groups[last]*96 + rows[last]];
+        last_request = {3'(groups[last]), 1'(map), 7'(rows[last])};
+        wait_pass(PASSES - 1, 0);
+        completion = last_issue_cycle + 64 + R + 7;
+        while (cycle + write_lag < completion + 4) begin
+            @(negedge clk);
+        end
+
+        foreach (groups[i]) begin
+            apb_transfer(1'b1, MAP_READ, {21'h0, 3'(groups[i]), 1'(map), 7'(rows[i])}, unused, error, ok, i > 0,
+                         1'b1);
+            if (i == 0) begin
+                first_write = apb_setup_cycle + write_lag;
+            end
+        end
+        apb_transfer(1'b0, MAP_DATA_LO, 32'h0, low, error, ok, 1'b1, 1'b1);
+        for (int i = 0; i < 80; i++) begin
+            apb_transfer(1'b0, MAP_DATA_HI, 32'h0, high, error, ok, 1'b1, 1'b1);
+            poll_cycle.push_back(apb_setup_cycle + write_lag);
+            poll_valid.push_back(high[31]);
+            if (high[31] === 1'b1) begin
+                break;
+            end
+            if (high[1:0] !== old_flags[33:32] || (i == 0 && low !== old_flags[31:0])) begin
+                fail($sformatf("%s: MAP_DATA_HI %h and MAP_DATA_LO %h with valid low, expected the old word %h", what,
+                               high, low, old_flags));
+            end
+        end
+        apb_transfer(1'b0, MAP_DATA_LO, 32'h0, low, error, ok, 1'b1, 1'b0);
+        if (high[31] !== 1'b1) begin
+            fail($sformatf("%s: MAP_DATA never valid", what));
+        end else if ({high[1:0], low} !== last_flags || high[30:2] !== '0) begin
+            fail($sformatf("%s: MAP_DATA %h %h, expected group %0d row %0d, %h", what, high, low, groups[last],
+                           rows[last], last_flags));
+        end
+
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, what);
+        expect_register(MAP_READ, {21'h0, last_request}, what);
+        expect_register(MAP_DATA_LO, last_flags[31:0], {what, ", after the allocation"});
+        expect_register(MAP_DATA_HI, {1'b1, 29'h0, last_flags[33:32]}, {what, ", after the allocation"});
+
+        // The last request is answered after the first, and neither before
+        // the 96-row scan of its group has read its last row. The groups see
+        // alloc_start 3 cycles after the completion, and the reads take the
+        // port from 2 cycles later for N + W cycles. The margin covers the
+        // bench's cycle count.
+        if (rmap_log.size() != updates + 1) begin
+            fail($sformatf("%s: %0d repair map updates, expected 1", what, rmap_log.size() - updates));
+        end
+        scan_end = long_scan ? completion + 3 + 2 + 96 + 96 : completion;
+        $display("%s: first MAP_READ %0d cycles after completion, scan ends about %0d after, valid seen %0d after",
+                 what, first_write - completion, scan_end - completion, poll_cycle[poll_cycle.size() - 1] - completion);
+        foreach (poll_cycle[i]) begin
+            if (poll_valid[i] === 1'b1 && poll_cycle[i] < scan_end - 8) begin
+                fail($sformatf("%s: MAP_DATA valid %0d cycles before the 96-row scan ended", what,
+                               scan_end - poll_cycle[i]));
+            end
+        end
+        if (poll_in_scan && poll_cycle[0] >= scan_end - 8) begin
+            fail($sformatf("%s: no poll during the 96-row scan", what));
+        end
+    endtask
+
+    task automatic review_map_read_second();
+        int groups [$];
+        int rows [$];
+
+        // One read behind the scan, granted right after its last row
+        groups = '{1};
+        rows = '{2};
+        reads_behind_scan(groups, rows, 1'b1, "map_read_second, one read");
+
+        // A second MAP_READ, to a group whose port is free, while the first
+        // is outstanding at group 1
+        groups = '{1, 6};
+        rows = '{4, 40};
+        reads_behind_scan(groups, rows, 1'b1, "map_read_second, two reads");
+
+        // The first answer, from group 2's shorter scan, comes long before
+        // the second, which waits behind group 5's scan
+        groups = '{2, 5};
+        rows = '{10, 3};
+        reads_behind_scan(groups, rows, 1'b1, "map_read_second, second read behind a scan");
+
+        // A third replaces the second before it is sent. The writes take
+        // most of the scan, so no poll need fall inside it.
+        groups = '{1, 6, 6};
+        rows = '{0, 41, 93};
+        reads_behind_scan(groups, rows, 1'b0, "map_read_second, three reads");
+    endtask
+
+    // Groups of both halves, each next to one of the other half or of its own
+    localparam int READ_ORDER [8] = '{3, 4, 0, 1, 7, 6, 2, 5};
+
+    // Repair map registers read back to back from the first pclk edge after
+    // an update, found at the pins or through IRQ_STATUS.alloc_done
+    task automatic rmap_reads_after_update(input int slot, input logic by_interrupt, input string what);
+        logic [31:0] status;
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [11:0] address;
+        logic [7:0] unrepairable_expected;
+        logic error;
+        logic ok;
+        int updates = rmap_log.size();
+        int group;
+
+        gap_percent = 0;
+        delay_max = 0;
+        plan(slot);
+        start_sequence(1, 1'b0, $urandom);
+        if (by_interrupt) begin
+            for (int i = 0; i < 200; i++) begin
+                apb_read(IRQ_STATUS, data);
+                if (data[2] === 1'b1) begin
+                    break;
+                end
+            end
+        end else begin
+            for (int i = 0; i < 5000 && rmap_log.size() == updates; i++) begin
+                @(negedge clk);
+            end
+        end
+        if (rmap_log.size() != updates + 1) begin
+            fail($sformatf("%s: no repair map update to read after", what));
+        end
+
+        for (int i = 0; i < 16; i++) begin
+            group = READ_ORDER[(i / 4) * 2 + ((i % 4 == 1 || i % 4 == 2) ? 1 : 0)];
+            address = RMAP_BASE + 12'(8 * group + ((i % 4 >= 2) ? 4 : 0));
+            expected = (i % 4 >= 2) ? {1'b1, 16'h0, case_rmap[slot][group][46:32]} : case_rmap[slot][group][31:0];
+            apb_transfer(1'b0, address, 32'h0, data, error, ok, i > 0, 1'b1);
+            if (data !== expected || error) begin
+                fail($sformatf("%s: %s_%0d reads %h, expected %h", what, (i % 4 >= 2) ? "RMAP_HI" : "RMAP_LO", group,
+                               data, expected));
+            end
+        end
+        for (int g = 0; g < 8; g++) begin
+            unrepairable_expected[g] = case_rmap[slot][g][46];
+        end
+        apb_transfer(1'b0, UNREPAIRABLE, 32'h0, data, error, ok, 1'b1, 1'b0);
+        if (data !== {24'h0, unrepairable_expected}) begin
+            fail($sformatf("%s: UNREPAIRABLE reads %h, expected %h", what, data, unrepairable_expected));
+        end
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, what);
+    endtask
+
+    task automatic review_rmap_read_groups();
+        logic [31:0] status;
+
+        // Every group's words differ from the other case's, group 5's low word aside
+        if (rmap_valid === 8'hFF && rmap === case_rmap_word(REVIEW_WORDS)) begin
+            plan(REVIEW_CLEAN);
+            start_sequence(1, 1'b0, $urandom);
+            wait_sequence(100, status);
+        end
+        rmap_reads_after_update(REVIEW_WORDS, 1'b0, "rmap_read_groups, update at the pins");
+        rmap_reads_after_update(REVIEW_CLEAN, 1'b0, "rmap_read_groups, update to clean at the pins");
+        rmap_reads_after_update(REVIEW_WORDS, 1'b1, "rmap_read_groups, after alloc_done");
+    endtask
+
+    // B is the value that SEED holds in cycle S - 1
+    task automatic review_seed_window();
+        string what = "seed_window";
+        logic [31:0] status;
+        logic [31:0] unused;
+        logic [31:0] base = 32'h3c3c_a5a5;
+        logic [31:0] old_base = 32'h0123_4567;
+        logic [31:0] new_base;
+        logic [31:0] expected;
+        logic [31:0] held_bases [2] = '{32'h7e57_0001, 32'h7e57_0002};
+        logic error;
+        logic ok;
+        longint gap;
+        longint target;
+        longint margin;
+        longint setup;
+        int errors_before;
+        int pass_errors_before = pass_seed_errors;
+        int lag;
+        int map_next;
+        int landed [5] = '{0, 0, 0, 0, 0};
+
+        // Three runs back to back with one SEED value, every group and pass checked
+        errors_before = seed_errors;
+        gap_percent = 0;
+        delay_max = 0;
+        run_first_capture.delete();
+        plan(REVIEW_CLEAN);
+        start_sequence(3, 1'b0, base);
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, what);
+        if (run_base_seen.size() != 3) begin
+            fail($sformatf("%s: %0d runs issued, expected 3", what, run_base_seen.size()));
+        end
+        foreach (run_base_seen[i]) begin
+            if (run_base_seen[i] !== base) begin
+                fail($sformatf("%s: run %0d of three base seed %h, expected %h", what, i, run_base_seen[i], base));
+            end
+        end
+        for (int i = 1; i < run_first_capture.size(); i++) begin
+            if (run_first_capture[i] - run_first_capture[i-1] != RUN_PERIOD) begin
+                fail($sformatf("%s: runs %0d and %0d not back to back (%0d cycles)", what, i - 1, i,
+                               run_first_capture[i] - run_first_capture[i-1]));
+            end
+        end
+        if (seed_errors != errors_before) begin
+            fail($sformatf("%s: %0d group seeds of three runs differ from seed(g, k) of B", what,
+                           seed_errors - errors_before));
+        end
+
+        // SEED written while the first run of two waits on MAP_HOLD. The
+        // release write starts it, between two SEED writes one transfer away.
+        apb_read(STATUS, status);
+        map_next = 1 - status[9];
+        apb_write(MAP_HOLD, 32'(1 << map_next));
+        arm_interface(32'h0);
+        seed_free = 1'b1;
+        apb_write(SEED, 32'h0bad_0001);
+        apb_write(CTRL, 32'h0000_0200);
+        apb_write(CMD, 32'h1);
+        wait_cycles(300);
+        apb_write(SEED, 32'h0bad_0002);
+        apb_read(STATUS, status);
+        if (status[0] !== 1'b1 || status[10] !== 1'b1 || runs_started != 0) begin
+            fail($sformatf("%s: run not waiting on MAP_HOLD, STATUS %h, %0d runs", what, status, runs_started));
+        end
+        apb_transfer(1'b1, SEED, held_bases[0], unused, error, ok, 1'b0, 1'b1);
+        apb_transfer(1'b1, MAP_HOLD, 32'h0, unused, error, ok, 1'b1, 1'b1);
+        apb_transfer(1'b1, SEED, held_bases[1], unused, error, ok, 1'b1, 1'b0);
+        wait_sequence(100, status);
+        check_result(status, RESULT_OK, what);
+        if (run_base_seen.size() != 2) begin
+            fail($sformatf("%s: %0d runs after the release, expected 2", what, run_base_seen.size()));
+        end else begin
+            for (int i = 0; i < 2; i++) begin
+                if (run_base_seen[i] !== held_bases[i]) begin
+                    fail($sformatf("%s: run %0d after the release base seed %h, expected %h", what, i,
+                                   run_base_seen[i], held_bases[i]));
+                end
+            end
+        end
+
+        // SEED writes landing from 2 cycles before to 1 cycle after the
+        // second start of two. The run start and the write both follow pclk
+        // edges, so the delay of the last pass, 0 to 5 cycles, sets where
+        // the write lands. Each landing is measured, and trials go on until
+        // the write has landed in each of S - 2 to S + 1 at least once.
+        calibrate_write_lag();
+        arm_interface(old_base);
+        apb_write(SEED, old_base);
+        apb_write(CMD, 32'h1);
+        wait_sequence(50, status);
+        gap = run_issue_cycle[1] - run_issue_cycle[0];
+        for (int trial = 0; trial < 36 && (trial < 12 || landed[0] == 0 || landed[1] == 0 || landed[2] == 0 ||
+                                           landed[3] == 0); trial++) begin
+            new_base = 32'h5eed_a000 + trial;
+            last_pass_delay = trial % 6;
+            arm_interface(old_base);
+            apb_write(SEED, old_base);
+            apb_write(CMD, 32'h1);
+            wait_pass(0, 0);
+            target = run_issue_cycle[0] + gap + last_pass_delay - 2 - (write_lag - 1) - burst_offset - 3;
+            while (cycle < target) begin
+                @(negedge clk);
+            end
+            timed_write(SEED, new_base, lag, setup);
+            wait_sequence(50, status);
+            if (run_issue_cycle.size() != 2 || run_base_seen.size() != 2) begin
+                fail($sformatf("%s: trial %0d, %0d runs issued", what, trial, run_issue_cycle.size()));
+                continue;
+            end
+            if (run_base_seen[0] !== old_base) begin
+                fail($sformatf("%s: trial %0d, first run base seed %h, expected %h", what, trial, run_base_seen[0],
+                               old_base));
+            end
+            if (lag < 0) begin
+                continue;
+            end
+            margin = run_issue_cycle[1] - 2 - (setup + lag - 1);
+            expected = (margin >= 2) ? new_base : old_base;
+            $display("%s: SEED written %0d cycles before the start, base seed %h, expected %h", what, margin,
+                     run_base_seen[1], expected);
+            if (run_base_seen[1] !== expected) begin
+                fail($sformatf("%s: SEED written %0d cycles before the start, base seed %h, expected %h", what,
+                               margin, run_base_seen[1], expected));
+            end
+            if (margin >= -1 && margin <= 3) begin
+                landed[margin + 1]++;
+            end
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (landed[i] == 0) begin
+                fail($sformatf("%s: no SEED write landed in cycle S %s %0d", what, (i == 0) ? "+" : "-",
+                               (i == 0) ? 1 : i - 1));
+            end
+        end
+        last_pass_delay = 0;
+        seed_free = 1'b0;
+        apb_write(CTRL, 32'h0);
+        if (pass_seed_errors != pass_errors_before) begin
+            fail($sformatf("%s: %0d passes carried another base seed than pass 0 of their run", what,
+                           pass_seed_errors - pass_errors_before));
+        end
+    endtask
+
+    task automatic test_review();
+        load_review_cases();
+        review_alloc_times();
+        review_pairs_unusable();
+        review_seed_window();
+        review_map_read_second();
+        review_rmap_read_groups();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
 
@@ -2678,6 +3182,7 @@ module btr_top_tb;
             "timeout":  test_timeout();
             "restart":  test_restart();
             "last":     test_last();
+            "review":   test_review();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 
