@@ -53,13 +53,12 @@
     "plusargs": [
       "+test=workload",
       "+test=maps",
-      "+test=probes",
       "+test=dense",
       "+test=sof",
       "+test=power",
       "+test=resets",
       "+test=hold",
-      "+test=apb",
+      "+test=apb,probes",
       "+test=timeout",
       "+test=restart",
       "+test=last",

@@ -3146,22 +3146,8 @@ module btr_top_tb;
     // Main
     // ------------------------------------------------------------------------
 
-    initial begin
-        string test_name = "workload";
-        int seed_value = 1;
-
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed_value));
-        void'($urandom(seed_value));
-        for (int g = 0; g < 8; g++) begin
-            active[g] = 1'b0;
-        end
-        plan(0);
-        load_case(0, "clean");
-
-        power_up();
-
-        case (test_name)
+    task automatic run_test(input string name);
+        case (name)
             "workload": test_workload();
             "maps": begin
                 test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b", "unrepairable",
@@ -3183,8 +3169,45 @@ module btr_top_tb;
             "restart":  test_restart();
             "last":     test_last();
             "review":   test_review();
-            default:    fail($sformatf("unknown test %s", test_name));
+            default:    fail($sformatf("unknown test %s", name));
         endcase
+    endtask
+
+    function automatic void split_tests(input string list, ref string names [$]);
+        int start = 0;
+        for (int i = 0; i <= list.len(); i++) begin
+            if (i == list.len() || list[i] == ",") begin
+                names.push_back(list.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+    endfunction
+
+    // A run takes one test or a comma-separated list of tests
+    initial begin
+        string test_name = "workload";
+        string tests [$];
+        int seed_value = 1;
+
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed_value));
+        void'($urandom(seed_value));
+        for (int g = 0; g < 8; g++) begin
+            active[g] = 1'b0;
+        end
+        plan(0);
+        load_case(0, "clean");
+
+        power_up();
+        split_tests(test_name, tests);
+
+        // Each test of a list starts from a power-up of its own, as it does alone
+        foreach (tests[i]) begin
+            if (i > 0) begin
+                power_up();
+            end
+            run_test(tests[i]);
+        end
 
         if (apb_waits_max > 0) begin
             $display("APB wait states %0d to %0d, %0d transfers off the predicted count (clk %0.4f ns, pclk %0.4f ns)",
