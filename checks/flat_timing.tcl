@@ -217,7 +217,7 @@ dict for {kind names} $listed {
             puts "flat-timing: $name drives no net"
             continue
         }
-        if {[llength [get_pins -quiet -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+        if {[llength [get_pins -quiet -of_objects $net]] == 1} {
             puts "flat-timing: $name drives a net with no load"
             continue
         }

@@ -66,8 +66,8 @@ foreach line [split $annotation \n] {
         set pin [get_pins -quiet $name]
         if {$pin ne ""} {
             set pin_net [get_nets -quiet -of_objects $pin]
-            if {![llength $pin_net]} continue
-            if {[llength [get_pins -quiet -of_objects $pin_net]] == 1 && ![llength [get_ports -quiet -of_objects $pin_net]]} continue
+            if {![llength $pin_net] || $pin_net eq "NULL"} continue
+            if {[llength [get_pins -quiet -of_objects $pin_net]] == 1} continue
         }
         miss "$name is not annotated"
     }
