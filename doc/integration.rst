@@ -130,10 +130,12 @@ sequence and aborts a run in progress.
 
 The bond interface runs on ``clk``, with its clock latency balanced against the
 block's registers, because the port budgets count from the mean clock arrival.
-In layout 09 that mean is 596 ps after the ``clk`` pin at the slow corner and
-330 ps at the fast corner (Weka-BTR Specification, section 10), which the
-chip's clock tree takes into account at this block's ``clk`` pin.
-Its obligations are listed below:
+In layout 16 that mean is 570.3 ps after the ``clk`` pin at the slow corner
+and 315.7 ps at the fast corner, as the port register skew check of Weka-BTR
+Layout Checks, section 1, measures it. The chip's clock tree takes it into
+account at this block's ``clk`` pin, and the timing views give the insertion
+at every corner (section 7.3). The obligations of the bond interface are
+listed below:
 
 * ``cap_data`` and ``cap_valid`` are driven from flops and arrive within 240 ps
   of the clock edge. The minimum input delay is 0.
@@ -166,34 +168,36 @@ clamps open 22 cycles after ``rst_n`` rises. ``irq`` is a level driven from a
 ``clk`` flop, so an interrupt controller on another clock synchronizes it.
 
 Every APB transfer is stretched by wait states while it crosses to ``clk``
-and back. At 1.5 GHz and 250 MHz each transfer has 5 wait states, and a bus
-timeout in the core cluster must allow for them (Weka-BTR Interface, section
-5.1). A run that starts in the ``clk`` cycle in which a ``SEED`` write
-executes, or in the cycle after it, still takes the old value. A driver that
-writes ``SEED`` before ``CMD.start`` needs no wait, since the start follows a
-whole transfer later.
+and back. The register file takes four ``clk`` cycles for an access, and
+while the ``pclk`` period lies between 4 and 7 ``clk`` periods, as at 1.5 GHz
+and 250 MHz, every transfer has 5 wait states. A bus timeout in the core
+cluster must allow for them (Weka-BTR Interface, section 5.1). A run that
+starts in the ``clk`` cycle in which a ``SEED`` write executes, or in the
+cycle after it, still takes the old value (Weka-BTR Interface, section 6.2).
+A driver that writes ``SEED`` before ``CMD.start`` needs no wait, since the
+start follows a whole transfer later.
 
 The block has 36 scan chains. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, as listed below. Each tile chain continues through a segment
-of top registers, and while the tile's clamps are closed a select passes the
-tile by, so the chain holds the segment alone.
+``scan_out[i]``. Each tile chain continues through a segment of top registers,
+and while the tile's clamps are closed a select passes the tile by, so the
+chain holds the segment alone. The chains of layout 16 are listed below with
+their lengths, as traced on its final netlists.
 
 =======================  ==========  ===============================  ===============  ===============
 Chain                    Clock       Content                          Clamps open      Clamps closed
 =======================  ==========  ===============================  ===============  ===============
-0, 1, 2                  ``clk``     top registers, west, middle and  1,569 to 1,570   1,569 to 1,570
-                                     east parts of the strip
+0, 1, 2                  ``clk``     top registers, west, middle and  1,588, 1,588     1,588, 1,588
+                                     east parts of the strip          and 1,593        and 1,593
 3                        ``pclk``    top registers of the APB side    81               81
-4 + 4g + j               ``clk``     chain j (0 to 3) of tile g       1,567 to 1,584   150 to 165
-                                     (0 to 7), then top flops
+4 to 25                  ``clk``     chain j (0 to 3) of tile g       1,582 or 1,584   165
+                                     (0 to 7) as chain 4 + 4g + j,
+                                     then 165 top flops
+26 to 35                 ``clk``     as above, then 181 top flops     1,598 or 1,600   181
 =======================  ==========  ===============================  ===============  ===============
 
-These are the counts of layout 15, which was built before the register
-stages on the strip's long paths. The stages add 550 top ``clk`` flops and
-raise the balanced chain length from 1,573 to 1,589 flops (Weka-BTR
-Specification, section 13), so chains 0 to 2 and the top segments grow by
-about 16 flops each. The counts of the next layout will be recorded by its
-run record and replace those above.
+The tile's chains 0 to 2 hold 1,419 flops and its chain 3 holds 1,417, so
+the block's chains with j = 3 are the shorter ones. The longest chains reach
+the bound of 1,600 flops (Weka-BTR Specification, section 13).
 
 Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1. ``test_mode``
 is held at 1 during scan test, which opens every clock gate and skips the
@@ -202,24 +206,103 @@ is held at 1 during scan test, which opens every clock gate and skips the
 the clamp state sets the length of chains 4 to 35. With VDD_BT off,
 ``bt_power_good`` is held low and the patterns use the short chains. The
 kit's scan flop has an inverted output only, so a chain inverts at every
-stage. A tile chain of 1,417 flops with its segment inverts the opposite way
-from the segment alone, so each clamp state needs its own expected values.
-The first unload after VDD_BT comes up holds unknown tile state, so the
-chains are loaded in full before any comparison.
+stage. Chains 0 and 1 hold an even number of flops and pass their data
+uninverted, and chains 2 and 3 invert it. A tile chain passes its data
+uninverted with the clamps open and inverted with them closed, because the
+tile's part holds an odd number of flops, so each clamp state needs its own
+expected values. The first unload after VDD_BT comes up holds unknown tile
+state, so the chains are loaded in full before any comparison.
 
 6 Sign-off status
 =================
 
-The sign-off status of the block, with every figure that is still open, is
-kept in the README.
+The block is not signed off. The tile passed a whole sign-off run (run 06a)
+and is unchanged since, with the same DEF and netlist, and a whole run on the
+build of the hand-off views passed again. Layout 16 of the top
+has been judged by the sign-off command in runs with ``--only``, and has passed
+every check that such runs make, which is every check but the timing audit
+(``clocks``, ``sdc``, ``constrained`` and ``exceptions``). The audit is made
+only by a whole run, which takes about 7 hours for the top, and no whole run
+has judged layout 16. The results of the ``--only`` runs are listed below.
+
+=====================================  ==============  ================================================
+Checks                                 Result          Figures
+=====================================  ==============  ================================================
+``slack``, ``electrical``,             PASS            setup +12.1 ps (``scan_in[34]`` to a scan input
+``corners``, ``parasitics``                            in group 7's allocator, ``func``, slow corner),
+                                                       hold +12.9 ps (``cap_data[4675]`` into tile g2,
+                                                       fast corner)
+``placement``, ``macros``, ``grid``,   PASS            no router violation, power 262.2 mW
+``routing``, ``power``
+``ir``                                 every drop      VDD 1.792%, VDD_BT 1.686% and VSS 1.736% at
+                                       item PASS       peak, against 1.8%
+``size``, ``structure``, ``equiv``,    PASS
+``crossings``, ``lvs``, ``rtl``,
+``gatesim``, ``levels``
+``drc``                                PASS            deck run on 257 of the die's 1,284 windows,
+                                                       and 368,833 markers of 16 rules that stock
+                                                       blocks break too left unjudged
+``antenna``                            not applicable  the kit has no antenna rules
+=====================================  ==============  ================================================
+
+The ``ir`` run ended FAIL only because ``signoff/pending`` still listed the
+static drop as open, and the sign-off command fails a listed item that no
+longer fails. That row has since been taken out of the list. The checks of
+the release itself (``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``, ``frozen``, ``rebuilt``, ``goals``, ``faults`` and ``record``)
+were not part of these runs.
+
+The project's own checks on layout 16 are listed below.
+
+===================================  ======  ==================================================
+Check                                Result  Figures
+===================================  ======  ==================================================
+static drop per rail                 PASS    at 1.25 times peak VDD_BT 2.674%, VDD 2.240% and
+                                             VSS 2.779%, against 3%
+port register skew                   FAIL    34 port registers more than 30 ps from the mean
+                                             at the fast corner in ``func`` and ``tiles_off``,
+                                             worst 33.6 ps, and worst 28.9 ps at the slow
+                                             corner
+flat timing                          FAIL    setup -2.1 ps in ``func`` and ``tiles_off`` at the
+                                             slow corner, on scan input ports
+clock pin slew                       PASS    top 54.8 ps and tile 42.3 ps at the typical
+                                             corner, against 60 ps
+scan shift, power-off, four-state    PASS
+clamps, SLVT share, utilization      PASS
+===================================  ======  ==================================================
+
+The two failures are the open items of ``signoff/pending``, listed below.
+
+==================  ===================================================================
+Item                Finding
+==================  ===================================================================
+flat timing         The flat check misses setup by 2.1 ps in ``func`` at the slow corner
+                    on paths from scan input ports to the first flop of their chains
+                    (``scan_in[2]`` into group 5's run statistics, ``scan_in[34]`` into
+                    group 7's allocator and ``scan_in[16]`` into tile g3). These ports
+                    keep 40% of the clock period outside the block in every mode.
+                    Sign-off, which times the tiles by their views, meets the same
+                    paths by 12.1 ps. The flat view also takes the tiles' registers
+                    into the mean clock arrival and times the tiles' own hold cells on
+                    their scan inputs.
+port register skew  At the fast corner ``u_regfile.stage_rmap_data_q[12]`` is clocked
+                    33.6 ps after the mean and the seed registers of group 3
+                    (``u_port_g3.seed_q``) 32.6 to 33.1 ps after it, against 30 ps. The
+                    routed repair delays early clock leaves at the slow corner only. A
+                    build with the balance chains 1 um apart missed setup by 23.7 ps on
+                    the pass number into the seed registers of group 6 and was not kept.
+==================  ===================================================================
 
 7 Hand-off views
 ================
 
 The views are built by ``make handoff`` into ``build/handoff/`` and read back
-by ``make handoff-check``. They describe layout 15 (run record 15) with the
-tile of run 06a, and take their parasitics, constraints and static drop from
-the sign-off runs that judged those layouts. Each run's report holds the hash
+by ``make handoff-check``. They describe layout 16, which the flow of commit
+6aeb574 built (run records 17 and 18), with the tile of run 06a. No later
+commit changes an input of the layout, and the hand-off needs a commit that
+holds the pin order table of layout 16 (542958e or later, section 7.6). The
+views take their parasitics, constraints and static drop from the sign-off
+runs that judged layout 16 and the tile. Each run's report holds the hash
 of the DEF that it judged, and the build stops if a run judged another
 layout. ``MANIFEST`` beside the views gives the hash of every view and of its
 sources. A build folder other than ``build/`` is named by ``HANDOFF_SOURCE``,
@@ -309,17 +392,13 @@ other ``scan_in`` and ``scan_out``           ``clk``     setup and hold, clock t
 ``paddr[1:0]``                               none        not read
 ===========================================  ==========  ===================================
 
-In ``func`` and ``tiles_off``, 28 scan outputs carry clock-to-output arcs,
-those of chains 4 to 35 other than 22, 23, 29 and 30. The last flop of each
-of these chains reaches its port through buffers alone, where Weka-BTR
-Specification, section 13 has every chain leave through an AND with
-``scan_en``, so these outputs toggle in mission mode. The other eight scan
-outputs are held low and have no arc. In ``shift`` every scan port is timed
-at 200 MHz.
+In ``func`` and ``tiles_off`` every chain leaves through its AND with
+``scan_en`` (Weka-BTR Specification, section 13), so the 36 scan outputs are
+held low and have no arc. In ``shift`` every scan port is timed at 200 MHz.
 
 The ``tiles_off`` views equal the ``func`` views except at the scan inputs of
-18 tile chains at the slow corner (8 at the typical corner and 3 at the fast
-one), which differ by at most 0.73 ps, because with the clamps closed those
+11 tile chains at the slow corner (5 at the typical corner and 1 at the fast
+one), which differ by at most 0.66 ps, because with the clamps closed those
 inputs also reach their segments through the selects.
 
 The clock figures of the ``func`` views are listed below, at zero input slew.
@@ -330,9 +409,9 @@ Specification, section 10).
 =========  =================  =====================  ==================
 Corner     clk least period   clk insertion          pclk insertion
 =========  =================  =====================  ==================
-slow       658.8 ps           515.2 to 623.3 ps      93.0 ps at most
-typical    492.9 ps           379.1 to 460.9 ps      66.1 ps at most
-fast       425.0 ps           300.1 to 370.7 ps      50.7 ps at most
+slow       647.7 ps           504.5 to 612.3 ps      132.8 ps at most
+typical    496.4 ps           369.7 to 454.0 ps      94.7 ps at most
+fast       412.4 ps           292.0 to 371.3 ps      72.7 ps at most
 =========  =================  =====================  ==================
 
 No arc and no least period of any view times through an SRAM, so no arc rests
@@ -351,9 +430,10 @@ reads. The top instantiates the tiles as ``btr_tile`` and the SRAMs as
 ``fakeram7_256x34``.
 
 The parasitics are the sign-off runs' extractions of each level, the top's
-from its timing run of layout 15 and the tile's from run 06a. The kit has one
-extraction rule set for every corner, so the three files of a level hold the
-same parasitics, and the corners differ only in their libraries.
+from its timing run of layout 16 and the tile's from a whole sign-off run,
+which passed, on the unchanged tile of run 06a. The kit has one extraction
+rule set for every corner, so the three files of a level hold the same
+parasitics, and the corners differ only in their libraries.
 
 The constraints are those that the sign-off run held after reading each
 mode's SDC, written out by the timer. There is a file for each corner,
@@ -370,26 +450,27 @@ sign-off run.
 
 The UPF is the project's own: the domains TOP and BT, the supply ports and
 nets, and the states of VDD_BT. The static drop of each rail is listed below
-in percent of 0.7 V, from the sign-off run of layout 15 and the tile's run
-06a, with the sums that the project's IR check gives. The rail power is that
-of the block's analysis of the rail.
+in percent of 0.7 V, from the sign-off run of layout 16 and the tile's run,
+with the sums that the project's IR check gives. The rail power is that of
+the block's analysis of the rail.
 
 ======  ================================  ==========  ==========  ==========  ==========  ============
 Rail    Peak activity                     Rail power  Block       Tile        Sum at      Sum at 1.25
                                                                               peak        x peak
 ======  ================================  ==========  ==========  ==========  ==========  ============
-VDD_BT  toggle pattern, every bond        147 mW      1.692%      0.454%      2.145%      2.682%
+VDD_BT  toggle pattern, every bond        147 mW      1.686%      0.454%      2.139%      2.674%
         toggling every cycle, all tiles
-VDD     flush during allocation, 4 mW     112 mW      1.835%      none        1.835%      2.294%
+VDD     flush during allocation, 4 mW     115 mW      1.792%      none        1.792%      2.240%
         for each SRAM
-VSS     both peaks at once                259 mW      2.184%      0.487%      2.671%      3.338%
+VSS     both peaks at once                262 mW      1.736%      0.487%      2.223%      2.779%
 ======  ================================  ==========  ==========  ==========  ==========  ============
 
-VDD and VSS are over the block's share of 1.8% at peak, and VSS is over the
-limit of 3% at 1.25 times peak (Weka-BTR Specification, section 12). Both
-belong to the open items of section 6. The worst places of VDD and VSS lie
-in the north band, at (100.3, 106.7) um and (233.8, 107.5) um, and that of
-VDD_BT at the centre of tile g6.
+Every rail is within the block's share of 1.8% at peak and the limit of 3% at
+1.25 times peak (Weka-BTR Specification, section 12). VDD keeps 0.008 points
+to its share. Its worst place lies in the channel between tiles g1 and g2, at
+(264.5, 60.2) um, and those of VDD_BT and VSS lie at the centres of tiles g1
+and g6, where the sign-off solver draws each tile's current. The drop at
+every tile's centre is given in Weka-BTR Specification, section 12.
 
 7.6 Pin order
 -------------
@@ -405,7 +486,7 @@ the layout's.
 
 ``make handoff-check`` reads each view with the kind of tool that takes it at
 chip level, and fails on any warning or error but the one noted. The results
-on layout 15 are listed below.
+on layout 16 are listed below.
 
 ================================  ==================================  ==================================================
 View                              Read by                             Result
@@ -417,16 +498,27 @@ GDS                               KLayout                             PASS: one 
 LEF and Liberty                   OpenROAD, in an empty top that      PASS in all nine: pins, directions and size
                                   holds the block                     agree, every feed point on a pin of its rail, M1
                                                                       to M7 blocked, every arc on its port's clock
-                                                                      (13,863 ports timed in ``func`` and
+                                                                      (13,835 ports timed in ``func`` and
                                                                       ``tiles_off``, 13,871 in ``shift``)
-Top netlist, SPEF and SDC         OpenSTA, with the tiles' timing     PASS in all nine: worst setup and hold equal
-                                  views, as in the sign-off run       to the sign-off run's within 0.1 ps
-Netlists and SPEF of both levels  the project's flat timing check     PASS in all nine, see below; the only warning is
-                                                                      that the flat run links from Liberty alone
+Top netlist, SPEF and SDC         OpenSTA, with the tiles' timing     FAIL in all nine on one unannotated pin and
+                                  views, as in the sign-off run       one warning, see below: worst setup and hold
+                                                                      equal to the sign-off run's within 0.1 ps
+Netlists and SPEF of both levels  the project's flat timing check     FAIL in ``func`` and ``tiles_off`` on setup at
+                                                                      the slow corner, PASS in the other seven, see
+                                                                      below; the only warning is that the flat run
+                                                                      links from Liberty alone
 UPF                               the layout tool, on the final       PASS: domain BT holds the 8 tiles and TOP the
                                   netlist                             rest
 Pin order                         written again from the DEF          PASS: equal to the committed table
 ================================  ==================================  ==================================================
+
+The unannotated pin is ``_079599_/CON``, the carry output of a full adder
+in the top netlist, which is on no net, so no timed path passes it. The
+check's own script also gives a warning that the check does not allow
+(``Warning 101: check_timing.tcl line 1, object 'NULL' not found``). The
+flat check sets apart that output, the outputs ``_080708_/CON`` and
+``_082706_/SN``, whose nets have no load, and the ports ``paddr[1:0]``, which
+drive nothing.
 
 The worst slack of the top, timed from its hand-off netlist, parasitics and
 constraints with the tiles' timing views, is listed below. Each figure equals
@@ -435,23 +527,23 @@ the sign-off run's within 0.1 ps, the check's tolerance being 0.5 ps.
 =========  =========  ==========  ==========
 Mode       Corner     Setup       Hold
 =========  =========  ==========  ==========
-func       slow       +8.1 ps     +19.9 ps
-func       typical    +129.6 ps   +15.7 ps
-func       fast       +181.4 ps   +5.7 ps
-tiles_off  slow       +8.1 ps     +19.9 ps
-tiles_off  typical    +129.6 ps   +15.7 ps
-tiles_off  fast       +181.4 ps   +5.7 ps
-shift      slow       +319.1 ps   +19.9 ps
-shift      typical    +432.2 ps   +15.7 ps
-shift      fast       +496.3 ps   +5.7 ps
+func       slow       +12.1 ps    +32.6 ps
+func       typical    +119.8 ps   +21.9 ps
+func       fast       +179.9 ps   +12.9 ps
+tiles_off  slow       +12.1 ps    +32.6 ps
+tiles_off  typical    +119.8 ps   +21.9 ps
+tiles_off  fast       +179.9 ps   +12.9 ps
+shift      slow       +203.2 ps   +32.6 ps
+shift      typical    +451.2 ps   +21.9 ps
+shift      fast       +536.6 ps   +12.9 ps
 =========  =========  ==========  ==========
 
 OpenSTA passes no clock through a clock gate whose test enable is held high,
 because the falling arc of the gated clock carries a condition on the enable
 that it cannot settle. In ``shift`` the registers behind every gate then go
-unclocked, and only 376.0 ps of setup and 29.8 ps of hold are seen at the
-slow corner. The check therefore reads run-time copies of the kit's
-sequential libraries without that condition, and the chip's timing of
+unclocked, and on layout 15 only 376.0 ps of setup and 29.8 ps of hold were
+seen at the slow corner. The check therefore reads run-time copies of the
+kit's sequential libraries without that condition, and the chip's timing of
 ``shift`` in OpenSTA needs the same.
 
 The flat timing of both levels from the hand-off netlists and parasitics is
@@ -461,22 +553,40 @@ listed below.
 Corner     func setup   func hold    tiles_off    tiles_off    shift setup  shift hold
                                      setup        hold
 =========  ===========  ===========  ===========  ===========  ===========  ===========
-slow       +8.2 ps      +27.6 ps     +8.2 ps      +27.6 ps     +319.2 ps    +27.6 ps
-typical    +96.6 ps     +15.8 ps     +96.6 ps     +16.2 ps     +432.3 ps    +15.8 ps
-fast       +154.5 ps    +6.9 ps      +154.5 ps    +9.4 ps      +496.3 ps    +6.9 ps
+slow       -5.9 ps      +23.2 ps     -3.1 ps      +23.2 ps     +203.2 ps    +23.2 ps
+typical    +109.8 ps    +15.8 ps     +109.8 ps    +21.9 ps     +451.2 ps    +15.8 ps
+fast       +168.0 ps    +6.6 ps      +168.0 ps    +6.6 ps      +536.7 ps    +6.6 ps
 =========  ===========  ===========  ===========  ===========  ===========  ===========
+
+On the sign-off parasitics the flat timing misses setup in ``func`` at the
+slow corner on five paths from input ports, listed below. In ``tiles_off``
+only the two scan inputs miss. The project's flat timing check, which reads
+the flow's parasitics, misses on scan inputs alone, by 2.1 ps (section 6).
+
+===================  =============================================  ========
+Port                 Endpoint                                       Slack
+===================  =============================================  ========
+``cap_data[9794]``   capture register of tile g6, bit 2             -5.9 ps
+``scan_in[34]``      ``u_group_g7.u_alloc.must_column_low[1]``      -3.1 ps
+``cap_data[9792]``   capture register of tile g6, bit 0             -2.9 ps
+``cap_data[10104]``  capture register of tile g6, bit 312           -1.9 ps
+``scan_in[2]``       ``u_group_g5.u_run_stats.bitmap[34]``          -0.4 ps
+===================  =============================================  ========
 
 7.8 Not checked
 ---------------
 
 The items below were not checked by the hand-off.
 
-* The GDS was not run through DRC or LVS again. Its layout equals that of
-  the stream on which the sign-off run of layout 15 passed both, and the two
-  files differ only in their time stamps. The SRAM cells hold no shapes,
-  since the kit ships the SRAM's abstract alone, and the memory's layout
-  must take their place. Shapes on M5 to M7 reach up to 27 nm below the
-  south edge.
+* The GDS was not run through DRC or LVS again. It equals, apart from its
+  time stamps, the stream of layout 16 on which the sign-off runs passed
+  ``lvs`` and ``drc``. The kit has no LVS deck, so ``lvs`` traced the metal
+  and vias to the cells' pins and extracted no device, and ``drc`` ran on a
+  sample of the windows (section 6). The SRAM cells hold no shapes, since
+  the kit ships the SRAM's abstract alone, and the memory's layout must take
+  their place. Shapes on M5 to M7 reach up to 27 nm below the south edge,
+  and the substrate pin shape (layer 3/251) of one cell in the bottom row
+  50 nm, which sets the stream's outline.
 * The abstract's blockages were not compared with the GDS, and its pins carry
   no antenna figures, the kit having no antenna rules.
 * The Liberty views were read and linked, and their arcs' clocks checked, but
@@ -486,6 +596,7 @@ The items below were not checked by the hand-off.
   were read without error and not compared. OpenROAD's own UPF reader stops at
   ``upf_version``.
 * The parasitics, constraints and drop come from ``--only`` sign-off runs of
-  layout 15. The timing audit of a whole run (``clocks``, ``sdc``,
-  ``constrained`` and ``exceptions``) has not judged this layout (run record
-  15).
+  layout 16. The timing audit of a whole run (``clocks``, ``sdc``,
+  ``constrained`` and ``exceptions``) has not judged this layout (section 6).
+* The top's timing read-back has not passed, on account of the output on no
+  net and the warning of section 7.7, although its slack equals sign-off's.
