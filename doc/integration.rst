@@ -500,9 +500,8 @@ LEF and Liberty                   OpenROAD, in an empty top that      PASS in al
                                                                       to M7 blocked, every arc on its port's clock
                                                                       (13,835 ports timed in ``func`` and
                                                                       ``tiles_off``, 13,871 in ``shift``)
-Top netlist, SPEF and SDC         OpenSTA, with the tiles' timing     FAIL in all nine on one unannotated pin and
-                                  views, as in the sign-off run       one warning, see below: worst setup and hold
-                                                                      equal to the sign-off run's within 0.1 ps
+Top netlist, SPEF and SDC         OpenSTA, with the tiles' timing     PASS in all nine: worst setup and hold equal to
+                                  views, as in the sign-off run       the sign-off run's within 0.1 ps
 Netlists and SPEF of both levels  the project's flat timing check     FAIL in ``func`` and ``tiles_off`` on setup at
                                                                       the slow corner, PASS in the other seven, see
                                                                       below; the only warning is that the flat run
@@ -512,13 +511,10 @@ UPF                               the layout tool, on the final       PASS: doma
 Pin order                         written again from the DEF          PASS: equal to the committed table
 ================================  ==================================  ==================================================
 
-The unannotated pin is ``_079599_/CON``, the carry output of a full adder
-in the top netlist, which is on no net, so no timed path passes it. The
-check's own script also gives a warning that the check does not allow
-(``Warning 101: check_timing.tcl line 1, object 'NULL' not found``). The
-flat check sets apart that output, the outputs ``_080708_/CON`` and
-``_082706_/SN``, whose nets have no load, and the ports ``paddr[1:0]``, which
-drive nothing.
+Both timing read-backs set apart the full adders' unused outputs of the top
+netlist, ``_079599_/CON`` on no net and ``_080708_/CON`` and ``_082706_/SN``
+on nets without load, and the ports ``paddr[1:0]``, which drive nothing. None
+carries a wire, so the extraction has nothing to annotate there.
 
 The worst slack of the top, timed from its hand-off netlist, parasitics and
 constraints with the tiles' timing views, is listed below. Each figure equals
@@ -598,5 +594,3 @@ The items below were not checked by the hand-off.
 * The parasitics, constraints and drop come from ``--only`` sign-off runs of
   layout 16. The timing audit of a whole run (``clocks``, ``sdc``,
   ``constrained`` and ``exceptions``) has not judged this layout (section 6).
-* The top's timing read-back has not passed, on account of the output on no
-  net and the warning of section 7.7, although its slack equals sign-off's.
