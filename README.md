@@ -8,43 +8,58 @@ allocates the spare rows and columns, drives the repair map and serves an
 APB3 register file. It is built in ASAP7 for 1.5 GHz at the slow corner, with
 the tiles on the switched rail VDD_BT.
 
-![Groups 1 and 2 of the routed top: tiles above, SRAMs on the south edge](runs/pictures/top_run07_g1_g2_routed.png)
+![The routed strip of layout 16: eight tiles over the eight SRAMs, the north band along the top edge](runs/pictures/top_layout16_final.png)
 
-*Groups 1 and 2 of the routed strip, run 07 (commit 036e795). Run 08 kept
-this placement and routing and redrew M8 and M9; run 09 kept the placement
-and built the designed clock trunk, and routed again.*
+*Layout 16, the whole strip (1,065.96 x 113.67 um), commit 6aeb574, run
+records 17 and 18.*
 
-The design is **not signed off**: the tile passes the whole sign-off, and
-the top is routed to GDS with its open items listed in `signoff/pending`.
-The table gives each target with the latest measured figure, the run that
-measured it and the commit it ran on.
+The design is **not signed off**. The tile passes its whole sign-off (run
+06a, repeated whole on 0d65c71 with the same figures). The top's layout 16 passes every check of the sign-off command in
+`--only` runs, but the timing audit (`clocks`, `sdc`, `constrained`,
+`exceptions`), which only a whole run makes and which takes about 7 hours of
+the machine alone; its last whole run, on layout 13, was SIGNOFF OPEN with
+only `ir` open (run 14), and `ir` now passes. `signoff/pending` lists four
+open items. Two are misses of the project's own checks on layout 16: the
+flat timing check misses setup by 2.1 ps on scan input ports in the
+functional mode, and the port register skew check reads 33.6 ps at the fast
+corner against 30 ps. Two are the sign-off command's `coverage` and
+`mutants` checks of the top, whose builds of the RTL fail the top bench on
+cycle-exact checks that the plain bench passes.
+The release run that would sign the design off is `make signoff`, described
+below. The table gives each target with the latest measured
+figure, the run that measured it and the commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | 06a, efdad53 |
-| Sign-off, top | SIGNOFF PASS | layout 15 (`--only` runs of every check but the timing audit): all pass but `ir` (VDD 1.84%, VSS 2.18%, open in `signoff/pending`); layout 13 in a whole run of every mode: all pass but `ir` (VSS 2.12%) | 15, afe3d76; 14, 4435c4d |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed in a whole run with `--record`, the figures of run 06a unchanged | `make signoff-tile` on 0d65c71; 06a, efdad53 |
+| Sign-off, top | SIGNOFF PASS | layout 16, `--only` runs of every check but the timing audit: all pass; whole run of layout 13: SIGNOFF OPEN, `ir` open | 17 and 18, 6aeb574; 14, 4435c4d |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
-| Core clock, top, slow corner setup | as above | +8.1 ps at sign-off (+19.8 ps in the flow) | 15, afe3d76 |
-| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +5.7 ps, at sign-off | 06a, efdad53; 15, afe3d76 |
-| Flat timing across both levels | met in every mode and corner | func setup +14.7 ps (slow), hold +7.4 ps (fast) | `make check-flat-timing` on 15, afe3d76 |
-| Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, every branch within 34 ps at the slow corner after balancing | 09, a5f17ed |
-| Port registers, top | within 30 ps of the mean clock arrival | 29.8 ps at SS, worst of every mode and corner | `make checks-port-skew` on 15, afe3d76 |
-| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 57.6 ps | `make checks-clock-slew` on 15, afe3d76 |
-| Throughput, R = 48 | at most 224 cycles a run | 223 cycles (`FIGURE run_cycles`) | top bench workload, f817a1d |
-| Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench sof, f817a1d |
+| Core clock, top, slow corner setup | as above | +12.1 ps at sign-off (+14.0 ps in the flow), worst over the three modes | 17, 6aeb574 |
+| Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +12.9 ps, at sign-off | 06a, efdad53; 17, 6aeb574 |
+| Flat timing across both levels | met in every mode and corner | func setup -2.1 ps (slow) on scan input ports to their first scan flop, open in `signoff/pending`; hold +7.4 ps (fast); 4 of 6 mode and corner runs pass | `make check-flat-timing` on layout 16, 6aeb574 |
+| Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, 148 balance cells on 45 points, latency 628.7 to 677.6 ps at the slow corner | 18, 6aeb574 |
+| Port registers, top | within 30 ps of the mean clock arrival | 28.9 ps at SS; 33.6 ps at FF (34 registers over 30 ps), open in `signoff/pending` | `make checks-port-skew` on layout 16, 6aeb574 |
+| Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 54.8 ps | `make checks-clock-slew` on layout 16, 6aeb574 |
+| Throughput, R = 48 | at most 224 cycles a run | 224 cycles (`FIGURE run_cycles`), with the register stages of the long paths | top bench in CI (`top-function`), 67ea6f0 |
+| Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench in CI (`top-function`), 67ea6f0 |
 | Rows per pass | 16 to 48, nearest 34,000 tile cells | 48 (tile 16,180 cells at first synthesis) | 01, 606375b |
-| Tile utilization | 62% | 60.5% routed | 06a, efdad53 |
-| Channels | at most 12 um | 11.664 um | `make checks-utilization` on 05b, 4ecb7ff |
-| Top cells | at most 60,000 (the sign-off limit) | 55,967 synthesized | 03, 4eeca4c |
+| Tile utilization | 62% | 60.5% routed; the outline stays at the outline of RTL freeze (Weka-BTR Specification, section 9.2) | `make checks-utilization` on layout 16, 6aeb574 |
+| Channels | at most 12 um | 11.976 um | `make checks-utilization` on layout 16, 6aeb574 |
+| Top cells | at most 60,000 (the sign-off limit) | 57,252 synthesized | synthesis of a387396 |
 | Static IR, tile | 0.6% at peak | 0.487% (18.4 mW, worst pattern) | 06a, efdad53 |
-| Static IR, top rails | 1.8% at peak | VDD 1.84%, VDD_BT 1.69%, VSS 2.18% (VDD and VSS open; 1.78%, 1.69% and 2.12% on layout 13) | sign-off, 15, afe3d76 |
-| DRC, top | no marker | 0 (47,973 V6, 5,624 M4 and 7 M6 markers on run 05b) | sign-off, 15, afe3d76 |
-| SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on 05b, 4ecb7ff |
-| Mutants, top | 26 of 30, control 14 of 20 | 27 of 30, control 19 of 20, the rest argued equivalent | CI `top-function` on 78a74ba (record 04) |
-| Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top own chains 1,569 to 1,570, tile chains with their top segments 1,567 to 1,584 | 02c; 15, afe3d76 |
+| Static IR, top rails | 1.8% at peak | VDD 1.792%, VDD_BT 1.686%, VSS 1.736% | sign-off, 18, 6aeb574 |
+| Static IR, both levels | 3% at 1.25 times peak | VDD 2.240%, VDD_BT 2.674%, VSS 2.779% | `make checks-ir` on 18, 6aeb574 |
+| DRC, top | no class of marker beyond a stock block's | pass, 3 of 3 items (74 minutes) | sign-off, 18, 6aeb574 |
+| LVS, top | clean | pass | sign-off, 18, 6aeb574 |
+| SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on layout 16, 6aeb574 |
+| Mutants, top | 26 of 30, control 14 of 20 | not judged on the staged RTL: with no mutant on, the bench fails in the RTL as the mutant tool reads it, and coverage fails in its own build (both open in `signoff/pending`); 27 of 30 and 19 of 20 on the frozen RTL | CI `top-function` on 67ea6f0; on 78a74ba (record 04) |
+| Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top own chains 1,588 to 1,593, tile chains with their top segments 1,584 to 1,600 | 02c; 18, 6aeb574 |
 
-The RTL is frozen at commit 05cd9d3 (run record 06). A change to it now
-needs a reason from a report, a review finding or a failing test.
+The RTL was frozen at commit 05cd9d3 (run record 06). The register stages of
+run 17 changed it after freeze, with runs 14 and 15 as the reports that
+called for them (commits a387396 and 564042d), and the change was reviewed
+as Weka-BTR Design Review, section 5, records. A further change needs a
+reason from a report, a review finding or a failing test.
 
 ## Building and testing
 
@@ -139,63 +154,39 @@ inputs, its record `build/signoff_stages/NAME.done` is removed.
 ## Status
 
 Closed so far: the specification and reference model, the full RTL at
-R = 48, both benches (all runs pass), the tile through routing, GDS and a
-passing whole sign-off at 1.5 GHz, and the top through routing and GDS at
-1.5 GHz with flat timing met across both levels.
+R = 48 with the register stages of run 17, both benches, the tile through
+routing, GDS and a passing whole sign-off at 1.5 GHz, and the top through
+routing and GDS at 1.5 GHz with every check of the sign-off command passing
+in `--only` runs on layout 16, and the project's own checks passing on it
+but for the flat timing and port register skew misses listed in
+`signoff/pending`. The remaining strip-crossing control paths (the pass
+issue into the seed registers among them) still move with the clock tree:
+a rebuild with the balance chains 1 um apart missed setup by 23.7 ps on the
+pass number into group 6's seed registers (run record 17).
 
-The top's clk tree is the designed trunk of run 09: a balanced split tree
-along the south band to a tap under each tile's clock pin, branches to the
-tiles, the clock gates and both bands, and delay chains that bring every
-branch to one latency. On the placement of run 08 it met setup by 25.5 ps
-and hold by 10.5 ps at sign-off, where the stock tree met them by 17.8 ps
-and 8.6 ps (run record 09).
+The top's timing no longer hangs on its longest paths. Each half of the
+strip has relays for the seed, the map reads and the repair map reads, and
+each group store a third scan return register, so no register path crosses
+the strip in one cycle any more but the control and reset paths listed in
+Weka-BTR Specification, section 9.1. The four path classes that decided
+runs 13 to 15 keep 26 ps or more after routing on layout 16 (run record
+17). The flow's routed repair aims at 20 ps of setup and 13 ps of hold,
+the largest optimism of its extraction against sign-off's found on three
+layouts (run record 16).
 
-The sign-off command's timing audit of the top searches from each of its
-13,877 ports alone, before and after the path exceptions, which takes 6.2 to
-6.8 hours for each mode; the three modes run side by side on one core each.
-Earlier whole runs were cut by the command's patience (run 10) or by the
-machine running out of memory (run 11). Run 14, a whole run of layout 13
-with a patience of 7 hours, started alone at the beginning of a working
-session, judged every check: `clocks`, `sdc`, `constrained` and
-`exceptions` pass, and the verdict is SIGNOFF OPEN with `ir` open (run
-record 14). The early run (`make top-early`, in CI) judges `sdc`,
-`constrained` and `exceptions` on the placed top in about 11 minutes, and
-the project's own port register skew and clock pin slew checks (`make
-checks-port-skew`, `make checks-clock-slew`, described in
-[checks/README.rst](checks/README.rst)) time the port registers and clock
-pins at every corner.
+The top's static drop is within its share on every rail (run record 18):
+the north band has M7 pairs every 6 um, the tiles' M7 pairs and the SRAMs'
+M6 pairs stand at 5.4 um, where the sign-off solver draws each macro's
+current at its centre, three of every five M8 straps over the tiles are
+VSS, and the clock balance chains are spread over four lanes.
 
-The top's scan chains meet the bound of 1,600 flops within the planned 36
-scan ports (run record 15). Each tile chain continues through a segment of
-top flops cut from the tails of the top's own chains, and a select inserted
-by the scan stitch passes the tile by while its clamps are closed, so the
-segments shift with VDD_BT off. Layout 15 also keeps every group's north
-ports above its own tile, and the routed repair delays clock leaves whose
-port registers arrive early. It has had `--only` sign-off runs of every
-check but the timing audit, which a whole run makes in about 7 hours.
-
-The top's static drop meets its 1.8% share on VDD_BT and is over it on VSS,
-and on layout 15 also on VDD (1.84%), both in the north band. Run 08 drew
-M8 and M9 as a mesh over the whole strip and moved the
-bumps to three rows, which took the worst drop from 6.29% to 1.87% on VDD.
-Run 13 traced the rest to rows that end at an SRAM 9.6 um from the nearest
-M7 strap, to the tiles' current, which the sign-off solver draws on each
-tile's centre line, and to the north band. Its grid (M7 pairs beside the
-SRAMs and on the tile centre lines, drawn on the placed top before the
-clock tree, and a VDD bump beside each SRAM) gives VDD 1.78%, VDD_BT 1.69%
-and VSS 2.12% on layout 13. VSS stays over its share in the north band,
-where VDD and VSS share three M8 straps and bumps of one rail stand 100 um
-apart. Run 14 placed that drop in the band's M1 and M2 rails between M7
-pairs 12 um apart: a second pair halfway between took VSS to 1.86 to 1.88%
-in trials, but each build with added pairs moved the top's long south band
-paths by up to 100 ps, and on layout 15 they left 829 router violations
-(run 15), so the pairs wait until those paths hold margin and the band has
-room for their vias.
-`TOP_GRID=run08` builds the grid of layout 09 instead.
-
-The tile keeps the tree builder's own clock tree. Hand-built trees (an
-H-tree and a T trunk with delay-chain balancing) ended 4.8 ps worse in
-setup and 3.7 ps worse in hold at the tile's sign-off (run record 12).
+The top's clk tree is the designed trunk of run 09, and the tile keeps the
+tree builder's own clock tree (run record 12). The sign-off command's
+timing audit of the top searches from each of its 13,877 ports alone,
+before and after the path exceptions, which takes 6.2 to 6.8 hours for each
+mode; the three modes run side by side on one core each. The early run
+(`make top-early`, in CI) judges `sdc`, `constrained` and `exceptions` on
+the placed top in about 11 minutes.
 
 Open items are listed with their figures in `signoff/pending`. The run
 records in `runs/` give the causes and fixes so far.
