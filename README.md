@@ -14,10 +14,11 @@ the tiles on the switched rail VDD_BT.
 records 17 and 18.*
 
 The design is **not signed off**. The tile passes its whole sign-off (run
-06a, repeated whole on 0d65c71 with the same figures). The top's layout 16 passes every check of the sign-off command in
-`--only` runs, but the timing audit (`clocks`, `sdc`, `constrained`,
+06a, repeated whole on 0d65c71 with the same figures). The top's layout 16
+passes every layout, timing and netlist check of the sign-off command in
+`--only` runs, all but the timing audit (`clocks`, `sdc`, `constrained`,
 `exceptions`), which only a whole run makes and which takes about 7 hours of
-the machine alone; its last whole run, on layout 13, was SIGNOFF OPEN with
+the machine alone. Its last whole run, on layout 13, was SIGNOFF OPEN with
 only `ir` open (run 14), and `ir` now passes. `signoff/pending` lists four
 open items. Two are misses of the project's own checks on layout 16: the
 flat timing check misses setup by 2.1 ps on scan input ports in the
