@@ -201,7 +201,8 @@ The rules below apply to every access:
   ``pslverr`` = 1 and ``prdata`` = 0, and has no effect.
 * A write to a read-only register is ignored without error. Unused bits read 0.
 * While the core is in reset, and until the APB side has seen it come out of
-  reset, an access completes with ``pslverr`` = 1 and has no effect.
+  reset (section 6.4 gives when), an access completes with ``pslverr`` = 1 and
+  has no effect.
 * If the core enters reset while an access waits, the access completes with
   ``pslverr`` = 1.
 * ``pready`` is 0 from the moment ``presetn`` falls until the APB reset is
@@ -287,8 +288,8 @@ another value in the Reset column.
 |            |                    | [31]   | valid       | RO     |          | ``rmap_valid[g]``                              |
 +------------+--------------------+--------+-------------+--------+----------+------------------------------------------------+
 
-``irq`` is registered in ``clk`` from the OR of ``IRQ_STATUS`` and
-``IRQ_ENABLE`` bit by bit. ``STATUS.result`` is written when a run ends, so it
+``irq`` is registered in ``clk`` from the OR over the bits of ``IRQ_STATUS``
+AND ``IRQ_ENABLE``. ``STATUS.result`` is written when a run ends, so it
 reads 1 after every completed run. ``STATUS.alloc_busy`` is set from the
 completion of a run until its repair words have been written.
 
@@ -369,8 +370,9 @@ cycle are listed below.
 |                                | waits for ``STATUS.busy`` = 0 after ``run_done`` or        |
 |                                | ``run_error`` before it starts again.                      |
 +--------------------------------+------------------------------------------------------------+
-| clamps closed when a run is    | The run ends at once with POWER and ``run_error``. No pass |
-| due                            | is issued, the run does not count, and the next run that   |
+| clamps closed when a run is    | The run ends at once with POWER and ``run_error``.         |
+| due                            | ``STATUS.busy`` falls at once, with no drain. No pass is   |
+|                                | issued, the run does not count, and the next run that      |
 |                                | starts writes the map this one would have written.         |
 +--------------------------------+------------------------------------------------------------+
 | clamps closing, ``sof`` set,   | The first of these in that order decides. A pass that ends |
@@ -402,10 +404,14 @@ effect on a run is listed below.
 | ``CTRL.run_count``   | At the next ``CMD.start``. The count of an active sequence is taken  |
 |                      | at its start.                                                        |
 +----------------------+----------------------------------------------------------------------+
+| ``CMD.start``        | The first run of the sequence can start in the cycle after a written |
+|                      | register would show its new value.                                   |
++----------------------+----------------------------------------------------------------------+
 | ``SEED``             | At the next run start. A run that starts in the cycle of the write   |
 |                      | or in the cycle after it captures the old value.                     |
 +----------------------+----------------------------------------------------------------------+
-| ``TIMEOUT``          | At the next pass issue. The pass in progress keeps its limit.        |
+| ``TIMEOUT``          | At the next pass issue. The pass in progress keeps its limit. Each   |
+|                      | pass takes the value held in the cycle before its ``seed_valid``.    |
 +----------------------+----------------------------------------------------------------------+
 | ``MAP_HOLD``         | At the next start check. A hold set while a run writes that map does |
 |                      | not stop the run, and a run may start in the cycle of the write.     |
@@ -439,24 +445,30 @@ minimum reset lengths are given in Weka-BTR Specification, section 7.2.
 +==========================+==================================================================+
 | ``rst_n`` low, alone     | ``seed_valid``, ``rmap``, ``rmap_valid``, ``sof`` and ``irq`` go |
 |                          | to 0 by the third ``clk`` edge and the sequence ends without an  |
-|                          | interrupt.                                                       |
-|                          | Capture words are ignored. APB accesses complete with            |
-|                          | ``pslverr`` = 1, including one in the first cycle after the      |
-|                          | release, until the APB side has seen the core come up. A request |
-|                          | still high from before the reset is never executed. The clamps   |
-|                          | open 22 cycles after ``rst_n`` rises. The ``pclk`` side is not   |
-|                          | reset.                                                           |
+|                          | interrupt. Capture words are ignored. APB accesses complete with |
+|                          | ``pslverr`` = 1 until the APB side has seen the core come up, on |
+|                          | the second ``pclk`` edge after the fifth ``clk`` edge after      |
+|                          | ``rst_n`` rises (the third where the two edges meet). An access  |
+|                          | whose request is raised later executes normally, so one in the   |
+|                          | first ``pclk`` cycle after the release can complete either way.  |
+|                          | A request still high from before the reset is never executed.    |
+|                          | The clamps open 22 cycles after ``rst_n`` rises. The ``pclk``    |
+|                          | side is not reset.                                               |
 +--------------------------+------------------------------------------------------------------+
 | ``presetn`` low, alone   | ``pready`` is 0 from the moment ``presetn`` falls until the APB  |
-|                          | reset is released. An access in flight is                        |
-|                          | dropped. A write whose request had reached ``clk`` takes effect, |
-|                          | otherwise it does not, and either outcome is allowed. The        |
-|                          | ``clk`` domain keeps running. After the release the first access |
-|                          | waits until the acknowledge of the dropped one has been seen     |
-|                          | low, then executes normally.                                     |
+|                          | reset is released. An access in flight is dropped. A write whose |
+|                          | request had reached ``clk`` takes effect, otherwise it does not, |
+|                          | and either outcome is allowed. A dropped write that takes effect |
+|                          | does so before ``presetn`` rises. The ``clk`` domain keeps       |
+|                          | running. After the release the first access waits until the      |
+|                          | acknowledge of the dropped one has been seen low, then executes  |
+|                          | normally. The first access after the release can take 2 more     |
+|                          | wait states (7).                                                 |
 +--------------------------+------------------------------------------------------------------+
-| ``bt_power_good`` low,   | The clamps close within 1 ns and ``tile_rst`` is asserted. A run |
-| any length               | in progress ends with POWER and ``run_error``, its map is not    |
+| ``bt_power_good`` low,   | The clamps close within 1 ns and ``tile_rst`` is asserted. A     |
+| any length               | ``seed_valid`` can still follow within 3 cycles after the clamps |
+|                          | close. Its pass belongs to the run that ends with POWER. A run   |
+|                          | in progress ends with POWER and ``run_error``, its map is not    |
 |                          | allocated and the repair map is kept. A pending allocation of an |
 |                          | earlier run goes ahead. A run that is due while the clamps are   |
 |                          | closed ends at once with POWER. The register file and the fail   |

@@ -133,14 +133,14 @@ runs that started, and run n writes map m = n mod 2 in every group.
 A run that is due is checked in every cycle and starts as follows:
 
 1. If the clamps are closed, the run ends at once with result POWER and the
-   sequence ends. The run does not count, so the map of the next run is
-   unchanged.
+   sequence ends. ``STATUS.busy`` falls at once, with no drain. The run does
+   not count, so the map of the next run is unchanged.
 2. Otherwise it waits while ``MAP_HOLD`` holds map m, while the allocation of
    a completed run is queued and not yet launched, or while the allocation of
    map m is active, which ends when its repair words are in the repair map
    registers (section 2.6).
-3. Otherwise the run starts in that cycle, cycle S. ``sof`` is cleared and
-   pass 0 is issued, with ``seed_valid`` high in cycle S + 2.
+3. Otherwise the run starts in that cycle, cycle S. ``sof`` falls in cycle
+   S + 2 and pass 0 is issued, with ``seed_valid`` high in cycle S + 2.
 
 The base seed B of a run is the value that the ``SEED`` register holds in
 cycle S - 1. The sequencer's seed register loads ``SEED`` at every clock edge
@@ -306,9 +306,10 @@ Note that the kit's behavioural SRAM model ORs a write into the old word, so
 the project's simulations use a model that writes plainly.
 
 The SRAM has one port. In each cycle a flush write goes first, then an
-allocator read, then a software read. The SRAM pins are driven from flops
-through a three-way multiplexer, and read data is registered in the wrapper
-2 cycles after the read is granted. An allocator read passes one more
+allocator read, then a software read. A flush row takes the SRAM port in the
+cycle after it is at the tile's flush outputs. The SRAM pins are driven from
+flops through a three-way multiplexer, and read data is registered in the
+wrapper 2 cycles after the read is granted. An allocator read passes one more
 register in the map store and reaches the allocator 3 cycles after its grant.
 A software read reaches the register file through the map read relay of its
 half, also 3 cycles after its grant. The flushes of run n write map m while the
