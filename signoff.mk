@@ -190,7 +190,8 @@ signoff-top: $(SIGNOFF_STAGES)/btr_top.done
 signoff-tile signoff-top:
 	@echo "$(notdir $(basename $<)): SIGNOFF $$(sed -n 's/^verdict //p' $<)," \
 	    "whole run ended $$(date -r $< '+%Y-%m-%d %H:%M'), exit $$(sed -n 's/^status //p' $<)"
-	@exit $$(sed -n 's/^status //p' $<)
+	@python3 scripts/open_checks.py $(BUILD)/signoff/$(notdir $(basename $<))/report.json \
+	    --verdict "$$(sed -n 's/^verdict //p' $<)"
 
 # The two whole runs each take most of the memory, so they run one after
 # the other. A failed step leaves a mark and the later steps still run, and
