@@ -58,3 +58,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched after global placement, and each scan output is gated by scan_en"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The tile's peak: passes back to back with every bond toggling every cycle
+[power]
+from_ns = "toggle_start_ns"
+to_ns   = "toggle_end_ns"

@@ -513,9 +513,11 @@ module btr_tile_tb;
 
         idle(4);
         start = cycle;
+        $display("FIGURE toggle_start_ns %0.3f", $realtime);
         for (int n = 0; n < passes; n++) begin
             run_pass(pass_seed, (n % (96 / R)) == (96 / R) - 1, FAIL_NONE, WORDS_EVERY, 0, 64, 99);
         end
+        $display("FIGURE toggle_end_ns %0.3f", $realtime);
         $display("FIGURE pass_cycles %0d", (cycle - start) / passes);
         drain();
         if (passes_done != passes) begin
