@@ -32,6 +32,17 @@ name = "shift"
 sdc  = ["constraints/btr_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# VDD's peak is the first flush of a run while the allocation of the run
+# before it is still searching. Each tile draws its own run's power, taken
+# over its passes with every bond toggling, so VDD_BT is at its peak too and
+# VSS carries both.
+[power]
+from_ns = "flush_alloc_start_ns"
+to_ns   = "flush_alloc_end_ns"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

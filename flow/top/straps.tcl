@@ -8,6 +8,7 @@
 set ::m7_width     0.544
 set ::m7_pair_gap  0.256
 set ::sram_halo    {0.5 0.27 0.5 0.27}
+set ::channel_vdd_inset 2.576
 
 # Macro figures: tile pitch, tile width and the SRAMs' west edges
 proc strap_figures {} {
@@ -23,7 +24,8 @@ proc strap_figures {} {
         }
     }
     set tiles [lsort -real $tiles]
-    return [list [expr {[lindex $tiles 1] - [lindex $tiles 0]}] $tile_width [lsort -real $srams]]
+    return [list [expr {[lindex $tiles 1] - [lindex $tiles 0]}] $tile_width [lsort -real $srams] \
+        [lindex $tiles 0]]
 }
 
 # Top M7: a VDD and a VSS strap side by side, eleven pairs to a tile pitch.
@@ -40,6 +42,16 @@ proc top_m7_stripes {grid} {
         -pitch $pitch -offset $offset -nets {VDD VSS}
     set ::top_pair_pitch  $pitch
     set ::top_pair_offset $offset
+
+    # Channels and both ends of the strip: a VDD strap near the west edge.
+    # The pairs leave each channel's VDD at its east edge, and at the peak of
+    # VDD the clock buffers at the west edge drew their current through 10 um
+    # of M1 and M2 rails, 2.5% of drop (run record 19). The inset keeps the
+    # strap clear of the north band's added pairs.
+    set tile_west [lindex [strap_figures] 3]
+    set channel [expr {$tile_pitch - $tile_width}]
+    add_pdn_stripe -grid $grid -layer M7 -width $::m7_width -pitch $tile_pitch \
+        -offset [expr {$tile_west - $channel + $::channel_vdd_inset}] -nets {VDD}
 }
 
 # North band: a second pair halfway between the pairs of top_m7_stripes.
