@@ -39,16 +39,12 @@ module btr_group #(
     // Tile input registers
     // ------------------------------------------------------------------------
 
-    // run_map and run_pass take the same register as pass_done, so a pass is
-    // filed under the values seen with its pass_done at the group pins.
     // Only the must-row test of flush_count is kept.
     reg          pass_done_q;
     reg          flush_valid_q;
     reg  [33:0]  flush_row_q;
     reg          flush_must_q;
     reg          col_valid_q;
-    reg          run_map_q;
-    reg  [2:0]   run_pass_q;
 
     always @(posedge clk) begin
         if (srst) begin
@@ -57,16 +53,31 @@ module btr_group #(
             flush_row_q   <= 34'd0;
             flush_must_q  <= 1'b0;
             col_valid_q   <= 1'b0;
-            run_map_q     <= 1'b0;
-            run_pass_q    <= 3'd0;
         end else begin
             pass_done_q   <= pass_done;
             flush_valid_q <= flush_valid;
             flush_row_q   <= flush_row;
             flush_must_q  <= (flush_count > 6'd2);
             col_valid_q   <= col_valid;
-            run_map_q     <= run_map;
-            run_pass_q    <= run_pass;
+        end
+    end
+
+    // Pass map and number
+    // run_map and run_pass change at the group pins in the cycle of the
+    // issue at the tile, but a pass_done up to one cycle later still ends
+    // the pass before, which after an abort belongs to the last run. Each
+    // pass is filed under the values that the pins held two cycles before
+    // its pass_done, so late rows of an aborted run go to its own map.
+    reg  [2:0]   pass_map_line;
+    reg  [8:0]   pass_number_line;
+
+    always @(posedge clk) begin
+        if (srst) begin
+            pass_map_line    <= 3'd0;
+            pass_number_line <= 9'd0;
+        end else begin
+            pass_map_line    <= {pass_map_line[1:0], run_map};
+            pass_number_line <= {pass_number_line[5:0], run_pass};
         end
     end
 
@@ -94,8 +105,8 @@ module btr_group #(
         .clk             (clk),
         .srst            (srst),
         .run_start       (run_start),
-        .run_map         (run_map_q),
-        .run_pass        (run_pass_q),
+        .run_map         (pass_map_line[2]),
+        .run_pass        (pass_number_line[8:6]),
         .pass_done       (pass_done_q),
         .flush_valid     (flush_valid_q),
         .flush_row       (flush_row_q),

@@ -42,7 +42,8 @@ module btr_run_stats #(
     // ------------------------------------------------------------------------
 
     // A pass_done this soon after run_start is the tail of an aborted run.
-    // Its rows are still written, but kept out of the new run's statistics.
+    // Its rows are still written to that run's map, but kept out of the new
+    // run's statistics.
     reg  [2:0] stale_count;
     wire       stale = (stale_count != 3'd0);
 

@@ -61,6 +61,9 @@ module btr_sequencer #(
     // pass it was given and flush it, so the next run sees no stray pass.
     localparam [6:0] DRAIN_CYCLES = 7'd127;
 
+    // Cycles after a launch before the compare window may open
+    localparam [2:0] COMPARE_WAIT_CYCLES = 3'd7;
+
     localparam [2:0] RESULT_NONE    = 3'd0;
     localparam [2:0] RESULT_OK      = 3'd1;
     localparam [2:0] RESULT_POWER   = 3'd2;
@@ -130,6 +133,7 @@ module btr_sequencer #(
     reg        rmap_update_q;
     reg        alloc_done_q;
 
+    reg [2:0]  compare_wait_q;
     reg [4:0]  compare_history_q;
     reg        run_in_compare_q;
 
@@ -348,15 +352,27 @@ module btr_sequencer #(
 
     // The window stays open six cycles past the last pass end, which covers
     // the any-fail of the last word on its way through the combine.
+    //
+    // It opens in cycle S + 9, at edge 7 of a word at the pins in S + 3, the
+    // first cycle that can carry a word of the run. Words up to S + 1 still
+    // belong to the pass that the tiles held before the issue, which after
+    // an abort is an unfinished pass of the last run and may fail.
     wire in_pass = (state_q == SEQ_PASS);
 
     always @(posedge clk) begin
         if (srst) begin
+            compare_wait_q    <= 3'd0;
             compare_history_q <= 5'd0;
             run_in_compare_q  <= 1'b0;
         end else begin
+            if (launch) begin
+                compare_wait_q <= COMPARE_WAIT_CYCLES;
+            end else if (compare_wait_q != 3'd0) begin
+                compare_wait_q <= compare_wait_q - 3'd1;
+            end
+
             compare_history_q <= {compare_history_q[3:0], in_pass};
-            run_in_compare_q  <= in_pass | (|compare_history_q);
+            run_in_compare_q  <= (in_pass | (|compare_history_q)) & (compare_wait_q == 3'd0);
         end
     end
 
