@@ -232,7 +232,9 @@ S + 1. The word already in the capture register in cycle S still belongs to
 the old pass. It can raise ``any_fail``, and as a 64th word it completes that
 pass. The flags, the word counter and the capture valid are cleared one cycle
 after ``seed_load``, which drops an unfinished pass. A ``seed_load`` never
-disturbs a flush in progress.
+disturbs a flush in progress. After an abort the old pass belongs to the
+aborted run, and sections 2.3 and 5 give how the top keeps it apart from the
+new run.
 
 The seed is taken into a hold register at the end of cycle S, and the state
 copies load from it a cycle later, before the first word of the new pass is
@@ -267,10 +269,15 @@ flush. ``col_valid`` pulses in the cycle of the last ``flush_valid``, and
 ``col_valid``. The spare columns have no count, because the allocator never
 uses one.
 
-The top writes each flush row of group g into SRAM g at address
-{m, kR + i}, where m and kR are latched for the group when its ``pass_done``
-is seen. One cycle after ``col_valid`` it adds the held ``col_count`` into the
-run totals of the group.
+The top writes each flush row of group g into SRAM g at address {m, kR + i},
+where m is the map of the run that issued the pass and k its pass number. The
+group latches both when it sees the pass's ``pass_done``, taking them from its
+group controls as they stood two cycles before that ``pass_done`` was at the
+tile pin. The controls change in the ``seed_load`` cycle, and a ``pass_done``
+comes at least 66 cycles after the ``seed_load`` of its own pass and at most
+one cycle after the next, so the values are always those of its own pass. One
+cycle after ``col_valid`` the group adds the held ``col_count`` into the run
+totals.
 
 2.4 Run statistics
 ------------------
@@ -290,9 +297,9 @@ run:
 The statistics are cleared at run start and taken over by the allocator when
 the run's allocation starts. A ``pass_done`` within 7 cycles after a run start,
 and a flush still running at a run start, come from an aborted run. Their rows
-are written to the SRAM, but they are kept out of the statistics. A group
-reports its run flushed one cycle after it has seen both the R-th flush row
-and the ``col_valid`` of the last pass.
+are written into that run's map at their own rows (section 2.3), but they are
+kept out of the statistics. A group reports its run flushed one cycle after it
+has seen both the R-th flush row and the ``col_valid`` of the last pass.
 
 2.5 Fail maps
 -------------
@@ -632,15 +639,19 @@ lengths are set by the layout. The chain met setup in layout 15 (run record
 15), and the stages of section 9.1 do not touch it.
 
 At edge 7, ``sof_q`` is set when ``CTRL.sof_enable`` is set, the run is in its
-compare window and ``sof_mid_q`` is set. The window opens at the first pass
-issue and closes 6 cycles after the last pass ends, which covers the
-``any_fail`` of the last word on its way through the combine. ``sof_q`` is
-cleared when a run starts and by core reset. ``sof`` therefore rises 7 cycles
-after the first failing word is at the pins and stays high until the next run
-starts. A run completes only after the flush of its last pass, which ends more
-than 7 cycles after its last word. With ``sof_enable`` set, a run with a
-failing word thus always ends with SOF, and a fail never sets ``sof`` in a
-later run.
+compare window and ``sof_mid_q`` is set. The window takes the run's own words,
+which reach the pins from cycle S + 3 of the run (section 2.1), so it opens in
+cycle S + 9 for edge 7 of the earliest of them. A word at the pins up to cycle
+S + 1 still belongs to the pass that the tiles held before the issue, which
+after an abort is a pass of the aborted run, and never sets ``sof_q``. The
+window closes 6 cycles after the last pass ends or the run is aborted, which
+covers the ``any_fail`` of the last word on its way through the combine.
+``sof_q`` is cleared when a run starts and by core reset. ``sof`` therefore
+rises 7 cycles after the first failing word is at the pins and stays high until
+the next run starts. A run completes only after the flush of its last pass,
+which ends more than 7 cycles after its last word. With ``sof_enable`` set, a
+run with a failing word thus always ends with SOF, and a fail never sets
+``sof`` in a later run.
 
 6 Throughput and allocation window
 ==================================
