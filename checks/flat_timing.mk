@@ -16,8 +16,17 @@ endif
 # ----------------------------------------------------------------------------
 FLAT_TOP_NETLIST  ?= $(BUILD)/btr_top/final/btr_top.v
 FLAT_TILE_NETLIST ?= $(BUILD)/btr_tile/final/btr_tile.v
-FLAT_TOP_SPEF     ?= $(BUILD)/btr_top/flow/results/$(PLATFORM)/btr_top/base/6_final.spef
-FLAT_TILE_SPEF    ?= $(BUILD)/btr_tile/flow/results/$(PLATFORM)/btr_tile/base/6_final.spef
+FLAT_TOP_DEF      ?= $(dir $(FLAT_TOP_NETLIST))btr_top.def
+FLAT_TILE_DEF     ?= $(dir $(FLAT_TILE_NETLIST))btr_tile.def
+
+# Parasitics of sign-off's extraction. The default runs are the whole runs
+# of make signoff, and CI names runs of the parasitics check alone. Each run
+# must have judged the DEF beside the netlist. FLAT_TOP_SPEF and
+# FLAT_TILE_SPEF name one file for every corner instead, with no run check.
+FLAT_TOP_RUN      ?= $(BUILD)/signoff/btr_top
+FLAT_TILE_RUN     ?= $(BUILD)/signoff/btr_tile
+FLAT_TOP_SPEF     ?=
+FLAT_TILE_SPEF    ?=
 FLAT_SRAM_LIB     ?= $(KIT_LIB_DIR)/fakeram7_256x34.lib
 FLAT_SDC_DIR      ?= $(ROOT)/constraints
 FLAT_TILES        ?= u_tile_g*
@@ -47,12 +56,15 @@ $(FLAT_RUNS): flat-run-%:
 	@mode=$(firstword $(subst -, ,$*)); corner=$(lastword $(subst -, ,$*)); \
 	run=$(FLAT_SCRATCH)/$$mode/$$corner; \
 	rm -rf $$run; mkdir -p $$run; \
-	case $$corner in slow) libs='$(FLAT_LIBS_slow)' ;; typical) libs='$(FLAT_LIBS_typical)' ;; \
-	    fast) libs='$(FLAT_LIBS_fast)' ;; *) libs= ;; esac; \
+	case $$corner in slow) libs='$(FLAT_LIBS_slow)'; code=SS ;; typical) libs='$(FLAT_LIBS_typical)'; code=TT ;; \
+	    fast) libs='$(FLAT_LIBS_fast)'; code=FF ;; *) libs=; code=none ;; esac; \
 	FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$$run FLAT_LIBS="$$libs" \
 	FLAT_SDC=$(FLAT_SDC_DIR)/btr_top_$$mode.sdc FLAT_TILES='$(FLAT_TILES)' \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(FLAT_TOP_RUN)/parasitics/$$code.spef) \
+	FLAT_TILE_SPEF=$(or $(FLAT_TILE_SPEF),$(FLAT_TILE_RUN)/parasitics/$$code.spef) \
+	FLAT_TOP_REPORT=$(if $(FLAT_TOP_SPEF),,$(FLAT_TOP_RUN)/report.json) FLAT_TOP_DEF=$(FLAT_TOP_DEF) \
+	FLAT_TILE_REPORT=$(if $(FLAT_TILE_SPEF),,$(FLAT_TILE_RUN)/report.json) FLAT_TILE_DEF=$(FLAT_TILE_DEF) \
 	FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) FLAT_PLANT=$(FLAT_PLANT) \
 	$(FLAT_EXE) -threads $(FLAT_THREADS) -no_init -exit $(ROOT)/checks/flat_timing.tcl > $$run/flat_timing.log 2>&1; \
 	status=$$?; \
@@ -60,7 +72,10 @@ $(FLAT_RUNS): flat-run-%:
 	if [ -z "$$line" ]; then line="flat-timing FAIL $$mode $$corner: no result (exit $$status, see $$run/flat_timing.log)"; \
 	elif [ $$status -ne 0 ] && [ "$${line#flat-timing PASS}" != "$$line" ]; then \
 	    line="flat-timing FAIL $$mode $$corner: exit $$status after a pass"; fi; \
+	case $$line in "flat-timing FAIL $$mode $$corner: no result"* | *"after a pass") \
+	    echo "flat-timing fault: $$mode $$corner, $${line#*: }" >> $$run/flat_timing.log ;; esac; \
 	echo "$$line" > $$run/result; \
+	grep -E '^flat-timing (worst|miss|fault): ' $$run/flat_timing.log; \
 	echo "$$line"
 
 # Every run writes one result line, and a run without one fails

@@ -7,21 +7,33 @@ set corner  $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
 set tiles   $::env(FLAT_TILES)
 set label   "$mode $corner"
+set faults  {}
 set misses  {}
 
-proc miss {text} {
-    lappend ::misses $text
-    puts "flat-timing: $text"
+# A fault is anything that keeps the run from judging timing, and no open
+# item can cover it. A miss is a negative slack. Without a SPEF every port
+# is a fault, so only the first twenty are printed.
+proc fault {text} {
+    lappend ::faults $text
+    if {[llength $::faults] <= 20} {
+        puts "flat-timing fault: $::label, $text"
+    }
 }
 
 proc finish {} {
-    if {[llength $::misses]} {
+    set count [llength $::faults]
+    if {$count > 20} {
+        puts "flat-timing fault: $::label, [expr {$count - 20}] more faults"
+    }
+    set reasons [concat [lrange $::faults 0 19] $::misses]
+    if {[llength $reasons]} {
         set figures [expr {$::summary eq "" ? "" : "; $::summary"}]
-        puts "flat-timing FAIL $::label: [join $::misses {, }]$figures"
+        set more [expr {$count > 20 ? " and [expr {$count - 20}] more faults" : ""}]
+        puts "flat-timing FAIL $::label: [join $reasons {, }]$more$figures"
     } else {
         puts "flat-timing PASS $::label: $::summary"
     }
-    exit [expr {[llength $::misses] ? 1 : 0}]
+    exit [expr {[llength $reasons] ? 1 : 0}]
 }
 
 proc captured {command} {
@@ -55,13 +67,37 @@ set libraries $::env(FLAT_LIBS)
 
 dict for {name path} $inputs {
     if {$path eq "" || ![file readable $path]} {
-        miss "missing $name ($path)"
+        fault "missing $name ($path)"
         dict set inputs $name ""
     }
 }
-if {![llength $libraries]} { miss "no $corner Liberty given" }
+if {![llength $libraries]} { fault "no $corner Liberty given" }
 foreach library $libraries {
-    if {![file readable $library]} { miss "missing Liberty $library" }
+    if {![file readable $library]} { fault "missing Liberty $library" }
+}
+
+# Extraction of the layout under test
+foreach level {top tile} {
+    set report $::env(FLAT_[string toupper $level]_REPORT)
+    set def $::env(FLAT_[string toupper $level]_DEF)
+    if {$report eq ""} {
+        puts "flat-timing: $level parasitics named directly, the run that wrote them is not checked"
+        continue
+    }
+    set key "build/btr_$level/final/btr_$level.def"
+    if {![file readable $report] || ![file readable $def]} {
+        fault "cannot hold $report to $def"
+        continue
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set at [string first "\"$key\"" $text]
+    if {$at < 0 || ![regexp {^"[^"]*":\s*"([0-9a-f]{64})"} [string range $text $at end] -> judged]} {
+        fault "$report names no $key"
+    } elseif {$judged ne [lindex [exec sha256sum $def] 0]} {
+        fault "$report judged another $key than $def"
+    }
 }
 
 # Timing goes on without parasitics, for figures only, but the run fails
@@ -81,21 +117,21 @@ if {[catch {
     read_verilog [dict get $inputs top_netlist]
     link_design btr_top
 } message]} {
-    miss "link failed: $message"
+    fault "link failed: $message"
     finish
 }
 
-if {[llength [get_lib_cells -quiet */btr_tile]]} { miss "btr_tile has a Liberty view" }
+if {[llength [get_lib_cells -quiet */btr_tile]]} { fault "btr_tile has a Liberty view" }
 
 set tile_cells [get_cells $tiles]
-if {[llength $tile_cells] != 8} { miss "[llength $tile_cells] tile instances, 8 expected" }
+if {[llength $tile_cells] != 8} { fault "[llength $tile_cells] tile instances, 8 expected" }
 foreach cell $tile_cells {
     if {![llength [get_cells -quiet [get_full_name $cell]/*]]} {
-        miss "[get_full_name $cell] is not linked to the tile netlist"
+        fault "[get_full_name $cell] is not linked to the tile netlist"
     }
 }
 set sram_count [llength [get_cells -quiet * -filter "ref_name == fakeram7_256x34"]]
-if {$sram_count != 8} { miss "$sram_count SRAM instances, 8 expected" }
+if {$sram_count != 8} { fault "$sram_count SRAM instances, 8 expected" }
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -113,7 +149,7 @@ if {[catch {
         read_spef [dict get $inputs top_spef]
     }
 } message]} {
-    miss "parasitics not read: $message"
+    fault "parasitics not read: $message"
     finish
 }
 
@@ -129,7 +165,7 @@ if {[catch {
         read_spef [dict get $inputs top_spef]
     }
 } message]} {
-    miss "constraints not read: $message"
+    fault "constraints not read: $message"
     finish
 }
 
@@ -160,13 +196,13 @@ foreach register [all_registers -cells] {
         }
     }
 }
-if {![llength $tile_registers]} { miss "no registers found inside the tiles" }
+if {![llength $tile_registers]} { fault "no registers found inside the tiles" }
 
 if {$mode eq "tiles_off"} {
     set leaks [find_timing_paths -through $tile_outputs -path_delay min_max -group_path_count 10]
     if {[llength $leaks]} {
         write_report leaks.rpt [captured {report_checks -through $tile_outputs -path_delay min_max -group_path_count 10}]
-        miss "[llength $leaks] paths leave the unpowered tiles"
+        fault "[llength $leaks] paths leave the unpowered tiles"
     }
     set_false_path -through $tile_inputs
     set_false_path -from $tile_registers
@@ -196,9 +232,9 @@ foreach line [split $annotation \n] {
         dict lappend listed $kind $name
     }
 }
-if {$counted != 2} { miss "annotation report not understood" }
+if {$counted != 2} { fault "annotation report not understood" }
 dict for {kind names} $listed {
-    if {[llength $names] != [dict get $found $kind]} { miss "annotation report not understood" }
+    if {[llength $names] != [dict get $found $kind]} { fault "annotation report not understood" }
     set real 0
     foreach name $names {
         set pin [get_pins -quiet $name]
@@ -209,7 +245,7 @@ dict for {kind names} $listed {
                 puts "flat-timing: port $name drives nothing"
                 continue
             }
-            miss "annotation report names $name, which is no pin"
+            fault "annotation report names $name, which is no pin"
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
@@ -223,7 +259,7 @@ dict for {kind names} $listed {
         }
         incr real
     }
-    if {$real > 0} { miss "$real $kind drivers" }
+    if {$real > 0} { fault "$real $kind drivers" }
 }
 
 # ----------------------------------------------------------------------------
@@ -232,20 +268,92 @@ dict for {kind names} $listed {
 set checks [captured {check_setup -verbose}]
 write_report check_setup.rpt $checks
 
+# Path classes, by where a path starts and ends. The open items name the
+# classes on which a miss may stand, so the names must not change lightly.
+set tile_names [lmap cell $tile_cells { get_full_name $cell }]
+
+proc tile_of {name} {
+    set head [lindex [split $name /] 0]
+    expr {$head in $::tile_names && [string first / $name] > 0 ? $head : ""}
+}
+
+proc path_class {start end} {
+    set from [get_full_name $start]
+    set to [get_full_name $end]
+    set from_tile [tile_of $from]
+    set to_tile [tile_of $to]
+    set to_output [expr {[get_property $end is_port] && $to_tile eq ""}]
+
+    if {[get_property $start is_port]} {
+        if {$to_output} { return "input ports to output ports" }
+        if {[string match {cap_*} $from] && $to_tile ne "" &&
+            [string match "$to_tile/u_capture.*" $to]} {
+            return "capture inputs into tile capture registers"
+        }
+        if {[string match {scan_in*} $from] && [string match */SI $to]} {
+            return "scan inputs to first scan flops"
+        }
+        return "other input ports to registers"
+    }
+    if {$to_output} { return "registers to output ports" }
+    if {$from_tile eq "" && $to_tile eq ""} { return "top register paths" }
+    if {$from_tile eq ""} { return "top registers into tiles" }
+    if {$to_tile eq ""} { return "tile registers into the top" }
+    if {$from_tile eq $to_tile} { return "paths within a tile" }
+    return "paths between tiles"
+}
+
+# Worst slack and every missing path. Each endpoint keeps up to ten paths
+# from distinct startpoints, so a miss of another class behind the worst
+# path at the same endpoint is still seen.
+set most_paths 20000
 set figures {}
 foreach {side delay} {setup max hold min} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
     set total [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]
     if {![string is double -strict $worst] || ![string is double -strict $total]} {
-        miss "$side slack not read"
+        fault "$side slack not read"
         continue
     }
     if {abs($worst) > 1e20} {
-        miss "no constrained $side path"
+        fault "no constrained $side path"
         continue
     }
     lappend figures [format "%s wns %.1f tns %.1f" $side $worst $total]
-    if {$worst < 0} { miss [format "%s wns %.1f ps" $side $worst] }
+
+    set worst_end ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        if {abs([sta::time_sta_ui [$path slack]] - $worst) < 1e-3} {
+            set worst_end [get_full_name [get_property $path endpoint]]
+            break
+        }
+    }
+    puts [format "flat-timing worst: %s %s %.1f ps against 0 ps, at %s" $label $side $worst $worst_end]
+
+    if {$worst < 0} {
+        lappend misses [format "%s wns %.1f ps" $side $worst]
+        set paths [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count $most_paths \
+                       -endpoint_path_count 10 -unique_paths_to_endpoint -sort_by_slack]
+        if {[llength $paths] >= $most_paths} {
+            fault "$most_paths or more $side paths at or below zero, not all classified"
+        }
+        set listed {}
+        foreach path $paths {
+            set slack [sta::time_sta_ui [$path slack]]
+            if {$slack >= 0} {
+                continue
+            }
+            set start [get_property $path startpoint]
+            set end [get_property $path endpoint]
+            lappend listed [list $slack [format "flat-timing miss: %s %s %.1f ps against 0 ps, %s to %s, %s" \
+                $label $side $slack [get_full_name $start] [get_full_name $end] [path_class $start $end]]]
+        }
+        foreach item [lsort -real -index 0 $listed] {
+            puts [lindex $item 1]
+        }
+        write_report ${side}_misses.rpt [captured {report_checks -path_delay $delay -slack_max 0 \
+            -group_path_count 200 -endpoint_path_count 10 -unique_paths_to_endpoint -fields {slew cap fanout} -digits 1}]
+    }
 
     write_report ${side}.rpt [captured {report_checks -path_delay $delay -group_path_count 20 -fields {slew cap fanout} -digits 1}]
 }
@@ -270,5 +378,5 @@ foreach {direction pins} [list into $tile_inputs out_of $tile_outputs] {
 write_report boundary.rpt $boundary
 
 set summary [join $figures ", "]
-if {$mode ne "tiles_off" && ![string length $boundary]} { miss "no timed path crosses a tile pin" }
+if {$mode ne "tiles_off" && ![string length $boundary]} { fault "no timed path crosses a tile pin" }
 finish

@@ -11,8 +11,8 @@ mkdir -p "${log_dir}"
 rm -f "${log_dir}"/*.result "${log_dir}"/*.summary
 
 STEPS="model-selftest tile-function top-function
-    tile-flow tile-gate tile-floorplan tile-early tile-equivalence
-    top-flow top-gate top-floorplan top-early top-equivalence
+    tile-flow tile-gate tile-floorplan tile-early tile-equivalence tile-parasitics
+    top-flow top-gate top-floorplan top-early top-equivalence top-parasitics
     flat-timing layout-checks netlist-checks"
 
 # A cancelled run takes its steps down with it
@@ -24,7 +24,7 @@ clock() {
 
 # Run one step and keep its log. A step whose inputs come from a failed step
 # fails without running, because it would only start that build again beside
-# the other steps.
+# the other steps. Several input steps are separated by commas.
 step() {
     local name=$1 needs=$2
     shift 2
@@ -32,8 +32,15 @@ step() {
     local summary=${log_dir}/${name}.summary
     local start=${SECONDS}
     local result=FAIL
-    if [ "${needs}" != - ] && [ "$(cat "${log_dir}/${needs}.result" 2>/dev/null)" != pass ]; then
-        echo "not run: ${needs} failed" > "${log}"
+    local failed_input=""
+    local input
+    for input in ${needs//,/ }; do
+        if [ "${input}" != - ] && [ "$(cat "${log_dir}/${input}.result" 2>/dev/null)" != pass ]; then
+            failed_input=${input}
+        fi
+    done
+    if [ -n "${failed_input}" ]; then
+        echo "not run: ${failed_input} failed" > "${log}"
     elif "$@" > "${log}" 2>&1; then
         result=pass
     fi
@@ -83,7 +90,7 @@ top_flow() {
 
 # Wait until the first step has a result or the second has ended
 await() {
-    until [ -e "${log_dir}/$1.result" ] || [ -e "${log_dir}/$2.result" ]; do
+    until [ -e "${log_dir}/$1.result" ] || [ -e "${log_dir}/${2:-$1}.result" ]; do
         sleep 10
     done
 }
@@ -98,6 +105,13 @@ layout() {
         step tile-equivalence tile-flow make tile-equiv
     } &
 
+    # Flat timing reads sign-off's extraction of each level, which a run of
+    # the parasitics check alone writes. It takes about 2 min for the tile on
+    # 2 cores and 16 min for the top on 4, most of it in the check's timing
+    # sessions, one for each mode and corner.
+    step tile-parasitics tile-flow signoff run signoff/btr_tile.toml --only parasitics \
+        --out build/signoff/ci_tile_parasitics -j 2 &
+
     {
         await top-place top-flow
         step top-early top-place make top-early
@@ -105,11 +119,18 @@ layout() {
 
     step top-flow tile-flow top_flow
 
+    {
+        step top-parasitics top-flow signoff run signoff/btr_top.toml --only parasitics \
+            --out build/signoff/ci_top_parasitics -j 4
+        await tile-parasitics
+        step flat-timing top-parasitics,tile-parasitics scripts/listed.sh flat_timing make check-flat-timing \
+            FLAT_TOP_RUN=build/signoff/ci_top_parasitics FLAT_TILE_RUN=build/signoff/ci_tile_parasitics
+    } &
+
     step layout-checks top-flow make -k -j 3 checks-clamps checks-slvt checks-utilization &
     step top-gate - python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
     step top-floorplan top-flow make top-check top-check-final
     step top-equivalence top-flow make top-equiv
-    step flat-timing top-flow scripts/listed.sh flat_timing make check-flat-timing
     step netlist-checks top-flow make -k sim-power-off sim-four-state sim-scan-shift
     wait
 }
