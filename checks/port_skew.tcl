@@ -18,6 +18,19 @@ proc verdict {passed text} {
     exit [expr {$passed ? 0 : 1}]
 }
 
+# A fault keeps the check from judging, and no open item can cover it
+proc fault {text} {
+    puts "port_skew fault: $text"
+}
+
+# The open items name the units whose port registers may stand over the bound
+proc unit_class {pin} {
+    if {[regexp {^([^./]+)\.} $pin -> unit]} {
+        return "port registers of $unit"
+    }
+    return "port registers outside the units"
+}
+
 # ----------------------------------------------------------------------------
 # Worker: one corner and one mode
 # ----------------------------------------------------------------------------
@@ -223,7 +236,7 @@ if {[info exists env(PORT_SKEW_CORNER)]} {
                 lappend misses [list $name $deviation [expr {abs($deviation)}]]
             }
         }
-        foreach miss [lrange [lsort -real -decreasing -index 2 $misses] 0 9] {
+        foreach miss [lsort -real -decreasing -index 2 $misses] {
             puts [format "port_skew_over: %s %s %.1f" $clock [lindex $miss 0] [lindex $miss 1]]
         }
         puts [format "port_skew_clock: %s %d %.1f %.1f %s %d %.1f %d" \
@@ -245,6 +258,7 @@ if {[info exists env(PORT_SKEW_CORNER)]} {
 # Modes and inputs
 # ----------------------------------------------------------------------------
 if {$level ne "btr_top"} {
+    fault "runs on btr_top only, not $level"
     verdict 0 "runs on btr_top only, not $level"
 }
 
@@ -260,6 +274,7 @@ if {$plant} {
 
 set def [expr {[info exists env(CHECK_DEF)] ? [file normalize $env(CHECK_DEF)] : "$root/build/$level/final/$level.def"}]
 if {![file exists $def]} {
+    fault "$def is missing"
     verdict 0 "$def is missing"
 }
 
@@ -295,8 +310,10 @@ for {set first 0} {$first < [llength $jobs]} {incr first $sessions} {
     }
 
     foreach {mode corner log channel} $runs {
+        set name [string range $mode [string length "${level}_"] end]
         if {[catch {close $channel}]} {
             puts "  $mode $corner: run failed, see $log"
+            fault "$name $corner, run failed, see $log"
             set passed 0
             continue
         }
@@ -305,17 +322,35 @@ for {set first 0} {$first < [llength $jobs]} {incr first $sessions} {
         close $handle
 
         set found 0
-        foreach {line clock count mean worst pin over limit sinks} \
+        set worst ""
+        foreach {line clock count mean deviation pin over limit sinks} \
                 [regexp -all -inline -line {^port_skew_clock: (\S+) (\d+) (\S+) (\S+) (\S+) (\d+) (\S+) (\d+)$} $text] {
             incr found
             puts [format "  %-20s %-2s %-4s %4d port registers of %5d, mean %6.1f, worst %6.1f at %s, %d over %s" \
-                      $mode $corner $clock $count $sinks $mean $worst $pin $over $limit]
-            if {$count == 0 || $over > 0} {
+                      $mode $corner $clock $count $sinks $mean $deviation $pin $over $limit]
+            if {$count == 0} {
+                fault "$name $corner, clock $clock has no port register"
                 set passed 0
             }
+            if {$over > 0} {
+                set passed 0
+            }
+            if {$worst eq "" || abs($deviation) > [lindex $worst 0]} {
+                set worst [list [expr {abs($deviation)}] $limit $pin $clock]
+            }
         }
+        if {$worst ne ""} {
+            lassign $worst deviation limit pin clock
+            puts [format "port_skew worst: %s %s skew %.1f ps against %.1f ps, at %s (%s)" \
+                      $name $corner $deviation $limit $pin $clock]
+        }
+        set shown 0
         foreach {line clock pin deviation} [regexp -all -inline -line {^port_skew_over: (\S+) (\S+) (\S+)$} $text] {
-            puts "      over: $clock $pin $deviation"
+            if {[incr shown] <= 10} {
+                puts "      over: $clock $pin $deviation"
+            }
+            puts [format "port_skew miss: %s %s skew %.1f ps against %.1f ps, %s to %s, %s" \
+                      $name $corner [expr {abs($deviation)}] $limit $clock $pin [unit_class $pin]]
         }
         set macros {}
         foreach {line clock pin deviation} [regexp -all -inline -line {^port_skew_macro: (\S+) (\S+) (\S+)$} $text] {
@@ -335,6 +370,7 @@ for {set first 0} {$first < [llength $jobs]} {incr first $sessions} {
         }
         if {$found == 0} {
             puts "  $mode $corner: no result, see $log"
+            fault "$name $corner, no result, see $log"
             set passed 0
         }
     }

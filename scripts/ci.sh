@@ -13,7 +13,7 @@ rm -f "${log_dir}"/*.result "${log_dir}"/*.summary
 STEPS="model-selftest tile-function top-function
     tile-flow tile-gate tile-floorplan tile-early tile-equivalence tile-parasitics
     top-flow top-gate top-floorplan top-early top-equivalence top-parasitics
-    flat-timing layout-checks netlist-checks"
+    flat-timing port-skew layout-checks netlist-checks"
 
 # A cancelled run takes its steps down with it
 trap 'trap - INT TERM; kill 0' INT TERM
@@ -123,11 +123,12 @@ layout() {
         step top-parasitics top-flow signoff run signoff/btr_top.toml --only parasitics \
             --out build/signoff/ci_top_parasitics -j 4
         await tile-parasitics
-        step flat-timing top-parasitics,tile-parasitics scripts/listed.sh flat_timing make check-flat-timing \
+        step flat-timing top-parasitics,tile-parasitics scripts/listed.py flat_timing make check-flat-timing \
             FLAT_TOP_RUN=build/signoff/ci_top_parasitics FLAT_TILE_RUN=build/signoff/ci_tile_parasitics
     } &
 
     step layout-checks top-flow make -k -j 3 checks-clamps checks-slvt checks-utilization &
+    step port-skew top-flow scripts/listed.py port_skew_btr_top make checks-port-skew &
     step top-gate - python3 scripts/ci_gate.py btr_top build/btr_top/flow/logs/asap7/btr_top/base --need route
     step top-floorplan top-flow make top-check top-check-final
     step top-equivalence top-flow make top-equiv
