@@ -261,10 +261,12 @@ static drop per rail                 PASS    at 1.25 times peak VDD_BT 2.674%, V
                                              VSS 2.779%, against 3%
 port register skew                   FAIL    34 port registers more than 30 ps from the mean
                                              at the fast corner in ``func`` and ``tiles_off``,
-                                             worst 33.6 ps, and worst 28.9 ps at the slow
-                                             corner
-flat timing                          FAIL    setup -2.1 ps in ``func`` and ``tiles_off`` at the
-                                             slow corner, on scan input ports
+                                             worst 33.6 ps, 2 at the typical corner, worst
+                                             30.6 ps, and worst 28.9 ps at the slow corner
+flat timing                          FAIL    on sign-off's extraction, setup -5.9 ps in
+                                             ``func`` at the slow corner on capture inputs
+                                             into tile g6 and -3.1 ps on scan input ports
+                                             (``tiles_off`` -3.1 ps)
 clock pin slew                       PASS    top 54.8 ps and tile 42.3 ps at the typical
                                              corner, against 60 ps
 scan shift, power-off, four-state    PASS
@@ -276,18 +278,23 @@ The two failures are the open items of ``signoff/pending``, listed below.
 ==================  ===================================================================
 Item                Finding
 ==================  ===================================================================
-flat timing         The flat check misses setup by 2.1 ps in ``func`` at the slow corner
-                    on paths from scan input ports to the first flop of their chains
-                    (``scan_in[2]`` into group 5's run statistics, ``scan_in[34]`` into
-                    group 7's allocator and ``scan_in[16]`` into tile g3). These ports
-                    keep 40% of the clock period outside the block in every mode.
-                    Sign-off, which times the tiles by their views, meets the same
-                    paths by 12.1 ps. The flat view also takes the tiles' registers
-                    into the mean clock arrival and times the tiles' own hold cells on
-                    their scan inputs.
+flat timing         The flat check, on sign-off's extraction of both levels, misses
+                    setup in ``func`` at the slow corner by 5.9, 2.9 and 1.9 ps on three
+                    capture inputs into the capture registers of tile g6
+                    (``cap_data[9794]``, ``[9792]`` and ``[10104]``) and by 3.1 and
+                    0.4 ps on scan input ports to the first flop of their chains
+                    (``scan_in[34]`` and ``scan_in[2]``). Each of the three capture
+                    inputs passes an HB4xp67 and an HB1xp67 hold cell in the top and
+                    keeps 51 to 58 ps of hold at the fast corner. Sign-off, which times
+                    the tiles by their views, meets the same paths by 12.1 ps or more.
+                    The flat view also takes the tiles' registers into the mean clock
+                    arrival, which sets the input budgets 15.2 ps later than the top's
+                    own reference at the slow corner. On the flow's extraction the
+                    check misses by 2.1 ps on scan inputs alone.
 port register skew  At the fast corner ``u_regfile.stage_rmap_data_q[12]`` is clocked
                     33.6 ps after the mean and the seed registers of group 3
-                    (``u_port_g3.seed_q``) 32.6 to 33.1 ps after it, against 30 ps. The
+                    (``u_port_g3.seed_q``) 32.4 to 33.1 ps after it, against 30 ps,
+                    and at the typical corner two of them 30.6 and 30.4 ps after it. The
                     routed repair delays early clock leaves at the slow corner only. A
                     build with the balance chains 1 um apart missed setup by 23.7 ps on
                     the pass number into the seed registers of group 6 and was not kept.
@@ -556,8 +563,8 @@ fast       +168.0 ps    +6.6 ps      +168.0 ps    +6.6 ps      +536.7 ps    +6.6
 
 On the sign-off parasitics the flat timing misses setup in ``func`` at the
 slow corner on five paths from input ports, listed below. In ``tiles_off``
-only the two scan inputs miss. The project's flat timing check, which reads
-the flow's parasitics, misses on scan inputs alone, by 2.1 ps (section 6).
+only the two scan inputs miss. The project's flat timing check now reads the
+same extraction and gives the same figures (section 6).
 
 ===================  =============================================  ========
 Port                 Endpoint                                       Slack

@@ -82,4 +82,5 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 17d     top     trial      GDS              -23.7       n/a         +15.2     0         0      not kept       17-register-stages.rst
 18a     top     trial      GDS, --only      +24.0       0           +12.8     0         0      not kept       18-top-drop.rst
 18      top     6aeb574    GDS, --only      +12.1       0           +12.9     0         0      67,243         17, 18
+19      top     6aeb574    flat, sign-off   -5.9        -0.014      +6.6      n/a       n/a    67,243         19-flat-capture.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

@@ -21,9 +21,10 @@ passes every layout, timing and netlist check of the sign-off command in
 the machine alone. Its last whole run, on layout 13, was SIGNOFF OPEN with
 only `ir` open (run 14), and `ir` now passes. `signoff/pending` lists four
 open items. Two are misses of the project's own checks on layout 16: the
-flat timing check misses setup by 2.1 ps on scan input ports in the
-functional mode, and the port register skew check reads 33.6 ps at the fast
-corner against 30 ps. Two are the sign-off command's `coverage` and
+flat timing check, on sign-off's extraction of both levels, misses setup at
+the slow corner by 5.9 ps on capture inputs into tile g6's capture registers
+and by 3.1 ps on scan inputs, and the port register skew check reads
+33.6 ps at the fast corner and 30.6 ps at the typical corner against 30 ps. Two are the sign-off command's `coverage` and
 `mutants` checks of the top, whose builds of the RTL fail the top bench on
 cycle-exact checks that the plain bench passes.
 The release run that would sign the design off is `make signoff`, described
@@ -37,9 +38,9 @@ figure, the run that measured it and the commit it ran on.
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | 06a, efdad53 |
 | Core clock, top, slow corner setup | as above | +12.1 ps at sign-off (+14.0 ps in the flow), worst over the three modes | 17, 6aeb574 |
 | Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +12.9 ps, at sign-off | 06a, efdad53; 17, 6aeb574 |
-| Flat timing across both levels | met in every mode and corner | func setup -2.1 ps (slow) on scan input ports to their first scan flop, open in `signoff/pending`; hold +7.4 ps (fast); 4 of 6 mode and corner runs pass | `make check-flat-timing` on layout 16, 6aeb574 |
+| Flat timing across both levels, on sign-off's extraction | met in every mode and corner | func setup -5.9 ps (slow) at `cap_data[9794]` into tile g6's capture register, -2.9 and -1.9 ps at two more capture inputs of g6, -3.1 and -0.4 ps on scan inputs to their first scan flop, open in `signoff/pending`; hold +6.6 ps (fast); 7 of 9 mode and corner runs pass (-2.1 ps on the flow's extraction) | `make check-flat-timing` on layout 16 with CI's parasitics runs, fec3652 |
 | Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, 148 balance cells on 45 points, latency 628.7 to 677.6 ps at the slow corner | 18, 6aeb574 |
-| Port registers, top | within 30 ps of the mean clock arrival | 28.9 ps at SS; 33.6 ps at FF (34 registers over 30 ps), open in `signoff/pending` | `make checks-port-skew` on layout 16, 6aeb574 |
+| Port registers, top | within 30 ps of the mean clock arrival | 28.9 ps at SS; 30.6 ps at TT (2 registers over 30 ps) and 33.6 ps at FF (34 registers), open in `signoff/pending` | `make checks-port-skew` on layout 16, 96db90e |
 | Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 54.8 ps | `make checks-clock-slew` on layout 16, 6aeb574 |
 | Throughput, R = 48 | at most 224 cycles a run | 224 cycles (`FIGURE run_cycles`), with the register stages of the long paths | top bench in CI (`top-function`), 67ea6f0 |
 | Stop-on-fail latency | at most 9 cycles | 7 cycles | top bench in CI (`top-function`), 67ea6f0 |
@@ -71,12 +72,21 @@ The test command, which CI runs from a clean checkout, is
 It runs the model's self-test, the benches, coverage and mutant checks of
 both levels through the sign-off command, both levels through detailed
 routing to GDS with their floorplan, early sign-off and equivalence checks,
-flat timing across both levels, and the layout and netlist checks that need
-no sign-off report. Steps run side by side where their inputs allow, and a
-clean checkout takes about 20 minutes. Each step prints one line and keeps
-its log in `build/ci/`, and a step whose input step failed fails without
-running. `make tile-final` and `make top-final` build single levels; results
-land in `build/`, which may be a link to a cache folder.
+flat timing across both levels, the port register skew check, and the layout
+and netlist checks that need no sign-off report. Flat timing reads sign-off's
+extraction of each level, which CI has the sign-off command write in a run of
+its `parasitics` check alone. Steps run side by side where their inputs
+allow. A clean checkout took about 20 minutes before the parasitics runs and
+the port register skew check were added. On layout 16 the top's parasitics
+run took 16 minutes on 4 cores and the port register skew check 10 minutes,
+each timed apart, and both start when the top's layout is done. A whole CI
+run with them has not been timed yet. An own check whose miss stands in
+`signoff/pending` passes as OPEN only while its misses lie within the figure
+and the path classes that its row lists (Weka-BTR Layout Checks, section 6).
+Each step prints one line and keeps its log in `build/ci/`, and a step whose
+input step failed fails without running. `make tile-final` and `make
+top-final` build single levels; results land in `build/`, which may be a link
+to a cache folder.
 
 `make signoff` makes a release run, described in the next section.
 
