@@ -204,6 +204,25 @@ unset_dont_use [get_lib_cells HB*]
 
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
+# ----------------------------------------------------------------------------
+# Capture input hold cells
+# ----------------------------------------------------------------------------
+# The tree stage pads capture inputs with large hold cells, and the repairs
+# after it only add cells behind them, so capture paths into tile g6 kept
+# 50 ps of hold and missed setup by 5.9 ps in the flat view (run record 19).
+# Each larger hold cell on a capture input is stepped down to HB1xp67 where
+# its output keeps the hold margin and the 32 ps that the step can cost.
+# Timing is updated after each step, so cells in series share the slack.
+set stepped 0
+foreach cell [get_cells -quiet [all_fanout -from [get_ports cap_*] -flat -only_cells]] {
+    if {![regexp {^HB[234]xp67_ASAP7_75t_R$} [get_property $cell ref_name]]} continue
+    set slack [get_property [get_pins [get_full_name $cell]/Y] slack_min]
+    if {![string is double -strict $slack] || $slack < $hold_margin + 32.0} continue
+    replace_cell $cell HB1xp67_ASAP7_75t_R
+    incr stepped
+}
+puts [format "eco: %d capture input hold cells stepped down, hold slack %.2f" $stepped [sta::worst_slack -min]]
+
 # Unchanged cells are locked around legalization, so only the new and
 # resized ones move and the rest of the wiring stays.
 set locked {}
