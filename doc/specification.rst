@@ -646,9 +646,10 @@ S + 1 still belongs to the pass that the tiles held before the issue, which
 after an abort is a pass of the aborted run, and never sets ``sof_q``. The
 window closes 6 cycles after the last pass ends or the run is aborted, which
 covers the ``any_fail`` of the last word on its way through the combine.
-``sof_q`` is cleared when a run starts and by core reset. ``sof`` therefore
-rises 7 cycles after the first failing word is at the pins and stays high until
-the next run starts. A run completes only after the flush of its last pass,
+``sof_q`` is cleared by core reset, and by the run start, so ``sof`` falls
+with the run's first ``seed_valid``. ``sof`` therefore rises 7 cycles after
+the first failing word is at the pins and stays high until the next run's
+first ``seed_valid``. A run completes only after the flush of its last pass,
 which ends more than 7 cycles after its last word. With ``sof_enable`` set, a
 run with a failing word thus always ends with SOF, and a fail never sets
 ``sof`` in a later run.
