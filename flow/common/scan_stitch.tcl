@@ -133,8 +133,32 @@ foreach clock $clocks {
     set flops  [lsort -integer -index 1 $by_clock($clock)]
     set strips [dict get $share $clock]
     set size   [expr {int(ceil(double([llength $flops]) / $strips))}]
+    set ends   {}
+    for {set strip 1} {$strip <= $strips} {incr strip} {
+        lappend ends [expr {min($strip * $size, [llength $flops])}]
+    }
+
+    # At the top the own clk strips give up their tails to the tile chains,
+    # and a strip that gives one run fewer than another must hold fewer
+    # flops, or its head passes the bound. Each strip is sized for the runs
+    # that it gives, and the last one takes what rounding leaves.
+    if {$clock eq "clk" && [dict size $clamps]} {
+        set count  [dict size $clamps]
+        set length [expr {([llength $flops] + $count * $tile_chain) / ($count + $strips)}]
+        set run    [expr {$length - $tile_chain}]
+        set ends   {}
+        set end    0
+        for {set strip 0} {$strip < $strips} {incr strip} {
+            set pieces [expr {$count / $strips + ($strip < $count % $strips ? 1 : 0)}]
+            incr end [expr {$length + $pieces * $run}]
+            lappend ends [expr {$strip == $strips - 1 ? [llength $flops] : $end}]
+        }
+    }
+
+    set start 0
     for {set strip 0} {$strip < $strips} {incr strip} {
-        set members [lrange $flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+        set members [lrange $flops $start [expr {[lindex $ends $strip] - 1}]]
+        set start [lindex $ends $strip]
         if {$by_branch} {
             set branches {}
             foreach flop $members {
