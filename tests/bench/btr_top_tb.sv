@@ -129,6 +129,23 @@ module btr_top_tb;
     int errors = 0;
     longint cycle = 0;
 
+    // The count moves on the rising edge, so every falling-edge process
+    // reads one value whatever order they run in
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    // APB transfers are stamped with the count as of the last falling edge.
+    // A transfer's setup edge and the pclk edge that raises its request are
+    // 2 ns apart, within 2 ps of three clk periods, so a stamp taken against
+    // the rising clk edge that captures the request could slip by a cycle
+    // inside one timed burst while the capture does not.
+    longint fall_cycle = 0;
+
+    always @(negedge clk) begin
+        fall_cycle <= cycle;
+    end
+
     task automatic fail(input string text);
         errors++;
         if (errors <= 30) begin
@@ -363,7 +380,6 @@ module btr_top_tb;
         logic [31:0] base_seen;
         logic [31:0] base_expected;
 
-        cycle++;
         seed_seen = 1'b0;
         any_word = 1'b0;
 
@@ -698,7 +714,7 @@ module btr_top_tb;
         if (!request_chained) begin
             @(negedge pclk);
         end
-        apb_setup_cycle = cycle;
+        apb_setup_cycle = fall_cycle;
         psel = 1'b1;
         penable = 1'b0;
         pwrite = request_write;
@@ -1038,10 +1054,9 @@ module btr_top_tb;
     // ------------------------------------------------------------------------
 
     // Cycles from the last word at the pins to the repair map update that are
-    // not allocation time: R + 7 to the run's completion and 6 in the hand-off
-    // before and after the allocation. The workload run checks the 6 against
-    // the run period of A + 6 that a held run shows.
-    localparam int ALLOC_HANDOFF = R + 13;
+    // not allocation time: R + 7 to the run's completion, 3 more until the
+    // groups see alloc_start, and 4 from cycle Z until rmap holds the words
+    localparam int ALLOC_HANDOFF = R + 14;
 
     // An allocation this short ends before the next run's first flush write
     localparam int SHORT_ALLOCATION = 64;
@@ -1073,7 +1088,7 @@ module btr_top_tb;
                                         input string what);
         int expected = case_alloc[slot][ALLOC_A];
         string label = $sformatf("%s run %0d (%s)", what, run, case_name[slot]);
-        if (update > 0 && rmap_log_cycle[update - 1] >= run_final_word[run] + R + 7) begin
+        if (update > 0 && rmap_log_cycle[update - 1] > run_final_word[run] + R + 7) begin
             $display("allocation %-36s queued behind the one before, not timed", label);
             return;
         end
