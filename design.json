@@ -59,8 +59,8 @@
       "+test=resets",
       "+test=hold",
       "+test=apb,probes",
-      "+test=timeout",
-      "+test=restart",
+      "+test=timeout,late_fail",
+      "+test=restart,late_flush",
       "+test=last",
       "+test=review"
     ]

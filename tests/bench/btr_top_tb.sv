@@ -311,8 +311,19 @@ module btr_top_tb;
     int          case_plan [256];
     int          plan_length = 1;
     int          last_pass_delay = 0;
+    int          first_pass_delay = 0;
     logic [31:0] seed_base = 32'h0;
     logic        seed_free = 1'b0;
+    logic        send_after_sof = 1'b0;
+
+    // One slow group: a gap of gap_cycles before each of its words, in pass
+    // gap_pass or in every pass (-1). With hold_last_word its 64th word of
+    // that pass waits for cycle last_word_at, set by the test (-1 holds it).
+    int          gap_group = -1;
+    int          gap_cycles = 0;
+    int          gap_pass = -1;
+    logic        hold_last_word = 1'b0;
+    longint      last_word_at = -1;
 
     // Observations
     int          runs_started = 0;
@@ -333,6 +344,16 @@ module btr_top_tb;
     longint      run_issue_cycle [$];
     longint      run_final_word [$];
 
+    // The last word of each group before the first issue of a run, and
+    // whether it failed
+    longint      prior_word_cycle [8];
+    logic        prior_word_failed [8];
+
+    // First cycle with sof high from the first issue of a run, while watched
+    logic        sof_watch = 1'b0;
+    longint      sof_watch_from = -1;
+    longint      sof_high_cycle = -1;
+
     // Per-group pass state
     logic        active [8];
     int          pass_of [8];
@@ -341,6 +362,10 @@ module btr_top_tb;
     logic        toggle [8];
     int          word_number [8];
     longint      start_at [8];
+    int          gap_of [8];
+    logic        hold_of [8] = '{default: 1'b0};
+    longint      word_cycle [8] = '{default: -1};
+    logic        word_failed [8] = '{default: 1'b0};
     longint      pass_first_capture = -1;
     logic        first_capture_pending = 1'b0;
 
@@ -414,6 +439,13 @@ module btr_top_tb;
             if (seed_pass == PASSES - 1) begin
                 run_final_word.push_back(-1);
             end
+            if (seed_pass == 0) begin
+                for (int g = 0; g < 8; g++) begin
+                    prior_word_cycle[g] = word_cycle[g];
+                    prior_word_failed[g] = word_failed[g];
+                end
+                sof_watch_from = sof_watch ? cycle : -1;
+            end
             base_expected = seed_free ? base_seen : seed_base;
 
             for (int g = 0; g < 8; g++) begin
@@ -434,7 +466,17 @@ module btr_top_tb;
                 if (seed_pass == PASSES - 1) begin
                     start_at[g] += last_pass_delay;
                 end
+                if (seed_pass == 0) begin
+                    start_at[g] += first_pass_delay;
+                end
+                gap_of[g] = (g == gap_group && (gap_pass < 0 || seed_pass == gap_pass)) ? gap_cycles : 0;
+                hold_of[g] = (g == gap_group && (gap_pass < 0 || seed_pass == gap_pass)) && hold_last_word;
+                start_at[g] += gap_of[g];
             end
+        end
+
+        if (sof_watch_from >= 0 && sof === 1'b1 && sof_high_cycle < 0) begin
+            sof_high_cycle = cycle;
         end
 
         if (monitors_on && sof === 1'b1 && !sof_was_high && sof_rise_cycle < 0) begin
@@ -442,7 +484,7 @@ module btr_top_tb;
         end
 
         // Stop sending once stop-on-fail is raised
-        if (monitors_on && sof === 1'b1 && !seed_seen) begin
+        if (monitors_on && sof === 1'b1 && !seed_seen && !send_after_sof) begin
             for (int g = 0; g < 8; g++) begin
                 active[g] = 1'b0;
             end
@@ -451,11 +493,17 @@ module btr_top_tb;
         for (int g = 0; g < 8; g++) begin
             limit = (g == short_group) ? 63 : 64;
             if (active[g] && cycle >= start_at[g] && word_number[g] < limit &&
+                !(hold_of[g] && word_number[g] == limit - 1 && (last_word_at < 0 || cycle < last_word_at)) &&
                 (gap_percent == 0 || $urandom_range(0, 99) >= gap_percent)) begin
                 cap_valid[g] = 1'b1;
                 cap_data[g*GW +: GW] = group_word(g);
-                if (first_fail_cycle < 0 && word_fails(g)) begin
+                word_cycle[g] = cycle;
+                word_failed[g] = word_fails(g);
+                if (first_fail_cycle < 0 && word_failed[g]) begin
                     first_fail_cycle = cycle;
+                end
+                if (gap_of[g] > 0) begin
+                    start_at[g] = cycle + 1 + gap_of[g];
                 end
                 any_word = 1'b1;
                 if (!toggle[g]) begin
@@ -3158,6 +3206,364 @@ module btr_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Aborted runs
+    // ------------------------------------------------------------------------
+
+    localparam int LATE_FAIL_GROUP  = 3;
+    localparam int LATE_FLUSH_GROUP = 5;
+    localparam int LATE_GAP         = 6;
+    localparam int LATE_TIMEOUT     = 120;
+    localparam int LATE_NONE        = 99;
+
+    localparam logic [31:0] LATE_BASE = 32'h1a7e_0b0e;
+
+    localparam int LATE_SINGLE  = 60;
+    localparam int LATE_CLEAN   = 61;
+    localparam int LATE_FAILING = 62;
+    localparam int LATE_MAPS    = 63;
+
+    localparam string ABORT_NAME [2] = '{"TIMEOUT", "SOF"};
+
+    // Cycle S of the run whose first issue the interface saw last
+    function automatic longint run_start_cycle();
+        return (run_issue_cycle.size() > 0) ? run_issue_cycle[0] - 2 : -1;
+    endfunction
+
+    function automatic string start_relative(input longint offset);
+        if (offset == LATE_NONE) begin
+            return "no cycle up to S + 1";
+        end
+        return (offset < 0) ? $sformatf("S - %0d", -offset) : $sformatf("S + %0d", offset);
+    endfunction
+
+    // Flags that differ in every row of every group and case. Every regular
+    // row is a must row, so every group is unrepairable.
+    task automatic distinct_map(input int slot, input int tag);
+        clear_map(slot, $sformatf("distinct %0d", tag), UNREPAIRABLE_WORD);
+        for (int i = 0; i < 768; i++) begin
+            case_map[slot][i] = {2'b11, 8'(tag), 8'(i / 96), 8'(i % 96), ~8'(i % 96)};
+        end
+    endtask
+
+    // CMD.start with one word of a group aimed at cycle S + aim: the group's
+    // next word, or its held 64th word. S follows the setup of the transfer
+    // by start_lag cycles as the last trial measured, give or take one.
+    task automatic start_aimed(input int group, input int aim, input longint start_lag, input logic last_word,
+                               output longint setup);
+        fork
+            apb_write(CMD, 32'h1);
+            begin
+                @(posedge psel);
+                setup = apb_setup_cycle;
+                if (last_word) begin
+                    last_word_at = setup + start_lag + aim;
+                end else if (setup + start_lag + aim >= start_at[group]) begin
+                    start_at[group] = setup + start_lag + aim;
+                end
+            end
+        join
+    endtask
+
+    // Run n is aborted by TIMEOUT or SOF while group 3 goes on sending its
+    // failing words, and one of them is at the pins from S - 5 to S + 1 of
+    // run n + 1. Run n + 1 has no failing word, so sof stays low from its
+    // first seed_valid and it completes OK and is allocated.
+    task automatic late_fail_trial(input int kind, input int aim, inout longint start_lag, output int offset);
+        string what = {"late_fail after ", ABORT_NAME[kind]};
+        logic [31:0] status;
+        longint setup;
+        longint start;
+
+        // Run n
+        offset = LATE_NONE;
+        gap_group = LATE_FAIL_GROUP;
+        gap_cycles = LATE_GAP;
+        gap_pass = -1;
+        send_after_sof = 1'b1;
+        plan(LATE_FAILING);
+        arm_interface(LATE_BASE);
+        apb_write(TIMEOUT, LATE_TIMEOUT);
+        apb_write(CTRL, {16'h0, 8'd1, 7'h0, 1'(kind)});
+        apb_write(CMD, 32'h1);
+        wait_pass(0, 0);
+
+        // Run n + 1 is set up during the drain, since group 3's pass ends
+        // 448 cycles after its issue
+        while (cycle < last_issue_cycle + ((kind == 1) ? 30 : LATE_TIMEOUT + 10)) begin
+            @(negedge clk);
+        end
+        apb_read(STATUS, status);
+        if (status[0] !== 1'b1) begin
+            fail($sformatf("%s: run n not draining, STATUS %h", what, status));
+        end
+        check_result(status, (kind == 1) ? RESULT_SOF : RESULT_TIMEOUT, {what, ", run n"});
+        gap_group = -1;
+        plan(LATE_CLEAN);
+        apb_write(TIMEOUT, 32'h400);
+        apb_write(CTRL, 32'h0000_0101);
+        apb_write(IRQ_STATUS, 32'h7);
+        for (int i = 0; i < 20 && status[0] !== 1'b0; i++) begin
+            apb_read(STATUS, status);
+        end
+        if (status[0] !== 1'b0) begin
+            fail($sformatf("%s: run n still busy, STATUS %h", what, status));
+        end
+
+        // Run n + 1
+        arm_interface(LATE_BASE);
+        sof_high_cycle = -1;
+        sof_watch = 1'b1;
+        start_aimed(LATE_FAIL_GROUP, aim, start_lag, 1'b0, setup);
+        wait_sequence(50, status);
+        sof_watch = 1'b0;
+        sof_watch_from = -1;
+        send_after_sof = 1'b0;
+        start = run_start_cycle();
+        if (start < 0) begin
+            fail({what, ": run n + 1 never issued"});
+            return;
+        end
+        start_lag = start - setup;
+        if (prior_word_failed[LATE_FAIL_GROUP] && prior_word_cycle[LATE_FAIL_GROUP] >= start - 5) begin
+            offset = int'(prior_word_cycle[LATE_FAIL_GROUP] - start);
+        end
+        $display("%s: old failing word in %s, sof %s", what, start_relative(offset),
+                 (sof_high_cycle < 0) ? "low" : $sformatf("high in %s", start_relative(sof_high_cycle - start)));
+
+        if (sof_high_cycle >= 0) begin
+            fail($sformatf("%s: old failing word in %s, sof high in %s of run n + 1", what, start_relative(offset),
+                           start_relative(sof_high_cycle - start)));
+        end
+        check_result(status, RESULT_OK, $sformatf("%s, old failing word in %s", what, start_relative(offset)));
+        check_irq_status(3'b101, {what, ", run n + 1"});
+    endtask
+
+    task automatic test_late_fail();
+        longint start_lag = 16;
+        int offset;
+        int kind;
+        int aim;
+        int seen [2][7];
+        logic found;
+
+        load_case(LATE_SINGLE, "single");
+        load_case(LATE_CLEAN, "clean");
+        clear_map(LATE_FAILING, "group 3 failing in pass 0", 47'h0);
+        case_map[LATE_FAILING][LATE_FAIL_GROUP*96 + 5] = 34'h0_0000_0010;
+        gap_percent = 0;
+        delay_max = 0;
+        run_case(LATE_SINGLE, 1, 0, "late_fail, run before");
+        apb_write(SEED, LATE_BASE);
+        foreach (seen[k, i]) begin
+            seen[k][i] = 0;
+        end
+
+        // Aim at each cycle that no word has landed in yet
+        for (int trial = 0; trial < 48; trial++) begin
+            found = 1'b0;
+            for (int k = 0; k < 2 && !found; k++) begin
+                for (int i = 0; i < 7 && !found; i++) begin
+                    if (seen[k][i] == 0) begin
+                        kind = k;
+                        aim = i - 5;
+                        found = 1'b1;
+                    end
+                end
+            end
+            if (!found) begin
+                break;
+            end
+            late_fail_trial(kind, aim, start_lag, offset);
+            if (offset >= -5 && offset <= 1) begin
+                seen[kind][offset + 5]++;
+            end
+        end
+        for (int k = 0; k < 2; k++) begin
+            for (int i = 0; i < 7; i++) begin
+                if (seen[k][i] == 0) begin
+                    fail($sformatf("late_fail: no old failing word in %s after %s", start_relative(i - 5),
+                                   ABORT_NAME[k]));
+                end
+            end
+        end
+    endtask
+
+    // Run n times out in its last pass, whose slow group goes on sending,
+    // and the group's 64th word is at the pins in cycle S + aim of run
+    // n + 1, which writes the map of run n - 1. Until run n + 1 flushes a
+    // row, the row holds the flags of run n - 1, and a power loss that ends
+    // run n + 1 before its first flush leaves them all.
+    task automatic late_flush_trial(input int kind, input int aim, inout longint start_lag, output int offset,
+                                    input int tag);
+        string what = (kind == 1) ? "late_flush with a power loss" : "late_flush";
+        int previous = LATE_MAPS + 1 + tag % 3;
+        int aborted = LATE_MAPS + 1 + (tag + 1) % 3;
+        int next = LATE_MAPS + 1 + (tag + 2) % 3;
+        int rows [3] = '{0, R / 2, R - 1};
+        int map;
+        logic [31:0] status;
+        logic [33:0] flags;
+        logic [33:0] expected;
+        longint setup;
+        longint start;
+        longint first_flush;
+
+        // Run n - 1 writes map M
+        offset = LATE_NONE;
+        gap_group = -1;
+        hold_last_word = 1'b0;
+        first_pass_delay = 0;
+        plan(previous);
+        start_sequence(1, 1'b0, LATE_BASE);
+        wait_sequence(50, status);
+        check_result(status, RESULT_OK, {what, ", run n - 1"});
+        map = status[9];
+
+        // Run n, group 5 slow in the last pass and its 64th word held
+        gap_group = LATE_FLUSH_GROUP;
+        gap_cycles = LATE_GAP;
+        gap_pass = PASSES - 1;
+        hold_last_word = 1'b1;
+        last_word_at = -1;
+        plan(aborted);
+        apb_write(TIMEOUT, LATE_TIMEOUT);
+        arm_interface(LATE_BASE);
+        apb_write(CMD, 32'h1);
+        wait_pass(PASSES - 1, 0);
+        apb_write(TIMEOUT, 32'h400);
+        apb_write(IRQ_STATUS, 32'h7);
+        wait_sequence(50, status);
+        check_result(status, RESULT_TIMEOUT, {what, ", run n"});
+        for (int i = 0; i < 1000 && word_number[LATE_FLUSH_GROUP] < 63; i++) begin
+            @(negedge clk);
+        end
+        if (word_number[LATE_FLUSH_GROUP] != 63) begin
+            fail($sformatf("%s: %0d words of group %0d sent before the start", what, word_number[LATE_FLUSH_GROUP],
+                           LATE_FLUSH_GROUP));
+        end
+
+        // Run n + 1 on map M. Without a power loss its words wait long
+        // enough for three map reads.
+        gap_group = -1;
+        hold_last_word = 1'b0;
+        plan(next);
+        arm_interface(LATE_BASE);
+        first_pass_delay = (kind == 1) ? 0 : 600;
+        start_aimed(LATE_FLUSH_GROUP, aim, start_lag, 1'b1, setup);
+        for (int i = 0; i < 100 && run_issue_cycle.size() == 0; i++) begin
+            @(negedge clk);
+        end
+        start = run_start_cycle();
+        if (start < 0) begin
+            fail({what, ": run n + 1 never issued"});
+            return;
+        end
+        start_lag = start - setup;
+        if (prior_word_cycle[LATE_FLUSH_GROUP] == last_word_at) begin
+            offset = int'(last_word_at - start);
+        end
+        $display("%s: 64th word of the aborted pass in %s", what, start_relative(offset));
+
+        if (kind == 1) begin
+            while (cycle < start + 24) begin
+                @(negedge clk);
+            end
+            bt_power_good = 1'b0;
+            wait_cycles(6);
+            bt_power_good = 1'b1;
+            wait_sequence(50, status);
+            check_result(status, RESULT_POWER, what);
+            wait_clamps_open();
+        end else begin
+            while (cycle < start + R + 12) begin
+                @(negedge clk);
+            end
+        end
+
+        foreach (rows[i]) begin
+            read_map_row(map, LATE_FLUSH_GROUP, rows[i], flags);
+            expected = case_map[previous][LATE_FLUSH_GROUP*96 + rows[i]];
+            if (flags !== expected) begin
+                fail($sformatf("%s, 64th word in %s: map %0d group %0d row %0d reads %h, expected %h of run n - 1%s", what,
+                               start_relative(offset), map, LATE_FLUSH_GROUP, rows[i], flags, expected,
+                               (flags === case_map[aborted][LATE_FLUSH_GROUP*96 + (PASSES - 1)*R + rows[i]]) ?
+                               $sformatf(", run n's row %0d", (PASSES - 1)*R + rows[i]) : ""));
+            end
+        end
+        if (kind == 1) begin
+            return;
+        end
+
+        // The first flush of run n + 1 is 4 cycles after its 64th word
+        first_flush = start + 3 + first_pass_delay + 63 + 4;
+        if (cycle >= first_flush) begin
+            fail($sformatf("%s: map reads ended %0d cycles after run n + 1 could flush", what, cycle - first_flush));
+        end
+        first_pass_delay = 0;
+        wait_sequence(50, status);
+        check_result(status, RESULT_OK, {what, ", run n + 1"});
+        foreach (rows[i]) begin
+            read_map_row(map, LATE_FLUSH_GROUP, rows[i], flags);
+            expected = case_map[next][LATE_FLUSH_GROUP*96 + rows[i]];
+            if (flags !== expected) begin
+                fail($sformatf("%s: after run n + 1, map %0d group %0d row %0d reads %h, expected %h", what, map,
+                               LATE_FLUSH_GROUP, rows[i], flags, expected));
+            end
+        end
+    endtask
+
+    task automatic test_late_flush();
+        logic [31:0] status;
+        longint start_lag = 16;
+        int offset;
+        int kind;
+        int aim;
+        int seen [2][3];
+        logic found;
+
+        for (int i = 0; i < 4; i++) begin
+            distinct_map(LATE_MAPS + i, i + 1);
+        end
+        gap_percent = 0;
+        delay_max = 0;
+        plan(LATE_MAPS);
+        start_sequence(1, 1'b0, LATE_BASE);
+        wait_sequence(50, status);
+        check_result(status, RESULT_OK, "late_flush, first map");
+        foreach (seen[k, i]) begin
+            seen[k][i] = 0;
+        end
+
+        for (int trial = 0; trial < 24; trial++) begin
+            found = 1'b0;
+            for (int k = 0; k < 2 && !found; k++) begin
+                for (int i = 0; i < 3 && !found; i++) begin
+                    if (seen[k][i] == 0) begin
+                        kind = k;
+                        aim = i - 1;
+                        found = 1'b1;
+                    end
+                end
+            end
+            if (!found) begin
+                break;
+            end
+            late_flush_trial(kind, aim, start_lag, offset, trial);
+            if (offset >= -1 && offset <= 1) begin
+                seen[kind][offset + 1]++;
+            end
+        end
+        for (int k = 0; k < 2; k++) begin
+            for (int i = 0; i < 3; i++) begin
+                if (seen[k][i] == 0) begin
+                    fail($sformatf("late_flush: no 64th word in %s%s", start_relative(i - 1),
+                                   (k == 1) ? " with a power loss" : ""));
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------------
 
@@ -3184,6 +3590,8 @@ module btr_top_tb;
             "restart":  test_restart();
             "last":     test_last();
             "review":   test_review();
+            "late_fail":  test_late_fail();
+            "late_flush": test_late_flush();
             default:    fail($sformatf("unknown test %s", name));
         endcase
     endtask
