@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# sim_run.sh  One poppy run of a netlist testbench
+# sim_run.sh  One poppy run of a testbench
 # ============================================================================
 
 set -u
