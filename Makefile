@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 include ci.mk
+include tests/bench/bench.mk
 include signoff.mk
 include handoff.mk
 

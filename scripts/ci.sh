@@ -10,7 +10,7 @@ log_dir=build/ci
 mkdir -p "${log_dir}"
 rm -f "${log_dir}"/*.result "${log_dir}"/*.summary
 
-STEPS="model-selftest tile-function top-function
+STEPS="model-selftest tile-function top-function bench-rows
     tile-flow tile-gate tile-floorplan tile-early tile-equivalence tile-parasitics
     top-flow top-gate top-floorplan top-early top-equivalence top-parasitics
     flat-timing port-skew layout-checks netlist-checks"
@@ -72,6 +72,9 @@ step tile-function - signoff run signoff/btr_tile.toml -j 4 --only ${function_ch
     --out build/signoff/ci_tile_function &
 step top-function - signoff run signoff/btr_top.toml -j 8 --only ${function_checks} \
     --out build/signoff/ci_top_function &
+
+# The top bench on a copy of the RTL at 16 rows per pass
+step bench-rows - make bench-rows &
 
 # ----------------------------------------------------------------------------
 # Layout
