@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_rows.sh  Top testbench on a copy of the RTL at 16 rows per pass
+# run_rows.sh  Top testbench at 16 rows per pass
 # ============================================================================
 
 set -u
@@ -19,6 +19,9 @@ simulate=${SIMULATE:-tools/sim_run.sh}
 # files give rows by absolute number and serve at any R, though last_row
 # then fails in the last local row of two passes out of six.
 skipped="workload dense review"
+if [ "$rows" -eq 48 ]; then
+    skipped=""
+fi
 
 # ----------------------------------------------------------------------------
 # RTL copy
@@ -68,7 +71,7 @@ while read -r action entry; do
     name=${name//+/}
     name=${name//:/,}
     if [ "$action" = skip ]; then
-        echo "skip  ${name} (R = 48 only)"
+        echo "skip  ${name} (assumes R = 48)"
         skips=$((skips + 1))
         continue
     fi
