@@ -213,12 +213,36 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 # Each larger hold cell on a capture input is stepped down to HB1xp67 where
 # its output keeps the hold margin and the 32 ps that the step can cost.
 # Timing is updated after each step, so cells in series share the slack.
+# The buffers and hold cells behind each capture port are found by walking
+# its nets up to the first cell of another kind.
+set capture_cells {}
+foreach bterm [$block getBTerms] {
+    if {![string match cap_* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} continue
+                dict set capture_cells [$inst getName] [[$inst getMaster] getName]
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend next $output
+                }
+            }
+        }
+        set nets $next
+    }
+}
+
 set stepped 0
-foreach cell [get_cells -quiet [all_fanout -from [get_ports cap_*] -flat -only_cells]] {
-    if {![regexp {^HB[234]xp67_ASAP7_75t_R$} [get_property $cell ref_name]]} continue
-    set slack [get_property [get_pins [get_full_name $cell]/Y] slack_min]
+dict for {name master} $capture_cells {
+    if {![regexp {^HB[234]xp67_ASAP7_75t_R$} $master]} continue
+    set slack [get_property [get_pins $name/Y] slack_min]
     if {![string is double -strict $slack] || $slack < $hold_margin + 32.0} continue
-    replace_cell $cell HB1xp67_ASAP7_75t_R
+    replace_cell [get_cells $name] HB1xp67_ASAP7_75t_R
     incr stepped
 }
 puts [format "eco: %d capture input hold cells stepped down, hold slack %.2f" $stepped [sta::worst_slack -min]]
