@@ -1353,26 +1353,26 @@ total                                  5,674
 The separate mismatch register of the plan would add 34R = 1,632 flops and give
 about 1,827 a chain, which is why the tile has none.
 
-The top holds 10,290 scan flops, 10,209 on ``clk`` and 81 on ``pclk``, which
+The top holds 10,357 scan flops, 10,276 on ``clk`` and 81 on ``pclk``, which
 three ``clk`` chains cannot hold. Each tile chain therefore continues in the
 top, after its clamp, through a segment of top ``clk`` registers. The three
 own ``clk`` chains are first ordered across the west, middle and east parts
 of the strip as before. Each then keeps its head and gives up its tail in
 runs of consecutive flops, which become the segments, assigned to the tile
 chains in their order along the strip. The common length L balances the two
-kinds of chain, L = (10,209 + 32 x 1,419) / 35 = 1,589 (rounded down), which
-gives 10 or 11 runs an own chain. Every chain must then end within 11 flops
-above L to stay within the bound. Cutting the ordered chains keeps every
-link of the segments as placed, so the stitch changes only the ends of the
-runs.
+kinds of chain, L = (10,276 + 32 x 1,419) / 35 = 1,590 (rounded down), which
+gives 11, 11 and 10 runs to the three own chains. Each part of the strip is
+therefore sized for a head of L and its runs of L - 1,419 = 171 flops, and
+the east part takes what rounding leaves, so its runs hold up to 175 flops
+and its head fewer than L. Cutting the ordered chains keeps every link of the
+segments as placed, so the stitch changes only the ends of the runs. Layout
+20 has own chains of 1,590, 1,590 and 1,584 flops and tile chains of at most
+1,594 with their segments (run record 20).
 
 The stages of section 9.1 add 550 ``clk`` flops to the 9,659 of the RTL before
 them: 212 in the two half relays, 336 in the scan return registers of the eight
-map stores and 2 in the register file. The sequencer's seed register was
-already there and only its load enable changed. Layout 15 was built before the
-stages, with L = 1,573, and its longest tile chain with its segment ran 11
-flops above L (run record 15). The chain lengths of the next layout will be
-recorded by its run record.
+map stores and 2 in the register file. The pass map and number lines of
+section 2.3 add 64 and the compare wait counter of section 5 adds 3.
 
 A top register behind a tile chain must still shift with VDD_BT off (Weka-BTR
 Design Review, finding L3). Each such chain therefore has a select in front

@@ -174,3 +174,10 @@ load_ff   = 4.0
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+[[mutants.keep]]
+module = "btr_reset_sync"
+reason = "the mutant build reads the synchronizer's asynchronous set through a derived net (rst_n OR the test term) as taking effect at the next clk edge, so with no mutant on the resets run sees the core outputs clear one edge late; kept as written, the plain bench's resets run checks it"
