@@ -1275,8 +1275,12 @@ VDD      flush during allocation, 4 mW per SRAM            none   1.8%
 VSS      both peaks at once                                0.6%   1.8%
 =======  ================================================  =====  =====
 
-The tile is judged alone at its own peak. The top is judged with every tile
-drawing its own peak current, so VSS carries both peaks at once.
+The tile is judged alone at its own peak, its power taken over its passes
+with every bond toggling. The top is judged with every tile drawing that
+power, and with its own cells' power taken over the first flush of a run
+while the allocation of the run before it is searching (the window that the
+top testbench prints as ``flush_alloc_start_ns`` to ``flush_alloc_end_ns``).
+VSS thus carries both peaks at once.
 
 The sign-off solver draws each tile's and each SRAM's whole current at its
 centre, so their drop is set by the metal next to that point and by the
@@ -1284,28 +1288,32 @@ distance to the bumps of their rails. The grid gives each such point a
 strap of each of its rails within 2.7 um: tile M7 pairs (VDD_BT and VSS) at
 5.4 um, one on the tile's centre line, and SRAM M6 pairs at 5.4 um. The
 north band, whose capture buffers and delay cells draw the densest current
-of the top, has an M7 pair every 6 um. Over the tiles three of every five
-M8 straps are VSS, because VSS carries the tiles' current and the top's.
+of the top, has an M7 pair every 6 um. Each channel has a VDD M7 strap
+2.576 um inside its west edge besides the pair's at its east edge, because
+the allocators' gated clock buffers stand at the west edge and at VDD's
+peak drew their current through 10 um of cell rails (run record 20). Over
+the tiles three of every five M8 straps are VSS, because VSS carries the
+tiles' current and the top's.
 
 The bumps stand on the 50 um grid in three rows, 22 um below and 28 um
 above the tile centres' line. In the middle row every column within 36 um
 of a tile's centre is VDD_BT, and the nearest column is always within
 25 um, so every tile has a VDD_BT bump within (25^2 + 22^2)^0.5 = 33 um of
 its centre. The north row alternates VDD and VSS, so every tile has a VSS
-bump within (50^2 + 28^2)^0.5 = 57 um. Layout 16 reads the following drop
+bump within (50^2 + 28^2)^0.5 = 57 um. Layout 20 reads the following drop
 at the tile centres, in percent at peak, with the distances of the plan.
 
 ====  =======  ===========  ======  ===========
 Tile  VDD_BT   Bump, um     VSS     Bump, um
 ====  =======  ===========  ======  ===========
-g0    1.561    24.7         1.250   30.2
-g1    1.686    30.0         1.658   34.7
-g2    1.161    22.1         1.667   52.6
-g3    1.454    27.2         1.478   32.3
-g4    1.575    27.0         1.393   32.1
-g5    1.143    22.1         1.630   52.3
-g6    1.677    30.2         1.736   34.9
-g7    1.536    24.6         1.233   30.1
+g0    1.579    24.7         1.254   30.2
+g1    1.705    30.0         1.692   34.7
+g2    1.174    22.1         1.681   52.6
+g3    1.471    27.2         1.481   32.3
+g4    1.592    27.0         1.402   32.1
+g5    1.155    22.1         1.659   52.3
+g6    1.696    30.2         1.772   34.9
+g7    1.553    24.6         1.241   30.1
 ====  =======  ===========  ======  ===========
 
 The drop does not follow the distance alone, since each tile shares its

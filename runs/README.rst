@@ -83,4 +83,5 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 18a     top     trial      GDS, --only      +24.0       0           +12.8     0         0      not kept       18-top-drop.rst
 18      top     6aeb574    GDS, --only      +12.1       0           +12.9     0         0      67,243         17, 18
 19      top     6aeb574    flat, sign-off   -5.9        -0.014      +6.6      n/a       n/a    67,243         19-flat-capture.rst
+20      top     7a5cb6c    GDS, --only      +10.1       0           +14.9     0         0      67,246         20-layout20.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

@@ -1,0 +1,113 @@
+.. ============================================================================
+.. 20-layout20.rst  Layout 20: tail mend, peak drop, capture hold cells
+.. ============================================================================
+
+===========================================================
+Run 20: layout 20, with the aborted-run mend and peak drop
+===========================================================
+
+Two defects let the tail of an aborted run into the next run. A failing
+word of the aborted run's last pass, at the pins from S - 4 to S + 1 of the
+next run, raised ``sof`` and ended that run with SOF, and a ``pass_done``
+of that pass reaching a group after the next run's launch filed its rows
+under the new run's map and pass 0. The top bench's new runs
+``timeout,late_fail`` and ``restart,late_flush`` show both at R = 48 and
+R = 16. The RTL mend is in the sequencer (the compare window opens in
+S + 9, for the first word that can belong to the run) and in each group
+store (map and pass number taken as they stood two cycles before the
+``pass_done``), 67 flops in all. Weka-BTR Specification, sections 2.3 and
+5, states the rules.
+
+Layout 16 was also judged too leniently on two counts. Its static drop was
+taken over the whole workload run, and its flat timing on the flow's
+extraction. This run builds the top again with the mend and with the
+layout changes below, and judges it at each rail's peak and on sign-off's
+extraction.
+
+1 Changes
+=========
+
+The changes against layout 16 are listed below.
+
+=====================================  ==================================================
+Change                                 Reason
+=====================================  ==================================================
+RTL mend, 10,276 ``clk`` scan flops    the two defects above
+scan stitch sizes the own strips for   three equal strips of 3,424 left a head of 1,614
+the segments that they give            flops, and placement stopped
+``[power]`` window at VDD's peak       the first flush during an allocation, 32 ns
+VDD M7 strap 2.576 um inside the west  at the window, layout 16 dropped VDD 2.49% at the
+edge of each channel                   allocators' clock buffers along the channels' west
+                                       edges, 10 um of cell rails from the only VDD strap
+capture hold cells stepped down        three capture paths into tile g6 kept 50 ps of hold
+                                       and missed flat setup (run record 19)
+=====================================  ==================================================
+
+The channel strap was tried first on layout 16's routed top in a trial
+build: VDD fell from 2.49% to 1.661% at the window, the router stayed clean
+and the north band's added pairs were unchanged (18 left out, as before).
+
+The routed repair stepped 15 capture hold cells down to HB1xp67. Its log::
+
+    eco: routed setup slack 35.09, hold slack 1.92
+    eco: 15 capture input hold cells stepped down, hold slack 14.46
+    eco: rerouted setup slack 16.20, hold slack 14.87
+    eco: repaired setup slack 19.58, hold slack 15.17
+
+2 Results
+=========
+
+The sign-off command ran on layout 20 in ``--only`` runs of every check but
+the timing audit: slack, electrical, corners and parasitics; power and ir;
+placement, macros, grid, routing, lvs, equiv, rtl, structure, crossings,
+gatesim, size, levels, lock and design; and drc. The tile's whole run was
+made again on the same tile (``make signoff-tile``), SIGNOFF PASS with 27
+checks. The figures are listed below against layout 16.
+
+========================================  ==================  ==================
+Figure                                    Layout 16           Layout 20
+========================================  ==================  ==================
+sign-off setup, slow corner               +12.1 ps            +10.1 ps
+sign-off hold, fast corner                +12.9 ps            +14.9 ps
+flow setup after routing                  +14.0 ps            +17.2 ps
+power in the sign-off window              262.2 mW, average   267.8 mW, peak
+drop VDD at peak                          2.49% (window)      1.535%
+drop VDD_BT at peak                       1.705% (window)     1.705%
+drop VSS at peak                          1.753% (window)     1.772%
+own IR check at 1.25 times peak           not run at peak     VDD 1.918%,
+                                                              VDD_BT 2.712%,
+                                                              VSS 2.827%
+flat setup, sign-off extraction, slow     -5.9 ps             -11.0 ps
+flat hold, sign-off extraction, fast      +6.6 ps             -1.6 ps
+top clock pin slew, typical               54.8 ps             55.6 ps
+synthesized cells                         57,252              58,462
+scan chains, own and with segments        1,588 to 1,600      1,584 to 1,594
+router violations                         0                   0
+========================================  ==================  ==================
+
+The sign-off setup figure is ``scan_in[21]`` into tile g4's scan input. The
+worst drop of VDD moved to the south band at tile g3 (``clk_balance_4635486``,
+471.4 um), that of VSS stays at tile g6's centre.
+
+3 Flat timing
+=============
+
+The flat view misses more than on layout 16. At the slow corner in ``func``
+38 scan input paths miss by up to 11.0 ps (``scan_in[28]`` and
+``scan_in[21]``) and 40 capture paths by up to 10.1 ps, now into tiles g1
+to g7 (``cap_data[6841]`` into tile g4 worst, and ``cap_valid[5]`` into
+tile g5's word count). At the fast corner three repair map outputs miss
+hold by up to 1.6 ps (``rmap[18]``), which the top's sign-off run meets by
+52.9 ps. The top's sign-off run meets all of them with the tiles as
+blocks. The stepped cells did not close the capture class, and the cells
+on the new worst capture paths were not traced. The difference between the flat view and the top's run was not traced on this
+layout. On layout 16 the flat view's later reference for port budgets, the
+mean clock arrival over the tiles' registers as well, made 15.2 ps of a
+capture miss (run record 19). The misses stay listed in ``signoff/pending``.
+
+4 Not run
+=========
+
+The whole top sign-off run, whose timing audit takes about 7 hours, was not
+made, so the top is not signed off. The flat and port register skew misses
+are open items.
