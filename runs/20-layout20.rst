@@ -80,6 +80,7 @@ own IR check at 1.25 times peak           not run at peak     VDD 1.918%,
 flat setup, sign-off extraction, slow     -5.9 ps             -11.0 ps
 flat hold, sign-off extraction, fast      +6.6 ps             -1.6 ps
 top clock pin slew, typical               54.8 ps             55.6 ps
+port register skew, worst corner          33.6 ps (fast)      29.9 ps (typical)
 synthesized cells                         57,252              58,462
 scan chains, own and with segments        1,588 to 1,600      1,584 to 1,594
 router violations                         0                   0
@@ -109,5 +110,8 @@ capture miss (run record 19). The misses stay listed in ``signoff/pending``.
 =========
 
 The whole top sign-off run, whose timing audit takes about 7 hours, was not
-made, so the top is not signed off. The flat and port register skew misses
-are open items.
+made, so the top is not signed off. The flat timing misses are an open
+item. The port register skew check passes on layout 20 (28.9, 29.9 and
+29.1 ps at the slow, typical and fast corners against 30 ps), though the
+routed repair still delays early leaves at the slow corner only, so the
+margin of 0.1 ps at the typical corner is not designed.
