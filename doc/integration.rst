@@ -130,8 +130,8 @@ sequence and aborts a run in progress.
 
 The bond interface runs on ``clk``, with its clock latency balanced against the
 block's registers, because the port budgets count from the mean clock arrival.
-In layout 16 that mean is 570.3 ps after the ``clk`` pin at the slow corner
-and 315.7 ps at the fast corner, as the port register skew check of Weka-BTR
+In layout 20 that mean is 571.6 ps after the ``clk`` pin at the slow corner
+and 316.9 ps at the fast corner, as the port register skew check of Weka-BTR
 Layout Checks, section 1, measures it. The chip's clock tree takes it into
 account at this block's ``clk`` pin, and the timing views give the insertion
 at every corner (section 7.3). The obligations of the bond interface are
@@ -180,24 +180,24 @@ start follows a whole transfer later.
 The block has 36 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. Each tile chain continues through a segment of top registers,
 and while the tile's clamps are closed a select passes the tile by, so the
-chain holds the segment alone. The chains of layout 16 are listed below with
+chain holds the segment alone. The chains of layout 20 are listed below with
 their lengths, as traced on its final netlists.
 
 =======================  ==========  ===============================  ===============  ===============
 Chain                    Clock       Content                          Clamps open      Clamps closed
 =======================  ==========  ===============================  ===============  ===============
-0, 1, 2                  ``clk``     top registers, west, middle and  1,588, 1,588     1,588, 1,588
-                                     east parts of the strip          and 1,593        and 1,593
+0, 1, 2                  ``clk``     top registers, west, middle and  1,590, 1,590     1,590, 1,590
+                                     east parts of the strip          and 1,584        and 1,584
 3                        ``pclk``    top registers of the APB side    81               81
-4 to 25                  ``clk``     chain j (0 to 3) of tile g       1,582 or 1,584   165
+4 to 25                  ``clk``     chain j (0 to 3) of tile g       1,588 or 1,590   171
                                      (0 to 7) as chain 4 + 4g + j,
-                                     then 165 top flops
-26 to 35                 ``clk``     as above, then 181 top flops     1,598 or 1,600   181
+                                     then 171 top flops
+26 to 35                 ``clk``     as above, then 175 top flops     1,592 or 1,594   175
 =======================  ==========  ===============================  ===============  ===============
 
 The tile's chains 0 to 2 hold 1,419 flops and its chain 3 holds 1,417, so
-the block's chains with j = 3 are the shorter ones. The longest chains reach
-the bound of 1,600 flops (Weka-BTR Specification, section 13).
+the block's chains with j = 3 are the shorter ones. The longest chains hold
+1,594 flops against the bound of 1,600 (Weka-BTR Specification, section 13).
 
 Shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` = 1. ``test_mode``
 is held at 1 during scan test, which opens every clock gate and skips the
@@ -206,8 +206,8 @@ is held at 1 during scan test, which opens every clock gate and skips the
 the clamp state sets the length of chains 4 to 35. With VDD_BT off,
 ``bt_power_good`` is held low and the patterns use the short chains. The
 kit's scan flop has an inverted output only, so a chain inverts at every
-stage. Chains 0 and 1 hold an even number of flops and pass their data
-uninverted, and chains 2 and 3 invert it. A tile chain passes its data
+stage. Chains 0 to 2 hold an even number of flops and pass their data
+uninverted, and chain 3 inverts it. A tile chain passes its data
 uninverted with the clamps open and inverted with them closed, because the
 tile's part holds an odd number of flops, so each clamp state needs its own
 expected values. The first unload after VDD_BT comes up holds unknown tile
@@ -216,100 +216,82 @@ state, so the chains are loaded in full before any comparison.
 6 Sign-off status
 =================
 
-The block is not signed off. The tile passed a whole sign-off run (run 06a)
-and is unchanged since, with the same DEF and netlist, and a whole run on the
-build of the hand-off views passed again. Layout 16 of the top
-has been judged by the sign-off command in runs with ``--only``, and has passed
-every check that such runs make, which is every check but the timing audit
-(``clocks``, ``sdc``, ``constrained`` and ``exceptions``). The audit is made
-only by a whole run, which takes about 7 hours for the top, and no whole run
-has judged layout 16. The results of the ``--only`` runs are listed below.
+The block is not signed off. The tile passed a whole sign-off run on the
+tile of the hand-off views. Layout 20 of the top has been judged by the
+sign-off command in runs with ``--only``, and has passed every check that
+such runs make, which is every check but the timing audit (``clocks``,
+``sdc``, ``constrained`` and ``exceptions``). The audit is made only by a
+whole run, which takes about 7 hours for the top, and no whole run has
+judged layout 20. The results of the ``--only`` runs are listed below.
 
 =====================================  ==============  ================================================
 Checks                                 Result          Figures
 =====================================  ==============  ================================================
-``slack``, ``electrical``,             PASS            setup +12.1 ps (``scan_in[34]`` to a scan input
-``corners``, ``parasitics``                            in group 7's allocator, ``func``, slow corner),
-                                                       hold +12.9 ps (``cap_data[4675]`` into tile g2,
-                                                       fast corner)
-``placement``, ``macros``, ``grid``,   PASS            no router violation, power 262.2 mW
-``routing``, ``power``
-``ir``                                 every drop      VDD 1.792%, VDD_BT 1.686% and VSS 1.736% at
-                                       item PASS       peak, against 1.8%
+``slack``, ``electrical``,             PASS            setup +10.1 ps (``scan_in[21]`` into tile g4's
+``corners``, ``parasitics``                            scan input, ``func``, slow corner), hold
+                                                       +14.9 ps (fast corner)
+``placement``, ``macros``, ``grid``,   PASS            no router violation
+``routing``
+``power``, ``ir``                      PASS            267.8 mW over the first flush during an
+                                                       allocation, VDD 1.535%, VDD_BT 1.705% and VSS
+                                                       1.772% at peak, against 1.8%
 ``size``, ``structure``, ``equiv``,    PASS
 ``crossings``, ``lvs``, ``rtl``,
-``gatesim``, ``levels``
+``gatesim``, ``levels``, ``lock``,
+``design``
+``bench``, ``coverage``, ``mutants``   PASS            16 of 16 bench items, 99.40% of lines and
+                                                       99.32% of branches, mutants 27 of 30 and 19 of
+                                                       20
 ``drc``                                PASS            deck run on 257 of the die's 1,284 windows,
-                                                       and 368,833 markers of 16 rules that stock
+                                                       and 375,100 markers of 17 rules that stock
                                                        blocks break too left unjudged
 ``antenna``                            not applicable  the kit has no antenna rules
 =====================================  ==============  ================================================
 
-The ``ir`` run ended FAIL only because ``signoff/pending`` still listed the
-static drop as open, and the sign-off command fails a listed item that no
-longer fails. That row has since been taken out of the list. The checks of
-the release itself (``lock``, ``design``, ``bench``, ``coverage``,
-``mutants``, ``frozen``, ``rebuilt``, ``goals``, ``faults`` and ``record``)
-were not part of these runs.
+The checks of the release itself (``frozen``, ``rebuilt``, ``goals``,
+``faults`` and ``record``) were not part of these runs.
 
-The project's own checks on layout 16 are listed below.
+The project's own checks on layout 20 are listed below.
 
 ===================================  ======  ==================================================
 Check                                Result  Figures
 ===================================  ======  ==================================================
-static drop per rail                 PASS    at 1.25 times peak VDD_BT 2.674%, VDD 2.240% and
-                                             VSS 2.779%, against 3%
-port register skew                   FAIL    34 port registers more than 30 ps from the mean
-                                             at the fast corner in ``func`` and ``tiles_off``,
-                                             worst 33.6 ps, 2 at the typical corner, worst
-                                             30.6 ps, and worst 28.9 ps at the slow corner
-flat timing                          FAIL    on sign-off's extraction, setup -5.9 ps in
-                                             ``func`` at the slow corner on capture inputs
-                                             into tile g6 and -3.1 ps on scan input ports
-                                             (``tiles_off`` -3.1 ps)
-clock pin slew                       PASS    top 54.8 ps and tile 42.3 ps at the typical
+static drop per rail                 PASS    at 1.25 times peak VDD_BT 2.712%, VDD 1.918% and
+                                             VSS 2.827%, against 3%
+port register skew                   PASS    worst 28.9 ps at the slow corner, 29.9 ps at the
+                                             typical and 29.1 ps at the fast, against 30 ps
+flat timing                          FAIL    on sign-off's extraction, setup -11.0 ps at the
+                                             slow corner on scan inputs and -10.1 ps on
+                                             capture inputs, hold -1.6 ps at the fast corner
+                                             on repair map outputs
+clock pin slew                       PASS    top 55.6 ps and tile 42.3 ps at the typical
                                              corner, against 60 ps
 scan shift, power-off, four-state    PASS
 clamps, SLVT share, utilization      PASS
 ===================================  ======  ==================================================
 
-The two failures are the open items of ``signoff/pending``, listed below.
-
-==================  ===================================================================
-Item                Finding
-==================  ===================================================================
-flat timing         The flat check, on sign-off's extraction of both levels, misses
-                    setup in ``func`` at the slow corner by 5.9, 2.9 and 1.9 ps on three
-                    capture inputs into the capture registers of tile g6
-                    (``cap_data[9794]``, ``[9792]`` and ``[10104]``) and by 3.1 and
-                    0.4 ps on scan input ports to the first flop of their chains
-                    (``scan_in[34]`` and ``scan_in[2]``). Each of the three capture
-                    inputs passes an HB4xp67 and an HB1xp67 hold cell in the top and
-                    keeps 51 to 58 ps of hold at the fast corner. Sign-off, which times
-                    the tiles by their views, meets the same paths by 12.1 ps or more.
-                    The flat view also takes the tiles' registers into the mean clock
-                    arrival, which sets the input budgets 15.2 ps later than the top's
-                    own reference at the slow corner. On the flow's extraction the
-                    check misses by 2.1 ps on scan inputs alone.
-port register skew  At the fast corner ``u_regfile.stage_rmap_data_q[12]`` is clocked
-                    33.6 ps after the mean and the seed registers of group 3
-                    (``u_port_g3.seed_q``) 32.4 to 33.1 ps after it, against 30 ps,
-                    and at the typical corner two of them 30.6 and 30.4 ps after it. The
-                    routed repair delays early clock leaves at the slow corner only. A
-                    build with the balance chains 1 um apart missed setup by 23.7 ps on
-                    the pass number into the seed registers of group 6 and was not kept.
-==================  ===================================================================
+The failure is the open item of ``signoff/pending``. The flat check, on
+sign-off's extraction of both levels, misses setup at the slow corner in
+``func`` and ``tiles_off`` on 38 scan input paths, worst 11.0 ps
+(``scan_in[28]`` and ``scan_in[21]``), and in ``func`` on 40 capture paths
+into the capture registers of tiles g1 to g7, worst 10.1 ps
+(``cap_data[6841]`` into tile g4). It misses hold at the fast corner on
+three repair map outputs, worst 1.6 ps at ``rmap[18]``. Sign-off, which
+times the tiles by their views, meets the same paths, setup by 10.1 ps and
+output hold by 52.9 ps. On layout 16 the flat view's later reference for
+the port budgets, the mean clock arrival over the tiles' registers as well,
+made 15.2 ps of a capture miss (run record 19). On layout 20 the difference
+was not traced (run record 20).
 
 7 Hand-off views
 ================
 
 The views are built by ``make handoff`` into ``build/handoff/`` and read back
-by ``make handoff-check``. They describe layout 16, which the flow of commit
-6aeb574 built (run records 17 and 18), with the tile of run 06a. No later
-commit changes an input of the layout, and the hand-off needs a commit that
-holds the pin order table of layout 16 (542958e or later, section 7.6). The
-views take their parasitics, constraints and static drop from the sign-off
-runs that judged layout 16 and the tile. Each run's report holds the hash
+by ``make handoff-check``. They describe layout 20, which the flow of commit
+7a5cb6c built (run record 20), and the hand-off needs a commit that holds the
+pin order table of layout 20 (section 7.6). The views take their
+parasitics, constraints and static drop from the sign-off runs that judged
+layout 20 and the tile. Each run's report holds the hash
 of the DEF that it judged, and the build stops if a run judged another
 layout. ``MANIFEST`` beside the views gives the hash of every view and of its
 sources. A build folder other than ``build/`` is named by ``HANDOFF_SOURCE``,
@@ -437,8 +419,8 @@ reads. The top instantiates the tiles as ``btr_tile`` and the SRAMs as
 ``fakeram7_256x34``.
 
 The parasitics are the sign-off runs' extractions of each level, the top's
-from its timing run of layout 16 and the tile's from a whole sign-off run,
-which passed, on the unchanged tile of run 06a. The kit has one extraction
+from its timing run of layout 20 and the tile's from a whole sign-off run,
+which passed. The kit has one extraction
 rule set for every corner, so the three files of a level hold the same
 parasitics, and the corners differ only in their libraries.
 
@@ -457,26 +439,29 @@ sign-off run.
 
 The UPF is the project's own: the domains TOP and BT, the supply ports and
 nets, and the states of VDD_BT. The static drop of each rail is listed below
-in percent of 0.7 V, from the sign-off run of layout 16 and the tile's run,
-with the sums that the project's IR check gives. The rail power is that of
-the block's analysis of the rail.
+in percent of 0.7 V, from the sign-off run of layout 20 and the tile's run,
+with the sums that the project's IR check gives. The block's power is taken
+over the first flush of a run while the allocation of the run before it is
+searching, and each tile's over its passes with every bond toggling, so
+every rail is at its peak. The rail power is that of the block's analysis
+of the rail.
 
 ======  ================================  ==========  ==========  ==========  ==========  ============
 Rail    Peak activity                     Rail power  Block       Tile        Sum at      Sum at 1.25
                                                                               peak        x peak
 ======  ================================  ==========  ==========  ==========  ==========  ============
-VDD_BT  toggle pattern, every bond        147 mW      1.686%      0.454%      2.139%      2.674%
+VDD_BT  toggle pattern, every bond        149 mW      1.705%      0.465%      2.169%      2.712%
         toggling every cycle, all tiles
-VDD     flush during allocation, 4 mW     115 mW      1.792%      none        1.792%      2.240%
+VDD     flush during allocation, 4 mW     119 mW      1.535%      none        1.535%      1.918%
         for each SRAM
-VSS     both peaks at once                262 mW      1.736%      0.487%      2.223%      2.779%
+VSS     both peaks at once                268 mW      1.772%      0.490%      2.262%      2.827%
 ======  ================================  ==========  ==========  ==========  ==========  ============
 
 Every rail is within the block's share of 1.8% at peak and the limit of 3% at
-1.25 times peak (Weka-BTR Specification, section 12). VDD keeps 0.008 points
-to its share. Its worst place lies in the channel between tiles g1 and g2, at
-(264.5, 60.2) um, and those of VDD_BT and VSS lie at the centres of tiles g1
-and g6, where the sign-off solver draws each tile's current. The drop at
+1.25 times peak (Weka-BTR Specification, section 12). VSS keeps 0.028
+points to its share. The worst place of VDD lies in the south band below
+tile g3, at (471.4, 47.3) um, and those of VDD_BT and VSS lie at the centres
+of tiles g1 and g6, where the sign-off solver draws each tile's current. The drop at
 every tile's centre is given in Weka-BTR Specification, section 12.
 
 7.6 Pin order
@@ -493,7 +478,7 @@ the layout's.
 
 ``make handoff-check`` reads each view with the kind of tool that takes it at
 chip level, and fails on any warning or error but the one noted. The results
-on layout 16 are listed below.
+on layout 20 are listed below.
 
 ================================  ==================================  ==================================================
 View                              Read by                             Result
@@ -510,18 +495,19 @@ LEF and Liberty                   OpenROAD, in an empty top that      PASS in al
 Top netlist, SPEF and SDC         OpenSTA, with the tiles' timing     PASS in all nine: worst setup and hold equal to
                                   views, as in the sign-off run       the sign-off run's within 0.1 ps
 Netlists and SPEF of both levels  the project's flat timing check     FAIL in ``func`` and ``tiles_off`` on setup at
-                                                                      the slow corner, PASS in the other seven, see
-                                                                      below; the only warning is that the flat run
-                                                                      links from Liberty alone
+                                                                      the slow corner and in all three modes on hold
+                                                                      at the fast corner, PASS in the other four, see
+                                                                      section 6; the only warning is that the flat
+                                                                      run links from Liberty alone
 UPF                               the layout tool, on the final       PASS: domain BT holds the 8 tiles and TOP the
                                   netlist                             rest
 Pin order                         written again from the DEF          PASS: equal to the committed table
 ================================  ==================================  ==================================================
 
 Both timing read-backs set apart the full adders' unused outputs of the top
-netlist, ``_079599_/CON`` on no net and ``_080708_/CON`` and ``_082706_/SN``
-on nets without load, and the ports ``paddr[1:0]``, which drive nothing. None
-carries a wire, so the extraction has nothing to annotate there.
+netlist, on no net or on nets without load, and the ports ``paddr[1:0]``,
+which drive nothing. None carries a wire, so the extraction has nothing to
+annotate there.
 
 The worst slack of the top, timed from its hand-off netlist, parasitics and
 constraints with the tiles' timing views, is listed below. Each figure equals
@@ -530,15 +516,15 @@ the sign-off run's within 0.1 ps, the check's tolerance being 0.5 ps.
 =========  =========  ==========  ==========
 Mode       Corner     Setup       Hold
 =========  =========  ==========  ==========
-func       slow       +12.1 ps    +32.6 ps
-func       typical    +119.8 ps   +21.9 ps
-func       fast       +179.9 ps   +12.9 ps
-tiles_off  slow       +12.1 ps    +32.6 ps
-tiles_off  typical    +119.8 ps   +21.9 ps
-tiles_off  fast       +179.9 ps   +12.9 ps
-shift      slow       +203.2 ps   +32.6 ps
-shift      typical    +451.2 ps   +21.9 ps
-shift      fast       +536.6 ps   +12.9 ps
+func       slow       +10.1 ps    +35.9 ps
+func       typical    +120.0 ps   +22.9 ps
+func       fast       +180.8 ps   +14.9 ps
+tiles_off  slow       +10.1 ps    +35.9 ps
+tiles_off  typical    +120.0 ps   +22.9 ps
+tiles_off  fast       +180.8 ps   +14.9 ps
+shift      slow       +294.0 ps   +35.9 ps
+shift      typical    +490.6 ps   +22.9 ps
+shift      fast       +537.1 ps   +14.9 ps
 =========  =========  ==========  ==========
 
 OpenSTA passes no clock through a clock gate whose test enable is held high,
@@ -582,7 +568,7 @@ Port                 Endpoint                                       Slack
 The items below were not checked by the hand-off.
 
 * The GDS was not run through DRC or LVS again. It equals, apart from its
-  time stamps, the stream of layout 16 on which the sign-off runs passed
+  time stamps, the stream of layout 20 on which the sign-off runs passed
   ``lvs`` and ``drc``. The kit has no LVS deck, so ``lvs`` traced the metal
   and vias to the cells' pins and extracted no device, and ``drc`` ran on a
   sample of the windows (section 6). The SRAM cells hold no shapes, since
@@ -599,5 +585,5 @@ The items below were not checked by the hand-off.
   were read without error and not compared. OpenROAD's own UPF reader stops at
   ``upf_version``.
 * The parasitics, constraints and drop come from ``--only`` sign-off runs of
-  layout 16. The timing audit of a whole run (``clocks``, ``sdc``,
+  layout 20. The timing audit of a whole run (``clocks``, ``sdc``,
   ``constrained`` and ``exceptions``) has not judged this layout (section 6).

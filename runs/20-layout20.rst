@@ -84,7 +84,21 @@ port register skew, worst corner          33.6 ps (fast)      29.9 ps (typical)
 synthesized cells                         57,252              58,462
 scan chains, own and with segments        1,588 to 1,600      1,584 to 1,594
 router violations                         0                   0
+drc, 257 of 1,284 windows                 pass, 368,833       pass, 375,100
+                                          unjudged markers    unjudged markers
+                                          in 16 rules         in 17 rules
 ========================================  ==================  ==================
+
+Lines from the sign-off reports::
+
+    setup/func/SS 0.010085 ns (at least 0), scan_in[21] to u_tile_g4/scan_in[1]
+    hold/func/FF 0.014889 ns (at least 0), u_group_g2.u_map.read_data_3[31]$_DFFE_PP_/QN to u_group_g2.u_map.read_data_3[23]$_DFFE_PP_/SI
+    drop/VDD 1.5346 % (at most 1.8), 10.7 mV at clk_balance_4635486 (471.366, 47.25)
+    drop/VDD_BT 1.7047 % (at most 1.8), 11.9 mV at u_tile_g1 (203.418, 78.387)
+    drop/VSS 1.7717 % (at most 1.8), 12.4 mV at u_tile_g6 (862.218, 78.003)
+    note: activity is counted from 658.676 to 690.676 ns of the run's 2101.24
+    PASS  drc          3 of 3 items passed, 5010 s
+    PASS  lvs          7 of 7 items passed, 417 s
 
 The sign-off setup figure is ``scan_in[21]`` into tile g4's scan input. The
 worst drop of VDD moved to the south band at tile g3 (``clk_balance_4635486``,
