@@ -46,7 +46,7 @@ proc top_m7_stripes {grid} {
     # Channels and both ends of the strip: a VDD strap near the west edge.
     # The pairs leave each channel's VDD at its east edge, and at the peak of
     # VDD the clock buffers at the west edge drew their current through 10 um
-    # of M1 and M2 rails, 2.5% of drop (run record 19). The inset keeps the
+    # of M1 and M2 rails, 2.5% of drop (run record 20). The inset keeps the
     # strap clear of the north band's added pairs.
     set tile_west [lindex [strap_figures] 3]
     set channel [expr {$tile_pitch - $tile_width}]
