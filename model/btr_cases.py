@@ -646,6 +646,19 @@ def cases_rmap_words(rows):
     groups[5] = case_five_dead_rows()
     return groups, None, "A must column and a spare row, different in every group."
 
+
+# Four slot rows at the spare columns beside a must column, the third slot's
+# spare flags unlike those of the last row read
+def cases_spare_flags(rows):
+    groups = clean_groups()
+    for index, group in enumerate(groups):
+        column = 3 * index + 2
+        third, others = (33, 32) if index % 2 == 0 else (32, 33)
+        group.fail_column(column, range(40, 45))
+        group.fail(5 + index, others).fail(20 + index, others)
+        group.fail(30 + index, third).fail(80 + index, others)
+    return groups, None, "Spare flags on four slots, the third unlike the last row read."
+
 CASES = [
     ("clean", cases_clean),
     ("all_fail", cases_all_fail),
@@ -676,6 +689,7 @@ CASES = [
     ("pairs_unusable", cases_pairs_unusable),
     ("read_behind_scan", cases_read_behind_scan),
     ("rmap_words", cases_rmap_words),
+    ("spare_flags", cases_spare_flags),
 ]
 
 

@@ -3573,7 +3573,7 @@ module btr_top_tb;
             "maps": begin
                 test_maps('{"clean", "all_fail", "single", "o1", "c3", "c4", "c4b", "unrepairable",
                             "random_1", "random_2", "random_3", "random_4", "slot_overflow",
-                            "must_rows_only"});
+                            "must_rows_only", "spare_flags"});
                 test_search_length();
             end
             "probes":   test_probes();
