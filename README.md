@@ -53,7 +53,7 @@ commit it ran on.
 | LVS, top | clean | pass | sign-off, 20, 7a5cb6c |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on layout 20, 7a5cb6c |
 | Coverage, top | 90% of lines and branches | 99.40% of lines, 99.32% of branches | `--only bench,coverage,mutants` on 349bf6c |
-| Mutants, top | 26 of 30, control 14 of 20 | 27 of 30 and 19 of 20, with the reset synchronizer simulated as written; 4 survivors | `--only bench,coverage,mutants` on 349bf6c |
+| Mutants, top | 26 of 30, control 14 of 20 | 28 of 30 and 19 of 20, with the reset synchronizer simulated as written; 3 survivors that change nothing at the ports at R = 48 | `--only bench,coverage,mutants` on 843724d |
 | Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top own chains 1,584 to 1,590, tile chains with their top segments at most 1,594 | 20, 7a5cb6c |
 
 The RTL was frozen at commit 05cd9d3 (run record 06). The register stages of
@@ -197,11 +197,16 @@ close. Why the flat view loses about 20 ps against the top's run on layout
 The remaining strip-crossing control paths (the pass issue into the seed
 registers among them) still move with the clock tree (run record 17).
 
-Four mutants of the top survive with no test that catches them yet, at
-`btr_run_stats.v` lines 92 (twice) and 191 and `btr_alloc_scan.v` line 193.
-The mutant check runs the reset synchronizer as written, because the
-mutant build reads its asynchronous set through a derived net as taking
-effect at the next clock edge.
+Three mutants of the top survive, and each changes nothing at the ports at
+R = 48. Two let `btr_run_stats.v` line 92 flag a pass's rows done early,
+which is ANDed with the column counts' end that comes in the same cycle,
+and the third changes `sum > 5` to `sum > 4` at line 191, where both give
+the same total (runs on hand-mutated copies). The first of them at another
+R is caught by `make bench-rows`. A fourth, at `btr_alloc_scan.v` line 193,
+is caught by the case `spare_flags` of the maps run. The mutant check runs
+the reset synchronizer as written, because the mutant build reads its
+asynchronous set through a derived net as taking effect at the next clock
+edge.
 
 The top's clk tree is the designed trunk of run 09, and the tile keeps the
 tree builder's own clock tree (run record 12). The sign-off command's
