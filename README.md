@@ -53,7 +53,7 @@ commit it ran on.
 | LVS, top | clean | pass | sign-off, 20, 7a5cb6c |
 | SLVT share | at most 35% | 0% at both levels | `make checks-slvt` on layout 20, 7a5cb6c |
 | Coverage, top | 90% of lines and branches | 99.40% of lines, 99.32% of branches | `--only bench,coverage,mutants` on 349bf6c |
-| Mutants, top | 26 of 30, control 14 of 20 | 28 of 30 and 19 of 20, with the reset synchronizer simulated as written; 3 survivors that change nothing at the ports at R = 48 | `--only bench,coverage,mutants` on the case of 42efba1 |
+| Mutants, top | 26 of 30, control 14 of 20 | 28 of 30 and 19 of 20, with the reset synchronizer simulated as written; 3 survivors that change nothing at the ports at R = 48 | `--only bench,coverage,mutants`, 42efba1 |
 | Scan chains | at most 1,600 flops | tile 1,417 to 1,419; top own chains 1,584 to 1,590, tile chains with their top segments at most 1,594 | 20, 7a5cb6c |
 
 The RTL was frozen at commit 05cd9d3 (run record 06). The register stages of
