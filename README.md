@@ -30,7 +30,7 @@ commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed in a whole run with `--record` | `make signoff-tile` on b74b571 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed in a whole run with `--record`, repeated with the same figures | `make signoff-tile` on b74b571 and 7c6ba17 |
 | Sign-off, top | SIGNOFF PASS | layout 20, `--only` runs of every check but the timing audit: all pass; whole run of layout 13: SIGNOFF OPEN, `ir` open | 20, 7a5cb6c; 14, 4435c4d |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | `make signoff-tile` on b74b571 |
 | Core clock, top, slow corner setup | as above | +10.1 ps at sign-off (+17.2 ps in the flow), worst over the three modes, at `scan_in[21]` | 20, 7a5cb6c |
