@@ -115,10 +115,104 @@ tile g5's word count). At the fast corner three repair map outputs miss
 hold by up to 1.6 ps (``rmap[18]``), which the top's sign-off run meets by
 52.9 ps. The top's sign-off run meets all of them with the tiles as
 blocks. The stepped cells did not close the capture class, and the cells
-on the new worst capture paths were not traced. The difference between the flat view and the top's run was not traced on this
-layout. On layout 16 the flat view's later reference for port budgets, the
-mean clock arrival over the tiles' registers as well, made 15.2 ps of a
-capture miss (run record 19). The misses stay listed in ``signoff/pending``.
+on the new worst capture paths were not traced. Section 3.1 splits the
+three worst misses against the top's run. On layout 16 the flat view's
+later reference for port budgets, the mean clock arrival over the tiles'
+registers as well, made 15.2 ps of a capture miss (run record 19). The
+misses stay listed in ``signoff/pending``.
+
+3.1 Where the flat view loses
+=============================
+The worst miss of each kind was split against the top's sign-off run in
+timing sessions of the router's executable, made by scratch scripts outside
+the repository, which are not committed. The flat session read what the flat
+check reads and gave its slacks (-11.0, -10.1 and -1.6 ps) as -11.03, -10.07
+and -1.62 ps. The top's session read the top with the tiles' slow and fast
+views, sign-off's extraction and the constraints that the top's sign-off run
+wrote out. It repeated that run's setup slacks of the two setup paths to
+0.05 and 0.10 ps (+11.05 and +13.16 ps against +11.10 and +13.26 ps), but
+not the hold slack of ``rmap[18]`` (+21.08 ps against +52.91 ps), as
+explained below.
+
+The port budgets count from different registers at the two levels. The flat
+view takes the register nearest the mean over all 55,691 clock sinks, the
+tiles' included, and the top's run the one nearest the mean over the top's
+own 10,299. At the slow corner the means are 613.91 and 594.23 ps, and the
+flat reference ``u_tile_g7/u_pattern_gen.g_band[3].state[1]``, behind the
+pattern generator's clock gate in tile g7, arrives late at 661.40 ps against
+639.32 ps for the top's ``u_regfile.seed_q[31]``. At the fast corner the
+flat view takes ``u_tile_g5/u_capture.capture_data[731]`` (early 322.06 ps,
+late 373.30 ps) and the top's run
+``u_group_g3.u_alloc.u_scan.slot_low_q[3][3]`` (313.56 and 364.27 ps).
+
+``scan_in[28]`` reaches ``u_group_g6.u_run_stats.total[22][2]`` through the
+input buffer, the scan bypass AO21x1, a BUFx2, an HB1xp67 and two HB2xp67,
+257.72 ps after its port budget, and the capture clock arrives at
+1212.48 ps. Both levels time the path in the top alone with the same delays,
+so the difference is the reference alone, as listed below.
+
+==============================================================  ==========
+Part                                                            Flat loses
+==============================================================  ==========
+later reference for the input delay (661.40 against 639.32 ps)  22.08 ps
+data path, capture clock and setup time                         0.00 ps
+total, +11.05 ps against -11.03 ps                              22.08 ps
+==============================================================  ==========
+
+``cap_data[6841]`` passes an HB2xp67, a BUFx3 and the HB4xp67 ``hold42712``
+in the top, 186.60 ps from its port budget to the pin of tile g4, and an
+HB1xp67, an AND2x2 and an HB2xp67 in the tile, 124.09 ps to
+``u_capture.capture_data[313]``. That register is clocked at 1243.14 ps and
+takes 21.12 ps of setup. The top's run holds the tile pin to the setup arc
+of the slow view, which lets data reach it 51.35 ps after the tile's clock
+pin at 1048.28 ps. In the flat view the tile's own path lets it reach the
+pin 49.13 ps after the tile's first clock buffer at 1048.80 ps. The split is
+listed below. The parts are taken from reports of 0.01 ps and add to
+23.24 ps.
+
+==============================================================  ==========
+Part                                                            Flat loses
+==============================================================  ==========
+later reference for the input delay (661.40 against 639.32 ps)  22.08 ps
+crossing net, with the tile's wire and pin load joined          -0.54 ps
+capture clock at the tile's first clock buffer against its pin  -0.52 ps
+tile's part against the setup arc of its view                   2.22 ps
+total, +13.16 ps against -10.07 ps                              23.23 ps
+==============================================================  ==========
+
+``rmap[18]`` is driven from ``u_repair_map.g_group[0].word_q[18]``, clocked
+early at 308.12 ps, through its QN (33.30 ps), an INVx1 (12.54 ps) and a
+BUFx2 (18.00 ps) to 374.46 ps at the port, the same at both levels. The hold
+check holds the port to the reference's clock with 8 ps of uncertainty. The
+flat view's reference shares only ``clk_trunk`` with the launch clock, where
+the top's reference shares the trunk down to ``clk_trunk_0``, so the flat
+view gets 5.23 ps of reconvergence credit against 18.89 ps.
+
+The top's session and the top's sign-off run differ in which arrival of the
+reference they take for an output. The router's executable takes the late
+arrival for the hold check and the early one for the setup check, both with
+the credit. The sign-off run's figures fit the early arrival for hold and
+the late one for setup, without credit. Taking 313.56 and 8.00 ps from
+374.46 ps gives +52.90 ps against its +52.91 ps, and its setup slack of the
+same path, +277.85 ps, lies 31.81 ps above the top's session (+246.04 ps).
+This was inferred from the reports and not run in sign-off's timer. The
+split is listed below, and its parts add to 54.51 ps.
+
+=========================================================  ==========
+Part                                                       Flat loses
+=========================================================  ==========
+later reference, late arrival (373.30 against 364.27 ps)   9.03 ps
+less reconvergence credit (5.23 against 18.89 ps)          13.66 ps
+sign-off's early arrival of the reference, without credit  31.82 ps
+total, +52.91 ps against -1.62 ps                          54.53 ps
+=========================================================  ==========
+
+The two setup misses are the flat view's reference, 22.08 ps each, and at
+the top's reference they keep +11.05 and +13.16 ps. Of the hold miss,
+22.69 ps is the flat view's reference and credit, and 31.82 ps of the top's
++52.91 ps comes from the arrival that sign-off's timer takes. With the top's
+reference and the router's executable the path keeps +21.08 ps. The other
+misses, the tile's own sign-off run and the typical corner were not split.
 
 4 Not run
 =========
