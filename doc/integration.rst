@@ -280,8 +280,9 @@ three repair map outputs, worst 1.6 ps at ``rmap[18]``. Sign-off, which
 times the tiles by their views, meets the same paths, setup by 10.1 ps and
 output hold by 52.9 ps. On layout 16 the flat view's later reference for
 the port budgets, the mean clock arrival over the tiles' registers as well,
-made 15.2 ps of a capture miss (run record 19). On layout 20 the difference
-was not traced (run record 20).
+made 15.2 ps of a capture miss (run record 19), and on layout 20 it makes
+22.1 ps of both the worst scan input and the worst capture miss (run record
+20, section 3.1).
 
 7 Hand-off views
 ================

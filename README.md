@@ -192,8 +192,10 @@ record 19). On layout 20 it misses by up to 11 ps on scan and capture
 inputs, paths that the top's sign-off run meets with the tiles as blocks
 at +10.1 ps or more. The routed repair now steps capture hold cells down
 where hold allows (15 cells on layout 20), and the capture misses did not
-close. Why the flat view loses about 20 ps against the top's run on layout
-20 was not traced.
+close. Each setup miss is the flat view's reference for the port budgets,
+the register nearest the mean over the tiles' registers too, which arrives
+22.1 ps later at the slow corner than the top's own reference (run record
+20, section 3.1).
 The remaining strip-crossing control paths (the pass issue into the seed
 registers among them) still move with the clock tree (run record 17).
 
