@@ -226,19 +226,20 @@ that word's mismatches, and the flags are cleared in the same cycle. The first
 word of the next pass therefore never meets old flags. ``pass_done`` is high
 in cycle 2 for one cycle, and the flush starts.
 
-A ``seed_load`` in cycle S starts a new pass. The word at the pins in cycle S
-is dropped, and the first word of the new pass may be at the pins in cycle
-S + 1. The word already in the capture register in cycle S still belongs to
-the old pass. It can raise ``any_fail``, and as a 64th word it completes that
-pass. The flags, the word counter and the capture valid are cleared one cycle
-after ``seed_load``, which drops an unfinished pass. A ``seed_load`` never
-disturbs a flush in progress. After an abort the old pass belongs to the
-aborted run, and sections 2.3 and 5 give how the top keeps it apart from the
-new run.
+A ``seed_load`` at the tile's pins in cycle L starts a new pass (L is a cycle
+of the tile, not the run start S of sections 2.1 and 5). The word at the pins
+in cycle L is dropped, and the first word of the new pass may be at the pins
+in cycle L + 1. The word already in the capture register in cycle L still
+belongs to the old pass. It can raise ``any_fail``, and as a 64th word it
+completes that pass. The flags, the word counter and the capture valid are
+cleared one cycle after ``seed_load``, which drops an unfinished pass. A
+``seed_load`` never disturbs a flush in progress. After an abort the old pass
+belongs to the aborted run, and sections 2.3 and 5 give how the top keeps it
+apart from the new run.
 
-The seed is taken into a hold register at the end of cycle S, and the state
+The seed is taken into a hold register at the end of cycle L, and the state
 copies load from it a cycle later, before the first word of the new pass is
-compared in cycle S + 2. The rule that replaces a zero start state (section 3)
+compared in cycle L + 2. The rule that replaces a zero start state (section 3)
 is applied after the hold register. In toggle mode each state copy is
 inverted on every valid word, so the expected bits are plain taps of the
 state in both modes.
