@@ -221,8 +221,16 @@ tile of the hand-off views. Layout 20 of the top has been judged by the
 sign-off command in runs with ``--only``, and has passed every check that
 such runs make, which is every check but the timing audit (``clocks``,
 ``sdc``, ``constrained`` and ``exceptions``). The audit is made only by a
-whole run, which takes about 7 hours for the top, and no whole run has
-judged layout 20. The results of the ``--only`` runs are listed below.
+whole run. A whole run of layout 20 passed every other check and was cut in
+the audit, which searches from each of the top's 13,877 ports alone and on
+the build machine needs 8.6 to 9.3 hours a mode, beyond the configuration's
+time-out of 7 hours (run record 21). The four checks are open in
+``signoff/pending`` as items of the sign-off command. In their place, the
+command's early run on the routed top passes ``sdc``, ``constrained`` and
+``exceptions`` (with the bits of an input bus that the SDC names alike
+traced together), and the project's port register skew and clock pin slew
+checks pass (listed further below). The results of the ``--only`` runs are
+listed below.
 
 =====================================  ==============  ================================================
 Checks                                 Result          Figures
@@ -240,8 +248,9 @@ Checks                                 Result          Figures
 ``gatesim``, ``levels``, ``lock``,
 ``design``
 ``bench``, ``coverage``, ``mutants``   PASS            16 of 16 bench items, 99.40% of lines and
-                                                       99.32% of branches, mutants 27 of 30 and 19 of
-                                                       20
+                                                       99.32% of branches, mutants 28 of 30 and 19 of
+                                                       20 in the whole run of run record 21 (27 of
+                                                       30 in the earlier ``--only`` run)
 ``drc``                                PASS            deck run on 257 of the die's 1,284 windows,
                                                        and 375,100 markers of 17 rules that stock
                                                        blocks break too left unjudged
@@ -587,4 +596,5 @@ The items below were not checked by the hand-off.
   ``upf_version``.
 * The parasitics, constraints and drop come from ``--only`` sign-off runs of
   layout 20. The timing audit of a whole run (``clocks``, ``sdc``,
-  ``constrained`` and ``exceptions``) has not judged this layout (section 6).
+  ``constrained`` and ``exceptions``) has not judged this layout; the early
+  run and the project's checks stand in (section 6).

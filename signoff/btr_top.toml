@@ -4,7 +4,7 @@
 
 include  = ["signoff/btr_top.limits.toml", "flow/top/power_sources$grid.toml"]
 design   = "design.json"
-patience = 7                 # the timing audit of one mode of the top takes 6.2 to 6.8 hours (run 14)
+patience = 7                 # the timing audit of one mode of the top took 6.2 to 6.8 hours in run 14 and needs 8.6 to 9.3 in run 21 (signoff/pending)
 
 [files]
 synth = "build/btr_top/synth/btr_top.v"

@@ -16,11 +16,16 @@ record 20.*
 The design is **not signed off**. The tile passes its whole sign-off
 (`make signoff-tile`, SIGNOFF PASS with 27 checks, power taken over its
 toggling passes). The top's layout 20 passes every check of the sign-off
-command that `--only` runs can make, all but the timing audit (`clocks`,
-`sdc`, `constrained`, `exceptions`), which only a whole run makes and which
-takes about 7 hours of the machine alone. Its last whole run, on layout 13,
-was SIGNOFF OPEN with only `ir` open (run 14). `signoff/pending` lists one
-open item, a miss of the project's own flat timing check on layout 20. On
+command but the timing audit (`clocks`, `sdc`, `constrained`,
+`exceptions`), which only a whole run makes. Its whole run (run 21) passed
+every other check and was cut in the audit, which searches from each of the
+13,877 ports alone: on the build machine it made 54 to 59 searches a minute,
+so one mode needs 8.6 to 9.3 hours, beyond the configuration's time-out of
+7 hours and beyond an 8-hour working session. The four checks stand as
+`tool:` rows in `signoff/pending`, with the command's early run on the
+routed top (passes `sdc`, `constrained` and `exceptions`) and the own port
+register skew and clock pin slew checks in their place. `signoff/pending`
+also lists a miss of the project's own flat timing check on layout 20. On
 sign-off's extraction of both levels it misses setup at the slow corner by
 up to 11.0 ps on scan inputs and 10.1 ps on capture inputs, and hold at the
 fast corner by 1.6 ps on repair map outputs. The release run that would sign
@@ -30,8 +35,8 @@ commit it ran on.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed in a whole run with `--record`, repeated with the same figures | `make signoff-tile` on b74b571 and 7c6ba17 |
-| Sign-off, top | SIGNOFF PASS | layout 20, `--only` runs of every check but the timing audit: all pass; whole run of layout 13: SIGNOFF OPEN, `ir` open | 20, 7a5cb6c; 14, 4435c4d |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed in a whole run with `--record`, repeated with the same figures | `make signoff-tile` on b74b571, 7c6ba17 and, with the new keys of the open items, run 21 |
+| Sign-off, top | SIGNOFF PASS | layout 20: whole run cut in the timing audit (8.6 to 9.3 h a mode on the build machine), every other check passed; `sdc`, `constrained`, `exceptions` pass in the early run on the routed top; the four audit checks open as `tool:` rows | 21, c778d87 |
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | `make signoff-tile` on b74b571 |
 | Core clock, top, slow corner setup | as above | +10.1 ps at sign-off (+17.2 ps in the flow), worst over the three modes, at `scan_in[21]` | 20, 7a5cb6c |
 | Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +14.9 ps, at sign-off | `make signoff-tile` on b74b571; 20, 7a5cb6c |
@@ -124,7 +129,7 @@ the order in which they run, with their times on this machine.
 | Tile build, synthesis to GDS and views | RTL, constraints, synthesis and layout scripts and settings | 2 min |
 | Top build, synthesis to GDS | the same, and the tile's views and GDS | 5 min |
 | Tile's whole sign-off run | the tile's GDS, DEF, netlists, RTL, bench, sign-off configuration and constraints, the keys of the open items, or its report | 15 min |
-| Top's whole sign-off run | the same for the top, with the tile's views, GDS and verdict | about 7 h |
+| Top's whole sign-off run | the same for the top, with the tile's views, GDS and verdict | about 7 h 20 min: the audit ends by time-out on the build machine (run 21); 7 h when it ended in run 14 |
 | Own checks, flat timing and equivalence | every call | 30 min |
 
 A level counts as signed off only when its recorded run's verdict is
@@ -132,11 +137,13 @@ SIGNOFF PASS. `make signoff-tile` and `make signoff-top` fail otherwise and
 print the checks that did not pass, so `make signoff` fails on an OPEN
 verdict too.
 
-The top's whole run needs the machine alone for about 7 hours from the
-start of a session, because the timing audit of each mode takes 6.2 to 6.8
-hours within the configuration's patience of 7 hours (run record 14). A
-session ends without warning after 8 hours, so when a level had to be built
-again, the top's run may not fit into the same session.
+The top's whole run needs the machine alone from the start of a session.
+In run 14 the timing audit of each mode took 6.2 to 6.8 hours, within the
+configuration's patience of 7 hours. On the build machine of run 21 it needs
+8.6 to 9.3 hours, so the audit ends by time-out after 7 hours and the run,
+with the `tool:` rows of the audit, gives SIGNOFF OPEN after about 7 h 20
+min. A session ends without warning after 8 hours, so when a level had to
+be built again, the top's run may not fit into the same session.
 
 A whole run is recorded as done only once the sign-off command has ended
 with a verdict (PASS, OPEN or FAIL). A run that was cut off, by the end of a
@@ -213,8 +220,9 @@ edge.
 The top's clk tree is the designed trunk of run 09, and the tile keeps the
 tree builder's own clock tree (run record 12). The sign-off command's
 timing audit of the top searches from each of its 13,877 ports alone,
-before and after the path exceptions, which takes 6.2 to 6.8 hours for each
-mode; the three modes run side by side on one core each. The early run
+before and after the path exceptions, which took 6.2 to 6.8 hours for each
+mode in run 14 and needs 8.6 to 9.3 hours on the build machine of run 21;
+the three modes run side by side on one core each. The early run
 (`make top-early`, in CI) judges `sdc`, `constrained` and `exceptions` on
 the placed top in about 11 minutes.
 
