@@ -79,9 +79,12 @@ Time   func    tiles_off  shift
 07:45  2,891   2,786      3,055
 07:55  3,426   3,319      3,676
 08:05  3,970   3,862      4,263
+08:15  4,599   4,449      4,891
+08:25  5,101   4,951      5,436
 =====  ======  =========  ======
 
-That is 54 to 59 searches a minute in each mode, against 74 before and 63
+That is 54 to 59 searches a minute in each mode over the hour from 07:25
+(50 to 63 in spans of 10 minutes), against 74 before and 63
 after the exceptions in run 14 on layout 13. At those rates, with the
 searches after the exceptions slower by the same ratio as in run 14, one
 mode needs 3.9 to 4.3 hours before the exceptions and 4.6 to 5.0 after,
