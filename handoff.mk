@@ -288,14 +288,16 @@ handoff-check-timing: $(addprefix $(HANDOFF_WORK)/liberty/,$(HANDOFF_SEQ_LIBS))
 	done; done; \
 	exit $$status
 
-# Both netlists and both SPEF files, timed flat by the project's own check.
-# The flat run links from Liberty alone, and says so.
+# Both netlists and both SPEF files, timed flat by the project's own check,
+# with the port budgets counted from the registers that the hand-off's
+# constraints name. The flat run links from Liberty alone, and says so.
 handoff-check-flat:
 	@status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(MAKE) --no-print-directory check-flat-timing FLAT_CORNERS=$$corner \
 	        FLAT_TOP_NETLIST=$(HANDOFF)/netlist/btr_top.v FLAT_TILE_NETLIST=$(HANDOFF)/netlist/btr_tile.v \
 	        FLAT_TOP_SPEF=$(HANDOFF)/spef/btr_top_$$corner.spef FLAT_TILE_SPEF=$(HANDOFF)/spef/btr_tile_$$corner.spef \
+	        FLAT_REFERENCE_SDC_DIR=$(HANDOFF)/sdc \
 	        FLAT_SCRATCH=$(HANDOFF_CHECK)/flat || status=1; \
 	    for mode in $(HANDOFF_MODES); do \
 	        log=$(HANDOFF_CHECK)/flat/$$mode/$$corner/flat_timing.log; \

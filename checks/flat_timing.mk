@@ -31,6 +31,13 @@ FLAT_SRAM_LIB     ?= $(KIT_LIB_DIR)/fakeram7_256x34.lib
 FLAT_SDC_DIR      ?= $(ROOT)/constraints
 FLAT_TILES        ?= u_tile_g*
 
+# The port budgets count from the top's reference register of each clock,
+# which sign-off's timing run of the top names in the constraints that it
+# writes out for each mode and corner (timing/<mode>/<corner>/effective.sdc
+# of the run). FLAT_REFERENCE_SDC_DIR names a folder of such files instead,
+# btr_top_<mode>_<corner>.sdc, as the hand-off holds them.
+FLAT_REFERENCE_SDC_DIR ?=
+
 FLAT_LIBS_slow    ?= $(SLOW_LIBS)
 FLAT_LIBS_typical ?= $(TYP_LIBS)
 FLAT_LIBS_fast    ?= $(FAST_LIBS)
@@ -63,6 +70,7 @@ $(FLAT_RUNS): flat-run-%:
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(FLAT_TOP_RUN)/parasitics/$$code.spef) \
 	FLAT_TILE_SPEF=$(or $(FLAT_TILE_SPEF),$(FLAT_TILE_RUN)/parasitics/$$code.spef) \
+	FLAT_REFERENCE_SDC=$(if $(FLAT_REFERENCE_SDC_DIR),$(FLAT_REFERENCE_SDC_DIR)/btr_top_$${mode}_$$corner.sdc,$(FLAT_TOP_RUN)/timing/$$mode/$$code/effective.sdc) \
 	FLAT_TOP_REPORT=$(if $(FLAT_TOP_SPEF),,$(FLAT_TOP_RUN)/report.json) FLAT_TOP_DEF=$(FLAT_TOP_DEF) \
 	FLAT_TILE_REPORT=$(if $(FLAT_TILE_SPEF),,$(FLAT_TILE_RUN)/report.json) FLAT_TILE_DEF=$(FLAT_TILE_DEF) \
 	FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) FLAT_PLANT=$(FLAT_PLANT) \
@@ -75,7 +83,7 @@ $(FLAT_RUNS): flat-run-%:
 	case $$line in "flat-timing FAIL $$mode $$corner: no result"* | *"after a pass") \
 	    echo "flat-timing fault: $$mode $$corner, $${line#*: }" >> $$run/flat_timing.log ;; esac; \
 	echo "$$line" > $$run/result; \
-	grep -E '^flat-timing (worst|miss|fault): ' $$run/flat_timing.log; \
+	grep -E '^flat-timing (reference|worst|miss|fault): ' $$run/flat_timing.log; \
 	echo "$$line"
 
 # Every run writes one result line, and a run without one fails

@@ -154,12 +154,115 @@ if {[catch {
 }
 
 # ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+# The port budgets of the top count from one register of each clock, the one
+# that the SDC helper finds nearest the mean clock arrival at the top's own
+# registers. Sign-off's timing run, the flow and the hand-off read the top
+# with the tiles and the SRAMs as blocks, which the helper leaves out, and
+# the constraints that sign-off's run writes out name that register for each
+# mode and corner. The hand-off's constraints are copies of them. Here the
+# helper would take the mean over the tiles' registers too and choose
+# another register, so the register is read from those constraints
+# (FLAT_REFERENCE_SDC), and the mode's SDC is read from a copy in the reports
+# folder whose port file names that register in place of the helper's call.
+
+# {clock pin}: the one reference pin of each clock's port delays in a
+# written SDC
+proc written_references {file} {
+    set found {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp -- {-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock] &&
+            ![regexp -- {-clock \[get_clocks ([^\s\]]+)\]} $line -> clock]} {
+            error "a port delay without a clock: $line"
+        }
+        if {[regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin] ||
+            [regexp -- {-reference_pin \[get_pins ([^\s\]]+)\]} $line -> pin]} {
+            dict set found $clock $pin 1
+        } else {
+            dict set found $clock "" 1
+        }
+    }
+    close $handle
+    set references {}
+    foreach clock {clk pclk} {
+        set pins [expr {[dict exists $found $clock] ? [dict keys [dict get $found $clock]] : {}}]
+        if {[llength $pins] != 1 || [lindex $pins 0] eq ""} {
+            error "the $clock port delays count from [llength $pins] points ([join $pins {, }]), one register expected"
+        }
+        dict set references $clock [lindex $pins 0]
+    }
+    return $references
+}
+
+# A copy of the mode's SDC and its port file, with each clock's helper call
+# replaced exactly once by the written reference
+proc reference_sdc {sdc references} {
+    set handle [open $sdc]
+    set mode_text [read $handle]
+    close $handle
+    set pattern {(?n)^source\s+(\S*btr_top_ports\.sdc)\s*$}
+    set sources [regexp -all -inline $pattern $mode_text]
+    if {[llength $sources] != 2} {
+        error "[file tail $sdc] sources the port file [expr {[llength $sources] / 2}] times, once expected"
+    }
+    set ports_file [lindex $sources 1]
+    set handle [open $ports_file]
+    set ports_text [read $handle]
+    close $handle
+    dict for {clock pin} $references {
+        set call "\[at_mean_arrival $clock\]"
+        set count [regexp -all -- "***=$call" $ports_text]
+        if {$count != 1} { error "$ports_file calls at_mean_arrival for $clock $count times, once expected" }
+        set ports_text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $ports_text]
+    }
+    if {[string first at_mean_arrival $ports_text] >= 0} {
+        error "$ports_file calls at_mean_arrival for a clock without a reference"
+    }
+    set ports_copy [file join $::reports [file tail $ports_file]]
+    set mode_copy [file join $::reports [file tail $sdc]]
+    set handle [open $ports_copy w]
+    puts -nonewline $handle "# Copy of $ports_file made by flat_timing.tcl, port budgets from the top's registers\n$ports_text"
+    close $handle
+    regsub $pattern $mode_text "source $ports_copy" mode_text
+    set handle [open $mode_copy w]
+    puts -nonewline $handle "# Copy of $sdc made by flat_timing.tcl\n$mode_text"
+    close $handle
+    return $mode_copy
+}
+
+set written [expr {[info exists ::env(FLAT_REFERENCE_SDC)] ? $::env(FLAT_REFERENCE_SDC) : ""}]
+if {$written eq "" || ![file readable $written]} {
+    fault "missing reference constraints ($written)"
+    finish
+}
+if {[catch {written_references $written} references]} {
+    fault "no reference registers in $written: $references"
+    finish
+}
+set tile_names [lmap cell $tile_cells { get_full_name $cell }]
+dict for {clock pin} $references {
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1 || [get_full_name $found] ne $pin} {
+        fault "reference register pin $pin of $clock not found"
+    } elseif {[lindex [split $pin /] 0] in $tile_names} {
+        fault "reference register pin $pin of $clock is inside a tile"
+    }
+}
+if {[llength $faults]} { finish }
+if {[catch {reference_sdc [dict get $inputs sdc] $references} read_from]} {
+    fault "constraints not copied: $read_from"
+    finish
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 if {[catch {
-    read_sdc [dict get $inputs sdc]
+    read_sdc $read_from
     set_propagated_clock [all_clocks]
     if {[dict get $inputs top_spef] ne ""} {
         read_spef [dict get $inputs top_spef]
@@ -167,6 +270,17 @@ if {[catch {
 } message]} {
     fault "constraints not read: $message"
     finish
+}
+
+# The reference registers' clock arrival in this view, for the record
+dict for {clock pin} $references {
+    set early [get_property [get_pins $pin] arrival_min_rise]
+    set late [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e20 && abs($late) < 1e20} {
+        puts [format "flat-timing reference: %s %s %s, clock arrival %.1f ps early and %.1f ps late" $label $clock $pin $early $late]
+    } else {
+        puts "flat-timing reference: $label $clock $pin, no clock arrival"
+    }
 }
 
 # Planted miss: an extra 700 ps through the clamp of one tile output

@@ -109,9 +109,10 @@ layout() {
     } &
 
     # Flat timing reads sign-off's extraction of each level, which a run of
-    # the parasitics check alone writes. It takes about 2 min for the tile on
-    # 2 cores and 16 min for the top on 4, most of it in the check's timing
-    # sessions, one for each mode and corner.
+    # the parasitics check alone writes, and for the top the constraints that
+    # sign-off's slack check writes out for each mode and corner, which name
+    # the registers that the port budgets count from. The extraction takes
+    # about 2 min for the tile on 2 cores and 16 min for the top on 4.
     step tile-parasitics tile-flow signoff run signoff/btr_tile.toml --only parasitics \
         --out build/signoff/ci_tile_parasitics -j 2 &
 
@@ -123,7 +124,7 @@ layout() {
     step top-flow tile-flow top_flow
 
     {
-        step top-parasitics top-flow signoff run signoff/btr_top.toml --only parasitics \
+        step top-parasitics top-flow signoff run signoff/btr_top.toml --only parasitics,slack \
             --out build/signoff/ci_top_parasitics -j 4
         await tile-parasitics
         step flat-timing top-parasitics,tile-parasitics scripts/listed.py flat_timing make check-flat-timing \
