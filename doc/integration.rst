@@ -129,13 +129,29 @@ sequence and aborts a run in progress.
 ================
 
 The bond interface runs on ``clk``, with its clock latency balanced against the
-block's registers, because the port budgets count from the mean clock arrival.
-In layout 20 that mean is 571.6 ps after the ``clk`` pin at the slow corner
-and 316.9 ps at the fast corner, as the port register skew check of Weka-BTR
-Layout Checks, section 1, measures it. The chip's clock tree takes it into
-account at this block's ``clk`` pin, and the timing views give the insertion
-at every corner (section 7.3). The obligations of the bond interface are
-listed below:
+block's registers, because the port budgets count from the clock arrival at
+one register of the top, the one nearest the mean clock arrival at the top's
+own registers. The tiles and the SRAMs are hard blocks inside the top, and
+their registers are not counted. The sign-off run chooses that register for
+each mode and corner, and the hand-off constraints name it (section 7.4).
+In layout 20 it is the same in the three modes, as listed below, with its
+clock arrival after the ``clk`` pin (run record 22).
+
+========  ================================================  ==================
+Corner    Register                                          Arrival, early and
+                                                            late
+========  ================================================  ==================
+slow      ``u_regfile.seed_q[31]``                          548.8 and 639.3 ps
+typical   ``u_repair_map.g_group[4].word_q[26]``            400.5 and 464.2 ps
+fast      ``u_group_g3.u_alloc.u_scan.slot_low_q[3][3]``    313.6 and 364.3 ps
+========  ================================================  ==================
+
+The chip's clock tree takes that arrival into account at this block's ``clk``
+pin, and the timing views give the insertion at every corner (section 7.3).
+A flat analysis of the chip with this block's netlists must count the port
+budgets from the same register, as the project's flat timing check does,
+and not from a mean over the tiles' registers too. The obligations of the
+bond interface are listed below:
 
 * ``cap_data`` and ``cap_valid`` are driven from flops and arrive within 240 ps
   of the clock edge. The minimum input delay is 0.
@@ -269,29 +285,22 @@ static drop per rail                 PASS    at 1.25 times peak VDD_BT 2.712%, V
                                              VSS 2.827%, against 3%
 port register skew                   PASS    worst 28.9 ps at the slow corner, 29.9 ps at the
                                              typical and 29.1 ps at the fast, against 30 ps
-flat timing                          FAIL    on sign-off's extraction, setup -11.0 ps at the
-                                             slow corner on scan inputs and -10.1 ps on
-                                             capture inputs, hold -1.6 ps at the fast corner
-                                             on repair map outputs
+flat timing                          PASS    on sign-off's extraction, 9 of 9 mode and corner
+                                             runs, setup +11.1 ps at the slow corner, hold
+                                             +7.1 ps at the fast corner (run record 22)
 clock pin slew                       PASS    top 55.6 ps and tile 42.3 ps at the typical
                                              corner, against 60 ps
 scan shift, power-off, four-state    PASS
 clamps, SLVT share, utilization      PASS
 ===================================  ======  ==================================================
 
-The failure is the open item of ``signoff/pending``. The flat check, on
-sign-off's extraction of both levels, misses setup at the slow corner in
-``func`` and ``tiles_off`` on 38 scan input paths, worst 11.0 ps
-(``scan_in[28]`` and ``scan_in[21]``), and in ``func`` on 40 capture paths
-into the capture registers of tiles g1 to g7, worst 10.1 ps
-(``cap_data[6841]`` into tile g4). It misses hold at the fast corner on
-three repair map outputs, worst 1.6 ps at ``rmap[18]``. Sign-off, which
-times the tiles by their views, meets the same paths, setup by 10.1 ps and
-output hold by 52.9 ps. On layout 16 the flat view's later reference for
-the port budgets, the mean clock arrival over the tiles' registers as well,
-made 15.2 ps of a capture miss (run record 19), and on layout 20 it makes
-22.1 ps of both the worst scan input and the worst capture miss (run record
-20, section 3.1).
+The flat check times both levels on sign-off's extraction, with the port
+budgets counted from the top's own reference register of section 4 (run
+record 22). Its worst setup paths at the slow corner are ``scan_in[28]``
+into ``u_group_g6.u_run_stats`` at +11.1 ps and ``cap_data[6841]`` into tile
+g4 at +12.0 ps, and its worst hold at the fast corner is +7.1 ps inside the
+tiles, with +15.9 ps on the top's outputs and +17.8 ps on the capture
+inputs.
 
 7 Hand-off views
 ================
@@ -504,11 +513,10 @@ LEF and Liberty                   OpenROAD, in an empty top that      PASS in al
                                                                       ``tiles_off``, 13,871 in ``shift``)
 Top netlist, SPEF and SDC         OpenSTA, with the tiles' timing     PASS in all nine: worst setup and hold equal to
                                   views, as in the sign-off run       the sign-off run's within 0.1 ps
-Netlists and SPEF of both levels  the project's flat timing check     FAIL in ``func`` and ``tiles_off`` on setup at
-                                                                      the slow corner and in all three modes on hold
-                                                                      at the fast corner, PASS in the other four, see
-                                                                      section 6; the only warning is that the flat
-                                                                      run links from Liberty alone
+Netlists and SPEF of both levels  the project's flat timing check,    PASS in all nine; the only warning is that the
+                                  with the port budgets counted       flat run links from Liberty alone
+                                  from the registers that the
+                                  hand-off constraints name
 UPF                               the layout tool, on the final       PASS: domain BT holds the 8 tiles and TOP the
                                   netlist                             rest
 Pin order                         written again from the DEF          PASS: equal to the committed table
@@ -545,32 +553,20 @@ seen at the slow corner. The check therefore reads run-time copies of the
 kit's sequential libraries without that condition, and the chip's timing of
 ``shift`` in OpenSTA needs the same.
 
-The flat timing of both levels from the hand-off netlists and parasitics is
-listed below.
+The flat timing of both levels from the hand-off netlists and parasitics,
+with the port budgets counted from the registers that the hand-off
+constraints name (section 4), is listed below (``make handoff-check-flat``
+on commit 20f3edf, run record 22). It equals the flat check's run on the
+sign-off runs' own files.
 
 =========  ===========  ===========  ===========  ===========  ===========  ===========
 Corner     func setup   func hold    tiles_off    tiles_off    shift setup  shift hold
                                      setup        hold
 =========  ===========  ===========  ===========  ===========  ===========  ===========
-slow       -5.9 ps      +23.2 ps     -3.1 ps      +23.2 ps     +203.2 ps    +23.2 ps
-typical    +109.8 ps    +15.8 ps     +109.8 ps    +21.9 ps     +451.2 ps    +15.8 ps
-fast       +168.0 ps    +6.6 ps      +168.0 ps    +6.6 ps      +536.7 ps    +6.6 ps
+slow       +11.1 ps     +28.1 ps     +11.1 ps     +35.9 ps     +294.0 ps    +28.1 ps
+typical    +119.8 ps    +15.8 ps     +119.8 ps    +16.5 ps     +490.3 ps    +15.8 ps
+fast       +180.2 ps    +7.1 ps      +180.2 ps    +14.9 ps     +537.1 ps    +7.1 ps
 =========  ===========  ===========  ===========  ===========  ===========  ===========
-
-On the sign-off parasitics the flat timing misses setup in ``func`` at the
-slow corner on five paths from input ports, listed below. In ``tiles_off``
-only the two scan inputs miss. The project's flat timing check now reads the
-same extraction and gives the same figures (section 6).
-
-===================  =============================================  ========
-Port                 Endpoint                                       Slack
-===================  =============================================  ========
-``cap_data[9794]``   capture register of tile g6, bit 2             -5.9 ps
-``scan_in[34]``      ``u_group_g7.u_alloc.must_column_low[1]``      -3.1 ps
-``cap_data[9792]``   capture register of tile g6, bit 0             -2.9 ps
-``cap_data[10104]``  capture register of tile g6, bit 312           -1.9 ps
-``scan_in[2]``       ``u_group_g5.u_run_stats.bitmap[34]``          -0.4 ps
-===================  =============================================  ========
 
 7.8 Not checked
 ---------------

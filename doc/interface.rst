@@ -12,8 +12,10 @@ Weka-BTR Interface
 ``btr_top`` faces the bond interface on its north edge and a core cluster on
 its south edge. R is the rows per pass, 48 in this build (Weka-BTR
 Specification, section 1.2). The ports are listed below. Budgets are the
-external delays against the port's clock, counted from the mean clock arrival
-at the registers, with minimum input and output delays of 0.
+external delays against the port's clock, counted from the clock arrival at
+the top's register nearest the mean clock arrival at the top's own
+registers, the tiles and SRAMs left out (Weka-BTR Specification, section
+11), with minimum input and output delays of 0.
 
 =================  ===========  ===  ============  ==========  ===========  ===============================================
 Port               Width        Dir  Edge          Clock       Budget       Meaning

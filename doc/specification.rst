@@ -1231,9 +1231,13 @@ typical corner.
 11 Timing budgets
 =================
 
-The port budgets of the top come from the requirements and count from the mean
-clock arrival at the registers, with minimum input and output delays of 0.
-They are listed with the ports in Weka-BTR Interface, section 1.
+The port budgets of the top come from the requirements, with minimum input
+and output delays of 0. They count from the clock arrival at the register of
+the top that lies nearest the mean clock arrival at the top's own registers,
+at each corner. The tiles and the SRAMs are hard blocks of the top, and
+their registers do not enter the mean, in the top's own timing and in a flat
+timing of both levels alike. The budgets are listed with the ports in
+Weka-BTR Interface, section 1.
 
 Inside the tile an input pin reaches its first flop within 250 ps and the last
 flop reaches an output pin within 200 ps at the slow corner. Capture inputs

@@ -85,4 +85,5 @@ Run     Level   Commit     Stage reached    WNS (ps)    TNS (ns)    Hold      Ov
 19      top     6aeb574    flat, sign-off   -5.9        -0.014      +6.6      n/a       n/a    67,243         19-flat-capture.rst
 20      top     7a5cb6c    GDS, --only      +10.1       0           +14.9     0         0      67,246         20-layout20.rst
 21      top     c778d87    sign-off, cut    n/a         n/a         +14.9     0         0      67,246         21-top-whole.rst
+22      top     20f3edf    flat, sign-off   +11.1       0           +7.1      n/a       n/a    67,246         22-flat-reference.rst
 ======  ======  =========  ===============  ==========  ==========  ========  ========  =====  =============  ==============================

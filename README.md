@@ -24,12 +24,12 @@ so one mode needs 8.6 to 9.3 hours, beyond the configuration's time-out of
 7 hours and beyond an 8-hour working session. The four checks stand as
 `tool:` rows in `signoff/pending`, with the command's early run on the
 routed top (passes `sdc`, `constrained` and `exceptions`) and the own port
-register skew and clock pin slew checks in their place. `signoff/pending`
-also lists a miss of the project's own flat timing check on layout 20. On
-sign-off's extraction of both levels it misses setup at the slow corner by
-up to 11.0 ps on scan inputs and 10.1 ps on capture inputs, and hold at the
-fast corner by 1.6 ps on repair map outputs. The release run that would sign
-the design off is `make signoff`, described below. The table gives each
+register skew and clock pin slew checks in their place. The project's own
+flat timing check of both levels passes on layout 20 in every mode and
+corner, on sign-off's extraction and with the port budgets counted from the
+top's own reference registers, as sign-off and the hand-off count them (run
+record 22). The release run that would sign the design off is `make
+signoff`, described below. The table gives each
 target with the latest measured figure, the run that measured it and the
 commit it ran on.
 
@@ -40,7 +40,7 @@ commit it ran on.
 | Core clock, tile, slow corner setup | 666.667 ps, 20 ps uncertainty, 5% OCV | +17.3 ps at sign-off | `make signoff-tile` on b74b571 |
 | Core clock, top, slow corner setup | as above | +10.1 ps at sign-off (+17.2 ps in the flow), worst over the three modes, at `scan_in[21]` | 20, 7a5cb6c |
 | Hold, fast corner | 8 ps uncertainty | tile +7.2 ps, top +14.9 ps, at sign-off | `make signoff-tile` on b74b571; 20, 7a5cb6c |
-| Flat timing across both levels, on sign-off's extraction | met in every mode and corner | setup -11.0 ps (slow) on 38 scan input paths and -10.1 ps on 40 capture paths into tiles g1 to g7; hold -1.6 ps (fast) on 3 repair map outputs; open in `signoff/pending`; 1 of 6 mode and corner runs passes | `make check-flat-timing` on layout 20 with the parasitics of its sign-off runs, 7a5cb6c |
+| Flat timing across both levels, on sign-off's extraction | met in every mode and corner | met in 9 of 9 mode and corner runs: setup +11.1 ps (slow, `scan_in[28]`; capture inputs +12.0 ps), hold +7.1 ps (fast, inside the tiles; outputs +15.9 ps), port budgets from the top's reference registers | `make check-flat-timing` on layout 20 with the parasitics and written constraints of its sign-off runs, 20f3edf, run 22 |
 | Top clock tree | balanced trunk along the south band, tile pins early by the tile's insertion, branches up the channels | built by script, as in run 18 | 20, 7a5cb6c |
 | Port registers, top | within 30 ps of the mean clock arrival | 28.9 ps at SS, 29.9 ps at TT, 29.1 ps at FF | `make checks-port-skew` on layout 20, 7a5cb6c |
 | Clock pin slew, typical | at most 60 ps | tile 42.3 ps, top 55.6 ps | `make checks-clock-slew` on layout 20, 7a5cb6c |
@@ -84,7 +84,9 @@ routing to GDS with their floorplan, early sign-off and equivalence checks,
 flat timing across both levels, the port register skew check, and the layout
 and netlist checks that need no sign-off report. Flat timing reads sign-off's
 extraction of each level, which CI has the sign-off command write in a run of
-its `parasitics` check alone. Steps run side by side where their inputs
+its `parasitics` check, and for the top also the constraints that its
+`slack` check writes out, which name the registers that the port budgets
+count from. Steps run side by side where their inputs
 allow. A clean checkout of 60ca1df took 31 minutes for its 20 steps, with
 the machine shared with other runs. An own check whose miss stands in
 `signoff/pending` passes as OPEN only while its misses lie within the figure
@@ -182,8 +184,8 @@ R = 48 with the register stages of run 17 and the mend of the aborted-run
 tails of run 20, both benches, the tile through routing, GDS and a passing
 whole sign-off at 1.5 GHz, and the top through routing and GDS at 1.5 GHz
 with every check of the sign-off command passing in `--only` runs on layout
-20, and the project's own checks passing on it but for the flat timing
-misses listed in `signoff/pending`.
+20, and the project's own checks passing on it, flat timing across both
+levels among them.
 
 The top's static drop is judged at each rail's peak. The sign-off run takes
 the top's own power over the first flush of a run during the allocation of
@@ -194,15 +196,14 @@ pairs every 6 um, the tiles' M7 pairs and the SRAMs' M6 pairs stand at
 5.4 um, and three of every five M8 straps over the tiles are VSS (run
 record 18).
 
-The flat timing check times both levels on sign-off's extraction (run
-record 19). On layout 20 it misses by up to 11 ps on scan and capture
-inputs, paths that the top's sign-off run meets with the tiles as blocks
-at +10.1 ps or more. The routed repair now steps capture hold cells down
-where hold allows (15 cells on layout 20), and the capture misses did not
-close. Each setup miss is the flat view's reference for the port budgets,
-the register nearest the mean over the tiles' registers too, which arrives
-22.1 ps later at the slow corner than the top's own reference (run record
-20, section 3.1).
+The flat timing check times both levels on sign-off's extraction and counts
+the port budgets from the top's own reference register of each clock, the
+one nearest the mean clock arrival at the top's registers with the tiles and
+SRAMs left out, which sign-off's timing run writes out and the hand-off
+constraints name (run record 22). A mean over the tiles' registers as well
+chose a register behind a tile's clock gate, 22.1 ps later at the slow
+corner, and that made the earlier flat misses of layout 20 (run
+record 20, section 3.1).
 The remaining strip-crossing control paths (the pass issue into the seed
 registers among them) still move with the clock tree (run record 17).
 
