@@ -240,7 +240,8 @@ such runs make, which is every check but the timing audit (``clocks``,
 whole run. A whole run of layout 20 passed every other check and was cut in
 the audit, which searches from each of the top's 13,877 ports alone and on
 the build machine needs 8.6 to 9.3 hours a mode, beyond the configuration's
-time-out of 7 hours (run record 21). The four checks are open in
+time-out of 7 hours (run record 21; run record 22 measured 49 to 51 searches
+a minute). The four checks are open in
 ``signoff/pending`` as items of the sign-off command. In their place, the
 command's early run on the routed top passes ``sdc``, ``constrained`` and
 ``exceptions`` (with the bits of an input bus that the SDC names alike

@@ -159,7 +159,24 @@ there were not run again.
 5 The audit tried again
 =======================
 
-The audit was started again at 10:14 on commit b7220c8 (``signoff run
-signoff/btr_top.toml --only clocks --out build/signoff/audit_probe -j 4``,
-which runs the audit of each mode with the checks it needs), to see whether
-it now ends within a session.
+The audit was started again at 10:14 on commit b7220c8, to see whether it
+now ends within a working session: ``signoff run signoff/btr_top.toml
+--only clocks --out build/signoff/audit_probe -j 4``, which runs the checks
+that the audit needs and then the audit of each mode. At four jobs the
+audits of ``func`` and ``tiles_off`` ran side by side from 10:37, one core
+each, and that of ``shift`` waited for a slot. From 10:51 they ran alone on
+the machine, and the counts of ``before-port`` lines in each mode's
+``timing/MODE/SS/audit.tsv`` were read every ten minutes.
+
+=====  ======  =========
+Time   func    tiles_off
+=====  ======  =========
+10:51  387     446
+11:01  880     938
+11:11  1,414   1,431
+=====  ======  =========
+
+That is 51 and 49 searches a minute over 20 minutes, against 54 to 59 in
+run 21, so one mode still needs about 9 hours, beyond the time-out of
+7 hours and the 8-hour session. The run was stopped at 11:12 unjudged, and
+the four ``tool:`` rows stand as in run 21.

@@ -21,7 +21,8 @@ command but the timing audit (`clocks`, `sdc`, `constrained`,
 every other check and was cut in the audit, which searches from each of the
 13,877 ports alone: on the build machine it made 54 to 59 searches a minute,
 so one mode needs 8.6 to 9.3 hours, beyond the configuration's time-out of
-7 hours and beyond an 8-hour working session. The four checks stand as
+7 hours and beyond an 8-hour working session. Started again in run 22, it
+made 49 to 51 searches a minute. The four checks stand as
 `tool:` rows in `signoff/pending`, with the command's early run on the
 routed top (passes `sdc`, `constrained` and `exceptions`) and the own port
 register skew and clock pin slew checks in their place. The project's own
