@@ -88,8 +88,8 @@ extraction of each level, which CI has the sign-off command write in a run of
 its `parasitics` check, and for the top also the constraints that its
 `slack` check writes out, which name the registers that the port budgets
 count from. Steps run side by side where their inputs
-allow. A clean checkout of 60ca1df took 31 minutes for its 20 steps, with
-the machine shared with other runs. An own check whose miss stands in
+allow. A clean checkout of 229ccc7 took 30 minutes for its 20 steps, with
+the machine to itself. An own check whose miss stands in
 `signoff/pending` passes as OPEN only while its misses lie within the figure
 and the path classes that its row lists (Weka-BTR Layout Checks, section 6).
 Each step prints one line and keeps its log in `build/ci/`, and a step whose
@@ -226,7 +226,8 @@ before and after the path exceptions, which took 6.2 to 6.8 hours for each
 mode in run 14 and needs 8.6 to 9.3 hours on the build machine of run 21;
 the three modes run side by side on one core each. The early run
 (`make top-early`, in CI) judges `sdc`, `constrained` and `exceptions` on
-the placed top in about 11 minutes.
+the placed top, in 22 minutes in the CI run of 229ccc7, beside the other
+steps.
 
 Open items are listed with their figures in `signoff/pending`. The run
 records in `runs/` give the causes and fixes so far.
